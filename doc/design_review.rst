@@ -187,3 +187,13 @@ quadrant or the top testbench, and runs of the flow by their names in the run ta
        cycles, and a region's bins are cleared on lock loss.
      - top ``test=histogram``
      - covered
+   * - C7
+     - ``rst_n`` is asserted while an AXI read waits on ``s_axi_ar*``. ``clk_ready`` falls at edge 3, but the AXI
+       ready flops see it only at their next ``axi_aclk`` edge, which can be edge 5. The read is taken at edge 5,
+       one edge after the ``clk`` logic entered reset at edge 4, against the rule that no port accepts a transfer
+       while the logic behind it is in reset.
+     - minor
+     - The ``clk`` logic enters reset two edges later (edge 6) than its ready reset, and leaves it two edges later.
+       The AXI ready signals are then low before the ``clk`` logic enters reset.
+     - AXI handshake model, top ``test=resets`` and ``test=reset_transfer``
+     - open

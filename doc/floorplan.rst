@@ -11,8 +11,8 @@ Outline
 -------
 
 The core is sized at 53% utilization with the banks counted, from the standard cell area of a synthesis of the
-quadrant RTL. The outline below comes from the synthesis of run ``quad_04_outline``, which gave 35,160 cells and
-4,798 um² of standard cells, of which 7,645 are DFFHQNx1 flops.
+quadrant RTL. The outline below comes from the synthesis at ``REGIONS`` = 16 of run ``quad_05_regions16``, which
+gave 30,025 standard cells and 4,163 um² of standard cells, of which 6,477 are DFFHQNx1 flops.
 
 .. list-table::
    :header-rows: 1
@@ -20,25 +20,27 @@ quadrant RTL. The outline below comes from the synthesis of run ``quad_04_outlin
    * - Item
      - Area (um²)
    * - standard cells after synthesis
-     - 4,798
-   * - scan swap, 7,645 x (0.3645 - 0.2916)
-     - 557
+     - 4,163
+   * - scan swap, 6,477 x (0.3645 - 0.2916)
+     - 472
    * - tap and end cells
      - 153
    * - eight banks, 8 x 16.72 x 84
      - 11,236
    * - total
-     - 16,744
+     - 16,024
 
-At 53% this needs 16,744 / 0.53 = 31,593 um² of core. We keep the plan's aspect of about 1.45 and take 548 rows
-(147.96 um) by 3,955 sites (213.57 um), which is 31,600 um². With a 1.08 um ring for the pins the outline is
-215.73 x 150.12 um. The quadrant has grown with its RTL: the plan estimated 24,000 cells and a 200 x 138 um
-outline, and the first synthesis (28,806 cells, run ``quad_01_first_place``) gave 211.302 x 146.88 um by the same
-formula.
+At 53% this needs 16,024 / 0.53 = 30,234 um² of core. The width is set by the bank row (four pairs with their
+channels, 182 um) and the strips beside it, so we keep the 3,955 sites (213.57 um) of the earlier outline and
+take 524 rows (141.48 um), which is 30,216 um². With a 1.08 um ring for the pins the outline is
+215.73 x 143.64 um (aspect 1.50). The quadrant has moved with its RTL: the plan estimated 24,000 cells and a
+200 x 138 um outline, the first synthesis at ``REGIONS`` = 32 (28,806 cells, run ``quad_01_first_place``) gave
+211.302 x 146.88 um, and the last one at 32 (35,160 cells, run ``quad_04_outline``) gave 215.73 x 150.12 um by
+the same formula.
 
-At the top this gives a die height of 8 + 150.12 + 12 + 150.12 + 8 = 328.24 um, and at 1.6:1 a width of about
-525 um. The floorplan database of each run reports its utilization, and ``make quad-check-floorplan`` holds it
-to 53 +- 2%. A synthesis that moves it further needs a new outline by the same formula.
+At the top this gives a die height of about 8 + 143.64 + 12 + 143.64 + 8 = 315.3 um, and at 1.6:1 a width of
+about 504 um. The floorplan database of each run reports its utilization, and ``make quad-check-floorplan`` holds
+it to 53 +- 2%. A synthesis that moves it further needs a new outline by the same formula.
 
 .. list-table::
    :header-rows: 1
@@ -50,11 +52,11 @@ to 53 +- 2%. A synthesis that moves it further needs a new outline by the same f
    * - die
      - 0
      - 0
-     - 215.73 x 150.12
+     - 215.73 x 143.64
    * - core
      - 1.08
      - 1.08
-     - 213.57 x 147.96
+     - 213.57 x 141.48
    * - bank row
      - 16.992
      - 64.992

@@ -2,7 +2,7 @@ Interface
 =========
 
 This is what the AFF shows at its ports and registers. A testbench can be written from it alone. Sizes follow
-the parameter ``REGIONS`` (regions per quadrant), which is 32 unless stated otherwise, and ``GLOBAL`` stands for the
+the parameter ``REGIONS`` (regions per quadrant), which is 16 unless stated otherwise, and ``GLOBAL`` stands for the
 table index ``REGIONS`` that holds the global estimate.
 
 Clocks and resets
@@ -47,34 +47,40 @@ edge at which the port is sampled low (for assertion) or high (for release).
      - from the first ``axi_aclk`` edge after edge 3 of assertion
      - not applicable
    * - Logic behind the ports in reset (outputs' valid signals low)
-     - from edge 4 of assertion
+     - from edge 6 of assertion
      - from edge 4 of assertion
    * - Logic leaves reset
-     - edge 4 of release
+     - edge 6 of release
      - edge 4 of release
    * - Memory clear (event banks, histograms, estimator state)
-     - edges 5 to 260 of release
+     - edges 7 to 262 of release
      - none
    * - ``pt_in_ready`` high again
-     - edge 5 of release
+     - edge 7 of release
      - not affected
    * - ``evt_in_q*_ready`` high again
-     - edge 262 of release (after the clear)
+     - edge 264 of release (after the clear)
      - not affected
    * - AXI ready signals high again
-     - the first ``axi_aclk`` edge after edge 261 of release (the ``clk`` domain is free from edge 261)
+     - the first ``axi_aclk`` edge after edge 263 of release (the ``clk`` domain is free from edge 263)
      - edge 5 of release, if the ``clk`` domain is free and has finished any request cut by the reset
 
 The minimum reset length is 4 cycles of the reset's own clock (4 ns for ``rst_n``, 8 ns for ``axi_aresetn``).
 A shorter pulse may be missed or may reset only part of the design. A transfer offered on a port whose ready
 output is low is not accepted. Work that is still in flight when the logic enters reset is dropped. For example,
-a pass-through word accepted at edge 3 of an ``rst_n`` assertion never appears on ``pt_out``, while one accepted at
-edge 2 does. AXI transfers are the exception and always get a response, as described below.
+an event word accepted at edge 3 of an ``rst_n`` assertion is still in its quadrant's pipeline at edge 6 and never
+appears on ``evt_out``. A pass-through word accepted at edge 3 leaves stage two at edge 4 and is still offered on
+``pt_out`` until edge 6. AXI transfers are the exception and always get a response, as described below.
 
-The quadrants' ``rst_n`` comes from the top's reset pipeline. It is low from edge 3 of an ``rst_n`` assertion to
-edge 3 of its release, so a quadrant flip-flop that uses it as its synchronous reset is in reset from edge 4 and
-leaves it at edge 4. The top itself holds ``evt_in_q*_ready`` low, and the quadrant's ``evt_in_valid`` with it,
-from edge 3 of assertion until edge 5 of release. After that the quadrant's own ready is seen, which stays low
+The ``clk`` logic enters reset two edges later than the ready signals fall, although one edge would do for the
+event and pass-through ports. The AXI ready signals are registered on ``axi_aclk`` and learn of a ``clk`` reset
+only at the next ``axi_aclk`` edge, which can be edge 4 or edge 5. A transfer taken at that edge is still
+accepted before the ``clk`` logic behind it enters reset at edge 6.
+
+The quadrants' ``rst_n`` comes from the top's reset pipeline. It is low from edge 5 of an ``rst_n`` assertion to
+edge 5 of its release, so a quadrant flip-flop that uses it as its synchronous reset is in reset from edge 6 and
+leaves it at edge 6. The top itself holds ``evt_in_q*_ready`` low, and the quadrant's ``evt_in_valid`` with it,
+from edge 3 of assertion until edge 7 of release. After that the quadrant's own ready is seen, which stays low
 during the quadrant's memory clear.
 
 What each reset clears:

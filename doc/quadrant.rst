@@ -279,7 +279,7 @@ global entry, and then the window bounds and predicted edge of the event's polar
 
 The map needs no divider. The group column and row are thresholds on the group x and y: a column boundary lies
 at the first ``gx`` with ``gx * COLS >= 160 * i`` and a row boundary at the first ``gy`` with
-``gy * ROWS >= 90 * i``. At 32 regions the columns start at 0, 20, 40 up to 140 and the rows at 0, 23, 45 and
+``gy * ROWS >= 90 * i``. At 16 regions the columns start at 0, 40, 80 and 120 and the rows at 0, 23, 45 and
 68. The word index ``gy * 20 + gx / 8`` is a shift-and-add. Because 640 is a multiple of 32, the bank is always
 bits 4:2 of x.
 
@@ -303,7 +303,7 @@ Clock gating and test
 Every wide register with an enable sits behind an ``aff_clock_gate`` with ``scan_en`` as its test enable: the
 input entries, the D, A, R, X and O stage registers, each region table entry and the ``est_*`` register, the
 previous-word register, each bank's two buffer entries and read register, the five queue entries, the
-``evt_out`` register and the sample slot. That is 73 gates at 32 regions. The previous-word register loads
+``evt_out`` register and the sample slot. That is 57 gates at 16 regions. The previous-word register loads
 zeros during reset and buffer entry 0 loads during the memory clear, so their gates are also enabled then.
 
 ``scan_mode`` holds every bank's chip enable low. ``scan_out`` is tied to zero and ``scan_in`` is not read,

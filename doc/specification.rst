@@ -119,8 +119,9 @@ visited the word.
 The region table holds ``REGIONS`` entries and one global entry of 73 bits each. The table and its read mux are
 where ``REGIONS`` moves the cell count, and 16 to 48 are accepted with the throughput unchanged. A trial synthesis
 of the quadrant (run record "REGIONS sweep of the quadrant") mapped 23,223 cells at 16, 26,398 at 32 and 29,366 at
-48, about 190 cells a region, so 16 comes nearest the 24,000-cell estimate. ``REGIONS`` stays 32 for now. Changing
-it moves the quadrant outline, and the top testbench's cases assume the grid of 8 x 4 regions that 32 gives.
+48, about 190 cells a region, so ``REGIONS`` is set to 16, the value nearest the 24,000-cell estimate. The flow's own synthesis counts more
+(30,025 standard cells at 16, run ``quad_05_regions16``), because it keeps the hierarchy and maps without ABC's
+area script. Nothing was added or removed to move the count towards the estimate.
 
 Top
 ~~~

@@ -43,7 +43,7 @@ describe how the top works inside, with the estimator given exactly enough for a
 Parameters
 ----------
 
-``REGIONS`` is the number of regions per quadrant (32, allowed 16 to 48). ``aff_top`` uses the same default as
+``REGIONS`` is the number of regions per quadrant (16, allowed 16 to 48). ``aff_top`` uses the same default as
 ``aff_quad`` and the quadrants are instantiated without an override, so the two must be changed together.
 ``GLOBAL`` is the table index ``REGIONS``.
 
@@ -70,6 +70,12 @@ pulse of one cycle. Counted in edges of the domain's clock from the first edge t
 * the ready outputs are low from edge 3 of assertion and may rise from edge 5 of release,
 * the logic is in reset from edge 4 of assertion and leaves it at edge 4 of release.
 
+In the ``clk`` domain two more flops (``LOGIC_DELAY``) sit between *s2* and the leaves, and *s3* and *s4* follow
+them, so the ``clk`` logic is in reset from edge 6 and leaves it at edge 6, and its ready outputs rise from edge 7.
+The ready outputs still fall at edge 3. The extra edges are there for the AXI ready signals, which are registered
+on ``axi_aclk`` and see ``clk_ready`` fall only at their next edge (edge 4 or 5), so they are low before the
+``clk`` logic enters reset.
+
 A quadrant's ``rst_n`` is its leaf's output inverted, so a quadrant that uses it as its synchronous reset follows
 the same edges. The top holds ``evt_in_q*_ready`` low, and the quadrant's ``evt_in_valid`` low with it, through a
 flop that the ready reset clears. The two AND gates replace the port buffers of those nets. After that the
@@ -78,8 +84,8 @@ quadrant's own ready shows through, which stays low during its memory clear.
 In scan test mode (``scan_mode`` high) the synchronizer and the leaves are bypassed: every reset of the domain
 follows the port directly, so a tester controls reset in one cycle.
 
-After the ``clk`` logic leaves reset the top clears its three memories by writing zeros to every word at edges 5
-to 260. The ``clk`` domain is available to AXI from edge 261.
+After the ``clk`` logic leaves reset the top clears its three memories by writing zeros to every word at edges 7
+to 262. The ``clk`` domain is available to AXI from edge 263.
 
 Pass-through
 ------------
@@ -308,7 +314,7 @@ The estimator uses its own registered copy of ``now``, which trails the tick uni
 tick unit's port stage, ``now`` lags the event inputs by a few cycles, which is nothing against a tick.
 
 A visit advances an edge by at most one period. Only one visit is in the pipeline at a time, so a round of the
-129 entries (at ``REGIONS`` = 32) takes about 1,030 cycles, and up to about 1,300 when samples arrive at the
+65 entries (at ``REGIONS`` = 16) takes about 520 cycles, and up to about 650 when samples arrive at the
 full rate. That is far less than a tick (10,000 cycles), so the region table holds the edge nearest to ``now``.
 For example, with ``P`` = 1,000 and ``E_on`` = 3,000, the ON edge moves to 4,000 once ``now`` reaches 3,500. When
 ``now`` reaches 404 (4,500 modulo 4,096) it moves on to 904.

@@ -15,7 +15,7 @@ GROUP_ROWS = 90
 BANKS = 8
 WORDS = 225
 REGION_GRID = {16: (4, 4), 32: (8, 4), 48: (8, 6)}
-REGIONS = 32
+REGIONS = 16
 
 # Word types
 PIXEL = 0
@@ -529,6 +529,7 @@ OP_EXACT_MARK = 15  # model only, never written
 
 FLAG_TIMED = 1 << 88
 FLAG_ATTACHED = 1 << 89
+FLAG_LATENCY = 1 << 90  # an event with its exact latency in bits 71:64
 
 EXPECT_PASS = 1 << 0
 EXPECT_SUPPRESS = 1 << 1
@@ -553,9 +554,10 @@ class Record:
     expect: int = 0
     cycle: int = 0
     rule: int = 0
+    latency: int = 0
 
     def stimulus(self):
-        return (self.op << 124) | (self.argument << 96) | self.flags | self.payload
+        return (self.op << 124) | (self.argument << 96) | self.flags | (self.latency << 64) | self.payload
 
 
 @dataclass
@@ -576,12 +578,16 @@ class Case:
         return record
 
     def event(self, word, gap=0, estimate=None, timed=False, latency=False):
+        """latency: True for the unstalled six cycles, or the exact number of cycles to the evt_out edge"""
         if estimate is not None:
             quad, index, data = estimate
             self.add(Record(OP_ESTIMATE, payload=(1 << 81) | (quad << 79) | (index << 73) | data,
                             flags=FLAG_ATTACHED))
         record = Record(OP_EVENT, gap, word, FLAG_TIMED if timed else 0)
-        record.expect = EXPECT_LATENCY if latency else 0
+        record.expect = EXPECT_LATENCY if latency is True else 0
+        if latency is not True and latency:
+            record.flags |= FLAG_LATENCY
+            record.latency = latency
         return self.add(record)
 
     def pixel(self, gx, gy, polarity, tick, gap=0, dx=None, dy=None, **options):
@@ -914,8 +920,8 @@ def workload_case():
     lights = [
         Light(2, 200, 0.5, start + 37),
         Light(9, 130, 0.3, start + 11),
-        Light(20, 400, 0.25, start + 150),
-        Light(29, 100, 0.5, start + 60),
+        Light(12, 400, 0.25, start + 150),
+        Light(15, 100, 0.5, start + 60),
     ]
     global_light = Light(0, 300, 0.5, start + 5)
     for light in lights:
@@ -980,7 +986,7 @@ def single_bank_case():
     # A tick lasts 10,000 cycles here, as it does at 1 GHz. With every event on one bank the scrub can only take
     # bank cycles from the events, and a faster tick would make its share look far larger than it is.
     start = 40_000
-    case.estimate(12, static_estimate(0, 1, 0, 1, start + 1, start + 1))
+    case.estimate(4, static_estimate(0, 1, 0, 1, start + 1, start + 1))
     case.estimate(REGIONS, static_estimate(0, 1, 0, 1, start + 1, start + 1))
     case.drain()
     groups = [(gx, gy) for gx in range(0, GROUP_COLUMNS, 8) for gy in range(GROUP_ROWS)]
@@ -1006,16 +1012,16 @@ def flicker_case():
         Light(0, 1000, 0.5, 250),
         Light(5, 833, 0.5, 100),
         Light(10, 200, 0.25, 30),
-        Light(19, 100, 0.1, 7),
-        Light(27, 400, 0.75, 190),
-        Light(30, 2000, 0.5, 900),
+        Light(11, 100, 0.1, 7),
+        Light(13, 400, 0.75, 190),
+        Light(15, 2000, 0.5, 900),
     ]
     global_light = Light(14, 600, 0.4, 333)
     for light in lights + [global_light]:
         light.groups = rng.sample(region_groups(light.region), 6 if light.period >= 400 else 3)
 
     # Static entry with its ON edge just below the 12-bit wrap
-    static_region = 22
+    static_region = 6
     static_groups = rng.sample(region_groups(static_region), 8)
     for light in lights:
         case.estimate(light.region, light.estimate(start))
@@ -1096,7 +1102,7 @@ def ageing_case():
 
     # One probe per age, banks in turn, and a partner in another slot of the same word
     probes = {}
-    others = region_groups(17) + region_groups(26)
+    others = region_groups(1) + region_groups(3)
     for number, age in enumerate(ages):
         pool = region_groups(lamp_region) if age == 4596 else others
         while True:
@@ -1590,7 +1596,7 @@ def backpressure_case():
     case.reset(8, quad=2)
     case.drain()
     start = 3000
-    lights = [Light(3, 200, 0.5, start + 10), Light(21, 300, 0.3, start + 40)]
+    lights = [Light(3, 200, 0.5, start + 10), Light(7, 300, 0.3, start + 40)]
     for light in lights:
         light.groups = rng.sample(region_groups(light.region), 10)
         case.estimate(light.region, light.estimate(start))
@@ -1717,8 +1723,88 @@ def random_reset_case():
     return case
 
 
+def pipeline_case():
+    case = Case("pipeline", 0, seed=1111)
+
+    def trace(rows):
+        """One run of a bank pipeline model trace: rows of (edge, x, polarity, tick), x None for a time-base word,
+        with edges counted from the first event and every word taken in the cycle it is offered."""
+        case.reset(8, quad=0)
+        case.drain()
+        case.exact_samples(True)
+        case.time_base(100)
+        last = -41
+        for edge, x, polarity, tick in rows:
+            word = other_word(TIME_BASE, tick) if x is None else pixel_word(tick, x, 0, polarity)
+            case.event(word, gap=edge - last - 1, timed=True)
+            last = edge
+        case.drain()
+        case.exact_samples(False)
+
+    # Bank 3, word 1, slot 0 is pixel x 268; word 0, slots 0 and 1 are x 12 and x 44. After the time-base word of
+    # tick 100 the scrub visits word 0 of every bank, so its next visits go to word 1.
+    repeat_runs = [
+        [(0, 12, 1, 100), (1, 12, 0, 101)],
+        [(0, 12, 1, 100), (1, 44, 1, 100), (20, 12, 0, 101)],
+    ]
+    previous_word_runs = [
+        [(0, 268, 1, 104), (30, 268, 0, 105)],
+        [(0, 12, 1, 100), (2, 12, 0, 101)],
+        [(0, 12, 1, 100), (2, 44, 1, 100), (20, 12, 0, 101)],
+    ]
+    r_bypass_runs = [
+        [(0, 268, 1, 103), (3, None, 0, 104), (40, 268, 0, 105)],
+        [(0, 12, 1, 100), (4, 12, 0, 101)],
+        [(0, 12, 1, 100), (4, 44, 1, 100), (20, 12, 0, 101)],
+        [(0, 12, 1, 100), (5, 12, 0, 101)],
+        [(0, 12, 1, 100), (5, 44, 1, 100), (20, 12, 0, 101)],
+    ]
+
+    # The visit beside an event read of model_visit_read.txt is run a of model_previous_word.txt
+    for rows in repeat_runs + previous_word_runs + r_bypass_runs:
+        trace(rows)
+
+    # Forced scrub visit against a stream on one bank, with the evt_out edge of each event fixed. E1 starts a
+    # four-tick period and E2 to E4 belong to its last tick, so the visit of their bank is forced as soon as it is
+    # pending. Edges count from E1's acceptance:
+    #
+    #   edge  bank inputs  in D  buffer after the edge
+    #   2     E1 read      E2    -
+    #   3     idle         E2    -          the visit waits for E1's read to leave the inputs
+    #   4     visit read   E2    -          the bank is closed until this read is one edge past
+    #   5     idle         E2    -          E2 issues
+    #   6     E2 read      E3    E1         full, because the visit's word in R counts and nothing is written
+    #   7     E1 write     E3    E1, visit  E3 issues
+    #   8     E3 read      E4    visit      E4 issues
+    #   9     E4 read      -     visit
+    #
+    # An event that issues in the cycle after edge i reaches evt_out at edge i + 5, so the latencies are 6, 9, 10
+    # and 10. Without the visit's word in the full flag, E3 would issue a cycle early.
+    case.reset(8, quad=0)
+    case.drain()
+    case.time_base(100)
+    case.idle(40)
+    stream = []
+    tick = 104
+    for bank in range(BANKS):
+        groups = [group_at(bank, 20 + 4 * bank + n, 0) for n in range(4)]
+        for group, at, latency in zip(groups, (tick, tick + 3, tick + 3, tick + 3), (6, 9, 10, 10)):
+            case.pixel(*group, 1, at, timed=True, latency=latency)
+        case.drain()
+        stream += groups
+        tick += 4
+
+    # Probes of every entry written around the visits
+    case.exact_samples(True)
+    for group in stream:
+        case.pixel(*group, 0, tick + 50, gap=8)
+    case.drain()
+    case.exact_samples(False)
+    return case
+
+
 CASES = [workload_case, single_bank_case, flicker_case, ageing_case, hazards_case, routing_case, config_case,
-         backpressure_case, reset_case, random_reset_case]
+         backpressure_case, reset_case, random_reset_case, pipeline_case]
 
 OP_NAMES = {OP_END: "end", OP_EVENT: "event", OP_ESTIMATE: "estimate", OP_IDLE: "idle", OP_DRAIN: "drain",
             OP_CONFIG: "config", OP_READY: "ready", OP_RESET: "reset", OP_SCAN: "scan", OP_MEASURE: "measure",
@@ -1740,6 +1826,8 @@ def describe(case, quad):
                 text += (f" group {group} bank {bank} word {address} slot {slot} region {region_of(*group)}"
                          f" polarity {word_polarity(word)} rule {record.rule}")
             text += " pass" if record.expect & EXPECT_PASS else " suppress"
+            if record.flags & FLAG_LATENCY:
+                text += f" latency {record.latency}"
             if record.expect & EXPECT_MISROUTE:
                 text += " misrouted"
             if record.expect & EXPECT_CANDIDATE:

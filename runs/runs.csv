@@ -11,3 +11,4 @@ top_05_quad_pin_slew,aff_top,3_place,-3.2,-6.1,-9.9,0 (scratch global route),not
 top_06_quad_outline,aff_top,3_place,20.5,0.0,-10.1,0 (scratch global route),not run,137236,29958,quadrant views of the 215.73 x 150.12 outline; worst path a pass-through output behind an unmoved inverter
 top_07_passthrough_cones,aff_top,3_place,77.6,0.0,-9.9,not run,not run,137234,29949,evt_out_ready into u_quad0 and u_quad1; flow view -155.0 (scan_en into u_quad1)
 top_08_supply_connect,aff_top,3_place,77.6,0.0,-9.9,not run,not run,137234,29949,supplies joined after placement (7460 open before); signoff early PARTIAL with nothing failed
+quad_05_regions16,aff_quad,3_place,53.6,0.0,-8.0,not run,not run,16192,35975,REGIONS 16; outline 215.73 x 143.64 from its synthesis; X loop 137.5; SLVT 15.6%; spares 2.8%; all checks pass

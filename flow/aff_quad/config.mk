@@ -32,8 +32,8 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ADDER_MAP_FILE =
 
 # Floorplan
-export DIE_AREA = 0 0 215.73 150.12
-export CORE_AREA = 1.08 1.08 214.65 149.04
+export DIE_AREA = 0 0 215.73 143.64
+export CORE_AREA = 1.08 1.08 214.65 142.56
 export MACRO_PLACEMENT_TCL = $(AFF_SCRIPTS)/quad_macros.tcl
 export POST_MACRO_PLACE_TCL = $(AFF_SCRIPTS)/quad_keepouts.tcl
 export MACRO_PLACE_HALO = 1.08 1.08

@@ -5,7 +5,7 @@
 // misrouted events take the same stages without a bank access. The ageing scrub runs in each bank slice on
 // cycles its bank has free.
 module aff_quad #(
-  parameter int REGIONS = 32
+  parameter int REGIONS = 16
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -1,6 +1,6 @@
 // AFF top level with the four quadrants and their shared units
 module aff_top #(
-  parameter int REGIONS = 32
+  parameter int REGIONS = 16
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -193,7 +193,9 @@ module aff_top #(
   logic [31:0]      estimator_read_data;
 
   // Resets
-  aff_reset u_clk_reset (
+  aff_reset #(
+    .LOGIC_DELAY (2)
+  ) u_clk_reset (
     .clk          (clk),
     .reset_n_port (rst_n),
     .scan_mode    (scan_mode),
