@@ -197,3 +197,13 @@ quadrant or the top testbench, and runs of the flow by their names in the run ta
        The AXI ready signals are then low before the ``clk`` logic enters reset.
      - AXI handshake model, top ``test=resets`` and ``test=reset_transfer``
      - open
+   * - C8
+     - A read address is taken together with a write address whose data has not come, and ``rst_n`` is asserted.
+       The slave ended a held read at ``clk_ready`` low only when no write half was held, so after the clear the
+       write completed and the read was served with OKAY, against the rule that a transfer accepted before a
+       ``clk`` reset is answered with SLVERR.
+     - minor
+     - A held read is ended with SLVERR whenever ``clk_ready`` is low and no request is in flight, one edge after a
+       write's own abort if both are held.
+     - AXI handshake model (the variant without the abort of held transfers fails)
+     - open

@@ -32,14 +32,14 @@ counterexample traces of the variants, are in ``build/model``.
      - 75 s
      - no error
    * - ``model/axi_handshake.m``
-     - 109 bits
-     - 49,834
-     - 163,142
-     - 12 s
+     - 121 bits
+     - 162,126
+     - 592,094
+     - 48 s
      - no error
 
-A whole ``make model`` with the seven variants took 2 minutes 16 seconds, on a machine shared with other jobs
-(load about 3 on 15 cores). The run time grows with the load, and the bank pipeline model is the one to cut down
+A whole ``make model`` with the nine variants took about 3 minutes on a machine shared with other jobs (load 8
+to 12 on 15 cores). In that run the bank pipeline model took 69 s. The run time grows with the load, and the bank pipeline model is the one to cut down
 further if ``make model`` ever runs past five minutes.
 
 Bank pipeline
@@ -233,17 +233,25 @@ AXI handshake
 -------------
 
 This model has one rule per ``clk`` edge, and every other edge is also an ``axi_aclk`` edge. Each domain has its
-reset pipeline as in ``aff_reset`` (two synchronizer flops, the logic stage and the ready stage). The ``clk`` side
-is ``aff_registers`` (idle, execute, wait for memory, acknowledge, the memory clear and ``clk_ready``), and the AXI
-side is ``aff_axi_slave`` (held address and data halves, ``req_valid``, the responses and the ready flops). An AXI
-master opens at most one write and one read at a time. It offers the address and data of a write in either order
-or together, and ``bready`` and ``rready`` are free. A memory window access waits any number of cycles. Each reset
-port may fall and rise at any edge of its clock, but stays low for at least four cycles of it. The model starts with
-both resets low and the synchronizer flops in any state, which gives 16 start states.
+reset pipeline as in ``aff_reset``: two synchronizer flops, the ``LOGIC_DELAY`` flops (two in the ``clk`` domain,
+none in the AXI domain), the unit's leaf, which is the logic reset, and the ready stage. The ``clk`` side is
+``aff_registers`` (idle, execute, wait for memory, acknowledge, the memory clear and ``clk_ready``), and the AXI
+side is ``aff_axi_slave`` (held address and data halves, ``req_valid``, the responses, the abort of held transfers
+and the ready flops). An AXI master opens at most one write and one read at a time. It offers the address and data
+of a write in either order or together, and ``bready`` and ``rready`` are free. A memory window access waits any
+number of cycles. Each reset port may fall and rise at any edge of its clock, but stays low for at least four
+cycles of it. The model starts with both resets low and the synchronizer flops in any state, which gives 16 start
+states.
+
+In the ``clk`` domain the ready reset and the logic reset are therefore separate events. For an ``rst_n``
+assertion whose first low sample is edge 1, ``clk_ready`` falls at edge 3 and the ``clk`` logic is in reset from
+edge 6. On release the logic leaves reset at edge 6 and ``clk_ready`` can rise only after the memory clear.
 
 Each copy of a request (in the slave, on ``req_valid``, on the ``clk`` side and in ``ack``) carries a ghost flag that
 says whether it belongs to the master's newest transfer of its kind. The model also records whether the newest
-write has been made on the ``clk`` side and whether a ``clk`` reset has undone it since.
+write has been made on the ``clk`` side, whether a ``clk`` reset has undone it since, and whether a ``clk`` logic
+reset has come after the newest transfer of each kind was accepted (a write is accepted once both halves are
+taken).
 
 .. list-table::
    :header-rows: 1
@@ -252,6 +260,8 @@ write has been made on the ``clk`` side and whether a ``clk`` reset has undone i
      - Failure message
    * - No transfer is taken while the slave's logic is in reset.
      - AXI transfer taken while the slave is in reset
+   * - No transfer is taken while the ``clk`` logic behind the slave is in reset.
+     - AXI transfer taken while the clk logic is in reset
    * - The master sees a response only for an open transfer, and only for its newest one.
      - write (read) response without an open write (read), ... for an older write (read)
    * - The slave takes an acknowledgement only for the request it holds.
@@ -262,12 +272,14 @@ write has been made on the ``clk`` side and whether a ``clk`` reset has undone i
        ``clk`` reset undoes it.
      - OKAY for a write that is not in effect, OKAY for a read that was not made, SLVERR for a write that stays in
        effect
-   * - The slave starts a write only with both halves from one write.
+   * - No transfer accepted before a ``clk`` logic reset is answered with OKAY after it.
+     - OKAY for a write (read) accepted before a clk reset
+   * - The slave starts or ends a write only with both halves from one write.
      - write made of halves of two writes
    * - Once the resets stop, every open transfer finishes and the slave is ready for a new one.
      - liveness property
 
-The last check is a liveness property. A rule that can fire in any state stops all further resets, and from every
+The liveness property is checked with a rule that can fire in any state and stops all further resets. From every
 state rumur must find a way to a state with no open transfer and ``awready`` and ``arready`` high.
 
 What it leaves out
@@ -278,6 +290,11 @@ What it leaves out
 * The length of the memory clear, which is two cycles instead of 256.
 * More than one open transfer of each kind, which the slave would hold back with its ready outputs anyway.
 * Reset pulses shorter than the minimum of the Interface chapter, and scan mode.
+* Power-up values of the ``LOGIC_DELAY`` flops. They start set, as after a long reset, while the synchronizer flops
+  start in any state.
+
+The delay flops, the abort of held transfers and the new checks raised the state count from 49,834 to 162,126.
+Almost all of the run time goes into the liveness property, since the states themselves are found in about 4 s.
 
 What it found
 ~~~~~~~~~~~~~
@@ -300,15 +317,48 @@ What it found
      - ``axi_aresetn`` cuts a memory window read that the ``clk`` side is still waiting for. A new read after the
        reset gets the acknowledgement of the old one.
      - ``tests/cases/model_axi_idle_wait.txt``
+   * - ``CLK_LOGIC_DELAY`` = 0 (the ``clk`` logic in reset from edge 4, as before the change)
+     - ``arready`` rises at edge 2 of an ``rst_n`` assertion, ``clk_ready`` falls at edge 3, and the read is taken at
+       edge 4, at which the ``clk`` logic is already in reset.
+     - ``tests/cases/model_axi_no_logic_delay.txt``
+   * - ``ABORT_HELD`` = 0 (a held transfer waits for the ``clk`` side instead of getting SLVERR)
+     - A read taken at edge 4 of an ``rst_n`` assertion waits in the slave through the reset and the memory clear, and
+       is then answered with OKAY. Some runs show the same with a write.
+     - ``tests/cases/model_axi_no_abort.txt``
 
-Four cycles is therefore the shortest ``axi_aresetn`` that works, which is the minimum of the Interface chapter.
-For ``rst_n`` the handshake needs no minimum: with pulses from one cycle the model finds no error (85,012 states).
-Two gates in the RTL turned out to be redundant on their own. Without ``clk_idle`` in the slave's start condition,
-or without ``clk_ready`` in the ``clk`` side's take condition, the model finds no error, because the ready flops
-already wait for ``clk_idle`` and the slave never raises a request while ``clk_ready`` is low.
+Without ``SLVERR_ON_RESET`` the model sometimes stops at an OKAY for a transfer accepted before the reset instead,
+because rumur's four threads do not always report the same error first. ``make model`` therefore looks for the
+expected message only where one check alone can catch the fault.
 
-A probe that treats a transfer taken while the ``clk`` logic is in reset as an error shows that the AXI ready
-outputs do not follow the edge table of the Interface chapter. ``clk_ready`` falls at edge 3 of ``rst_n``, and the
-slave sees it at its next ``axi_aclk`` edge, so the ready outputs fall after edge 4 or 5 instead of edge 3. In the
-probe's trace a read is taken at edge 4, while the ``clk`` logic is already in reset. Such a transfer waits in the
-slave and is answered with OKAY after the memory clear, which the model checks, so only the edge table is wrong.
+A probe of the model showed that the ``clk`` logic entered reset too early for the AXI port. Before the change the
+``clk`` logic was in reset from edge 4 of an ``rst_n`` assertion, like the AXI slave for ``axi_aresetn``. The slave
+sees ``clk_ready`` only at its next ``axi_aclk`` edge, edge 4 or 5, so its ready outputs were still high at edge 4,
+and the probe's trace took a read there while the ``clk`` logic was already in reset. The RTL now puts two flops
+(``LOGIC_DELAY`` = 2) between the synchronizer and the ``clk`` leaves, and the check is part of the model. With a
+delay of one edge the model still fails, with a transfer taken at edge 5 (8,648 states), so two is the smallest
+delay that works.
+
+For ``rst_n`` the handshake needs no minimum. With pulses from one cycle the model finds no error (690,172 states in
+207 s). The same probe, with an invariant on ``clk_ready``, showed that a pulse of one or two cycles left a gap in
+the ``clk`` ready reset, because the ready stage followed the synchronizer while the logic reset came two edges
+later: after a one-cycle pulse at the end of a memory clear, ``clk_ready`` rose at edge 5 and the ``clk`` logic
+entered reset at edge 6. Every flop of the reset pipeline now joins the ready reset, in the RTL and in the model,
+which closes the gap. Four cycles is the shortest ``axi_aresetn`` that works, which is the minimum of the Interface
+chapter.
+
+Two gates in the RTL turned out to be redundant on their own. Without ``clk_idle`` in the slave's start condition
+the model finds no error in the same 157,046 states, and without ``clk_ready`` in the ``clk`` side's take condition
+it finds none in 127,850 states. The ready flops already wait for ``clk_idle``, and the slave never raises a request
+while ``clk_ready`` is low.
+
+Read behind a write
+~~~~~~~~~~~~~~~~~~~
+
+Taking out an exemption from the OKAY check showed a read that was carried out after an ``rst_n`` reset although
+it was accepted before it (``tests/cases/model_axi_read_behind_write.txt``). The master offers the address of a
+write together with a read, and both are taken, but the write's data has not come yet. ``aff_axi_slave`` ended a
+held read with SLVERR only when it held no half of a write, and a write only when it held both halves, so when
+``clk_ready`` fell it ended neither. After the memory clear the data came, the write was served, and then the read
+got OKAY with data read after the reset. The slave now ends a held read whenever ``clk_ready`` is low and no
+request is in flight, one edge after a write's own abort if both are held, and the model passes with the check
+in full (162,126 states).

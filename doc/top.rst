@@ -62,8 +62,8 @@ unit, the estimator with its two update units, resets about 1,300 of the top's 4
 Synthesis would merge the leaves into one register because they all sample the same net. The leaf module
 therefore carries ``keep_hierarchy``.
 
-Inside ``aff_reset`` one more flop gives a private copy of *s3*. A fourth flop *s4* is set whenever *s2* is and
-otherwise follows *s3*, and *s2* or *s4* resets the ready outputs and the flag that tells the other domain this
+Inside ``aff_reset`` one more flop gives a private copy of *s3*, and a fourth flop *s4* follows it. Any of *s2*,
+*s3* and *s4* (and the delay flops below) resets the ready outputs and the flag that tells the other domain this
 one is available. The ready reset therefore covers the logic reset with one edge to spare at each end, even for a
 pulse of one cycle. Counted in edges of the domain's clock from the first edge that samples the port:
 

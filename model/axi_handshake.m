@@ -9,22 +9,27 @@ const
   CLK_MIN_RESET: 4;
   AXI_MIN_RESET: 4;
   LONGEST_COUNT: 4;
+  CLK_LOGIC_DELAY: 2;
   SLVERR_ON_RESET: 1;
+  ABORT_HELD: 1;
   WAIT_FOR_IDLE: 1;
   CLEAR_CYCLES: 2;
 
 type
   ResetLength: 0..LONGEST_COUNT;
+  DelayLength: 0..2;
   ClearCount: 0..CLEAR_CYCLES;
   Phase: enum { IDLE, EXECUTE, WAIT_MEMORY, ACKNOWLEDGE };
   WriteOffer: enum { NO_HALF, ADDRESS_HALF, DATA_HALF, BOTH_HALVES };
 
-  -- two flops of aff_sync, then the logic and ready stages of aff_reset
+  -- two flops of aff_sync, the LOGIC_DELAY flops, then the leaf (logic stage)
+  -- and the ready stage of aff_reset
   ResetPipe: record
     port_low: boolean;
     length: ResetLength;
     first: boolean;
     sync: boolean;
+    delay: array [1..2] of boolean;
     logic_stage: boolean;
     ready_stage: boolean;
   end;
@@ -87,6 +92,10 @@ var
   write_live: boolean;
   read_performed: boolean;
 
+  -- the master's newest transfer was accepted before a clk logic reset
+  write_cut: boolean;
+  read_cut: boolean;
+
 -- Reset pipeline
 
 function logic_reset(pipe: ResetPipe): boolean;
@@ -94,22 +103,45 @@ begin
   return pipe.logic_stage;
 end;
 
-function ready_reset(pipe: ResetPipe): boolean;
+-- Every stage of the pipeline joins the ready reset
+function ready_reset(pipe: ResetPipe; logic_delay: DelayLength): boolean;
 begin
-  return pipe.sync | pipe.ready_stage;
+  return pipe.sync
+         | (logic_delay >= 1 & pipe.delay[1])
+         | (logic_delay = 2 & pipe.delay[2])
+         | pipe.logic_stage
+         | pipe.ready_stage;
 end;
 
-procedure step_reset(var pipe: ResetPipe; port_low: boolean);
+function early_reset(pipe: ResetPipe; logic_delay: DelayLength): boolean;
+begin
+  if logic_delay = 0 then
+    return pipe.sync;
+  end;
+  return pipe.delay[logic_delay];
+end;
+
+-- A logic reset is on its way or acting
+function reset_coming(pipe: ResetPipe): boolean;
+begin
+  return pipe.sync | pipe.delay[1] | pipe.delay[2] | pipe.logic_stage;
+end;
+
+procedure step_reset(var pipe: ResetPipe; port_low: boolean; logic_delay: DelayLength);
 var
   sync: boolean;
+  early: boolean;
   logic_stage: boolean;
 begin
   sync := pipe.sync;
+  early := early_reset(pipe, logic_delay);
   logic_stage := pipe.logic_stage;
   pipe.sync := pipe.first;
   pipe.first := port_low;
-  pipe.logic_stage := sync;
-  pipe.ready_stage := sync | logic_stage;
+  if logic_delay = 2 then pipe.delay[2] := pipe.delay[1]; end;
+  if logic_delay >= 1 then pipe.delay[1] := sync; end;
+  pipe.logic_stage := early;
+  pipe.ready_stage := logic_stage;
   if port_low then
     if pipe.length < LONGEST_COUNT then pipe.length := pipe.length + 1; end;
   else
@@ -190,8 +222,17 @@ var
 
   slave_error: boolean;
   finish: boolean;
+  write_pending: boolean;
+  read_pending: boolean;
   start_write: boolean;
   start_read: boolean;
+  abort_write: boolean;
+  abort_read: boolean;
+  respond_write: boolean;
+  respond_read: boolean;
+  write_error: boolean;
+  read_error: boolean;
+  newest: boolean;
   n_write_address_held: boolean;
   n_write_data_held: boolean;
   n_read_address_held: boolean;
@@ -226,7 +267,7 @@ begin
     end;
   end;
 
-  if ready_reset(clk_reset) then
+  if ready_reset(clk_reset, CLK_LOGIC_DELAY) then
     n_clk_ready := false;
   else
     n_clk_ready := !clear_pending & !clear_active;
@@ -286,9 +327,26 @@ begin
   if phase_axi then
     slave_error := req_valid & !clk_ready & SLVERR_ON_RESET = 1;
     finish := req_valid & (ack | slave_error);
-    start_write := !req_valid & clk_ready & idle_seen() & write_address_held & write_data_held & !bvalid;
-    start_read := !req_valid & clk_ready & idle_seen() & read_address_held
-                  & !write_address_held & !write_data_held & !rvalid;
+    write_pending := !req_valid & write_address_held & write_data_held & !bvalid;
+    read_pending := !req_valid & read_address_held & !write_address_held & !write_data_held & !rvalid;
+    start_write := write_pending & clk_ready & idle_seen();
+    start_read := read_pending & clk_ready & idle_seen();
+    abort_write := write_pending & !clk_ready & ABORT_HELD = 1;
+    -- A held read ends even behind a write half, one edge after the write's own abort
+    abort_read := !req_valid & read_address_held & !rvalid & !clk_ready & !abort_write & ABORT_HELD = 1;
+    respond_write := abort_write;
+    respond_read := abort_read;
+    newest := false;
+    if finish then
+      if req.write then respond_write := true; else respond_read := true; end;
+      newest := !req.old;
+    elsif abort_write then
+      newest := !held_address_old;
+    elsif abort_read then
+      newest := !held_read_old;
+    end;
+    write_error := slave_error | abort_write;
+    read_error := slave_error | abort_read;
 
     address_handshake := awvalid & awready;
     data_handshake := wvalid & wready;
@@ -299,6 +357,7 @@ begin
     -- checks on what the slave sees and sends at this edge
     if address_handshake | data_handshake | read_handshake then
       assert !logic_reset(axi_reset) "AXI transfer taken while the slave is in reset";
+      assert !logic_reset(clk_reset) "AXI transfer taken while the clk logic is in reset";
     end;
     if !axi_port_low then
       if bvalid then
@@ -310,23 +369,24 @@ begin
         assert !r_old "read response for an older read";
       end;
     end;
-    if start_write then
+    if start_write | abort_write then
       assert held_address_old = held_data_old "write made of halves of two writes";
     end;
     if finish & !slave_error then
       assert !isundefined(ack_ghost.write) "acknowledgement without a request";
       assert ack_ghost = req "acknowledgement for another request";
     end;
-    if finish & !req.old then
-      if req.write then
-        if slave_error then
-          assert !write_live | clk_reset.sync | clk_reset.logic_stage
-            "SLVERR for a write that stays in effect";
+    if newest then
+      if respond_write then
+        if write_error then
+          assert !write_live | reset_coming(clk_reset) "SLVERR for a write that stays in effect";
         else
           assert write_performed & write_live "OKAY for a write that is not in effect";
+          assert !write_cut "OKAY for a write accepted before a clk reset";
         end;
-      elsif !slave_error then
+      elsif !read_error then
         assert read_performed "OKAY for a read that was not made";
+        assert !read_cut "OKAY for a read accepted before a clk reset";
       end;
     end;
 
@@ -339,16 +399,17 @@ begin
     n_rvalid := rvalid & !rready;
     if finish then
       n_req_valid := false;
-      if req.write then
-        n_write_address_held := false;
-        n_write_data_held := false;
-        n_bvalid := true;
-      else
-        n_read_address_held := false;
-        n_rvalid := true;
-      end;
     elsif start_write | start_read then
       n_req_valid := true;
+    end;
+    if respond_write then
+      n_write_address_held := false;
+      n_write_data_held := false;
+      n_bvalid := true;
+    end;
+    if respond_read then
+      n_read_address_held := false;
+      n_rvalid := true;
     end;
     busy := n_req_valid | n_bvalid | n_rvalid | !clk_ready | !idle_seen();
 
@@ -389,17 +450,18 @@ begin
       if address_handshake then held_address_old := false; end;
       if data_handshake then held_data_old := false; end;
       if read_handshake then held_read_old := false; end;
+      if respond_write then
+        bresp_error := write_error;
+        b_old := !newest;
+        undefine held_address_old;
+        undefine held_data_old;
+      end;
+      if respond_read then
+        rresp_error := read_error;
+        r_old := !newest;
+        undefine held_read_old;
+      end;
       if finish then
-        if req.write then
-          bresp_error := slave_error;
-          b_old := req.old;
-          undefine held_address_old;
-          undefine held_data_old;
-        else
-          rresp_error := slave_error;
-          r_old := req.old;
-          undefine held_read_old;
-        end;
         undefine req;
       elsif start_write then
         req.write := true;
@@ -426,7 +488,7 @@ begin
       end;
     end;
 
-    if ready_reset(axi_reset) then
+    if ready_reset(axi_reset, 0) then
       awready := false;
       wready := false;
       arready := false;
@@ -450,7 +512,7 @@ begin
       if read_start then arvalid := true; end;
     end;
 
-    step_reset(axi_reset, axi_port_low);
+    step_reset(axi_reset, axi_port_low, 0);
   end;
 
   -- effects of the clk side at this edge, then the master's new transfers
@@ -467,6 +529,10 @@ begin
   end;
   if logic_reset(clk_reset) then
     write_live := false;
+    if write_waiting() then write_cut := true; end;
+    if read_open & !arvalid then
+      read_cut := true;
+    end;
   end;
   if n_phase = EXECUTE & phase = IDLE then
     req_taken := true;
@@ -475,6 +541,7 @@ begin
   if new_write then
     write_performed := false;
     write_live := false;
+    write_cut := false;
     age_flag(held_address_old);
     age_flag(held_data_old);
     age_flag(b_old);
@@ -485,6 +552,7 @@ begin
   if phase_axi & !axi_port_low & read_start then
     read_open := true;
     read_performed := false;
+    read_cut := false;
     age_flag(held_read_old);
     age_flag(r_old);
     age_read(req);
@@ -500,7 +568,7 @@ begin
   request := n_request;
   ack := n_ack;
   ack_ghost := n_ack_ghost;
-  step_reset(clk_reset, clk_port_low);
+  step_reset(clk_reset, clk_port_low, CLK_LOGIC_DELAY);
 
   phase_axi := !phase_axi;
 end;
@@ -539,12 +607,16 @@ ruleset clk_first: boolean; clk_sync: boolean; axi_first: boolean; axi_sync: boo
     clk_reset.length := LONGEST_COUNT;
     clk_reset.first := clk_first;
     clk_reset.sync := clk_sync;
+    clk_reset.delay[1] := CLK_LOGIC_DELAY >= 1;
+    clk_reset.delay[2] := CLK_LOGIC_DELAY = 2;
     clk_reset.logic_stage := true;
     clk_reset.ready_stage := true;
     axi_reset.port_low := true;
     axi_reset.length := LONGEST_COUNT;
     axi_reset.first := axi_first;
     axi_reset.sync := axi_sync;
+    axi_reset.delay[1] := false;
+    axi_reset.delay[2] := false;
     axi_reset.logic_stage := true;
     axi_reset.ready_stage := true;
 
@@ -587,6 +659,8 @@ ruleset clk_first: boolean; clk_sync: boolean; axi_first: boolean; axi_sync: boo
     write_performed := false;
     write_live := false;
     read_performed := false;
+    write_cut := false;
+    read_cut := false;
   end;
 end;
 

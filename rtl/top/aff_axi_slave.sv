@@ -79,7 +79,8 @@ module aff_axi_slave (
   assign start_write = write_waiting & clk_ready & clk_idle;
   assign start_read = read_waiting & clk_ready & clk_idle;
   assign abort_write = write_waiting & ~clk_ready;
-  assign abort_read = read_waiting & ~clk_ready;
+  // A held read ends even behind a held write half, one edge after the write's own abort
+  assign abort_read = ~req_valid & read_address_held & ~s_axi_rvalid & ~clk_ready & ~abort_write;
   assign respond_write = (finish & req_write) | abort_write;
   assign respond_read = (finish & ~req_write) | abort_read;
 

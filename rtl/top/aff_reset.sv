@@ -37,19 +37,16 @@ module aff_reset #(
   assign early_reset = delay_reset[LOGIC_DELAY];
 
   // The unit leaves register early_reset once more, like stage3_reset here.
-  // The ready flops are held one stage longer on release.
+  // The ready flops are held one stage longer on release. Every stage joins
+  // the ready reset, so that even a pulse of one cycle leaves no gap in it.
   always_ff @(posedge clk) begin
     stage3_reset <= early_reset;
   end
 
   always_ff @(posedge clk) begin
-    if (sync_reset) begin
-      stage4_reset <= 1'b1;
-    end else begin
-      stage4_reset <= stage3_reset;
-    end
+    stage4_reset <= stage3_reset;
   end
 
-  assign ready_reset = scan_mode ? ~reset_n_port : (sync_reset | stage4_reset);
+  assign ready_reset = scan_mode ? ~reset_n_port : (|delay_reset | stage3_reset | stage4_reset);
 
 endmodule
