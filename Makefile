@@ -44,3 +44,4 @@ ci:
 include model/Makefile.inc
 include flow/Makefile.inc
 include flow/top.mk
+include flow/checks.mk
