@@ -10,7 +10,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 20,
-    "plusargs": ["+test=workload", "+test=single_bank", "+test=flicker", "+test=ageing", "+test=hazards", "+test=routing", "+test=config", "+test=backpressure", "+test=reset", "+test=random_reset"]
+    "plusargs": ["+test=workload", "+test=single_bank", "+test=flicker", "+test=ageing", "+test=hazards", "+test=routing", "+test=config", "+test=backpressure", "+test=reset", "+test=random_reset", "+test=directed"]
   },
   "spec": "doc/specification.rst",
   "model": "model/aff_model.py",

@@ -510,8 +510,8 @@ class Top:
 # Bench records
 #
 # A stimulus line is 128 bits: opcode 127:124, argument 123:96, flags 95:88 and a payload in 81:0 (an event word
-# in 63:0, or an estimate write with quad 80:79, index 78:73 and data 72:0). An expectation line is 48 bits and
-# belongs to the stimulus line of the same number.
+# in 63:0 with an exact latency in 71:64, or an estimate write with quad 80:79, index 78:73 and data 72:0). An
+# expectation line is 48 bits and belongs to the stimulus line of the same number.
 
 OP_END = 0
 OP_EVENT = 1
@@ -529,7 +529,7 @@ OP_EXACT_MARK = 15  # model only, never written
 
 FLAG_TIMED = 1 << 88
 FLAG_ATTACHED = 1 << 89
-FLAG_LATENCY = 1 << 90  # an event with its exact latency in bits 71:64
+FLAG_LATENCY = 1 << 90
 
 EXPECT_PASS = 1 << 0
 EXPECT_SUPPRESS = 1 << 1
@@ -1723,8 +1723,8 @@ def random_reset_case():
     return case
 
 
-def pipeline_case():
-    case = Case("pipeline", 0, seed=1111)
+def directed_case():
+    case = Case("directed", 0, seed=1111)
 
     def trace(rows):
         """One run of a bank pipeline model trace: rows of (edge, x, polarity, tick), x None for a time-base word,
@@ -1734,8 +1734,8 @@ def pipeline_case():
         case.exact_samples(True)
         case.time_base(100)
         last = -41
-        for edge, x, polarity, tick in rows:
-            word = other_word(TIME_BASE, tick) if x is None else pixel_word(tick, x, 0, polarity)
+        for edge, x, polarity, at in rows:
+            word = other_word(TIME_BASE, at) if x is None else pixel_word(at, x, 0, polarity)
             case.event(word, gap=edge - last - 1, timed=True)
             last = edge
         case.drain()
@@ -1794,17 +1794,165 @@ def pipeline_case():
         stream += groups
         tick += 4
 
+    # A forced visit followed right behind by an event read. The first event starts a period and the two time-base
+    # words begin its last tick, which forces the visit. The second event starts the next period and reads right
+    # behind the visit. If it reads another word, the visit is kept and counts for the new period as well, and the
+    # third event, of the new period's last tick, finds the visit's read already past the bank. Every word then has
+    # the unstalled latency. If it reads the visit's word, the visit is dropped and forced again with the third
+    # event, which waits three cycles as E2 does above. Round n visits word 9 + n.
+    for number in range(2 * BANKS):
+        bank = number // 2
+        groups = [group_at(bank, 60 + 3 * number + n, 1) for n in range(3)]
+        if number % 2:
+            groups[1] = group_at(bank, 9 + number, 5)
+        case.pixel(*groups[0], 1, tick, timed=True, latency=True)
+        case.time_base(tick + 3, timed=True, latency=True)
+        case.time_base(tick + 3, timed=True, latency=True)
+        case.pixel(*groups[1], 1, tick + 4, timed=True, latency=True)
+        case.pixel(*groups[2], 1, tick + 7, timed=True, latency=9 if number % 2 else True)
+        case.drain()
+        stream += groups
+        tick += 8
+
     # Probes of every entry written around the visits
     case.exact_samples(True)
     for group in stream:
         case.pixel(*group, 0, tick + 50, gap=8)
     case.drain()
     case.exact_samples(False)
+
+    # A free visit of word W and an event E of W whose read is two behind the visit's. E takes the cleaned word from
+    # the buffer and must replace the soft entry, which is otherwise written after E's word. F1 to F3 keep the bank
+    # inputs busy until E's word arrives, and E's word is written before F1's arrives, so the soft entry would
+    # stay. X, read before the visit, puts the soft entry into the other buffer entry. Time-base words fill the
+    # other cycles, and the visit of round n goes to word 2n + 1. A free visit never delays an event, and the soft
+    # entry is not counted in the full flag, so every word has the unstalled latency.
+    case.reset(8, quad=0)
+    case.drain()
+    case.time_base(100)
+    case.idle(40)
+    probed = []
+    tick = 104
+    for number in range(2 * BANKS):
+        bank = number // 2
+        if number:
+            case.time_base(tick - 4)
+            case.idle(40)
+        if number % 2:
+            x_group = group_at(bank, 100 + 4 * number, 6)
+            case.pixel(*x_group, 1, tick - 1, timed=True, latency=True)
+            probed.append(x_group)
+        e_group = group_at(bank, 2 * number + 1, 2)
+        f_groups = [group_at(bank, 101 + 4 * number + n, 6) for n in range(3)]
+        for _ in range(3):
+            case.time_base(tick, timed=True, latency=True)
+        case.pixel(*e_group, 1, tick, timed=True, latency=True)
+        case.time_base(tick, timed=True, latency=True)
+        for group in f_groups:
+            case.pixel(*group, 1, tick, timed=True, latency=True)
+        case.time_base(tick, timed=True, latency=True)
+        case.drain()
+        probed += [e_group] + f_groups
+        tick += 8
+    case.exact_samples(True)
+    for group in probed:
+        case.pixel(*group, 0, tick + 40, gap=8)
+    case.drain()
+    case.exact_samples(False)
+
+    # Words of the reserved types do not move the current tick. Here they carry a tick 3,500 ahead of the entries
+    # in word 1 of every bank, which the scrub visits next and would clear against that tick.
+    case.reset(8, quad=0)
+    case.drain()
+    case.time_base(100)
+    case.idle(40)
+    entries = [group_at(bank, 1, 3) for bank in range(BANKS)]
+    for group in entries:
+        case.pixel(*group, 1, 101)
+    case.event(other_word(2, 3601), gap=8)
+    case.event(other_word(3, 3601))
+    case.idle(40)
+    case.exact_samples(True)
+    for group in entries:
+        case.pixel(*group, 0, 150, gap=8)
+    case.drain()
+
+    # The global entry with bounds that match, first unlocked and then locked. Unlocked, every event passes and
+    # the repeat in the burst window finds the count still at 0.
+    case.config(phase_tol=2048)
+    groups = [group_at(bank, 60, 4) for bank in range(BANKS)]
+    tick = 200
+    for lock in (0, 1):
+        case.estimate(REGIONS, static_estimate(47, 53, 47, 53, lock=lock))
+        case.drain()
+        for polarity, offset in ((1, 0), (0, 50), (0, 52)):
+            for group in groups:
+                case.pixel(*group, polarity, tick + offset, gap=8)
+        case.drain()
+        tick += 200
+    case.exact_samples(False)
+
+    # Every bit of every table entry, both ways. Each round writes one field of all entries with a value of their
+    # own and probes it on both sides with a transition of each polarity: a low bound L at ages L - 1 and L, a high
+    # bound H at H and H + 1, and an edge E at a tick of E with no phase tolerance. The values are a pattern, its
+    # complement in 11 or 12 bits, and for the bounds one with bit 11 set, which only a bound stuck below 2,048 can
+    # match. The global entry is probed through groups of region 0 once that region is unlocked.
+    rng = case.random
+    pools = {region: rng.sample(region_groups(region), len(region_groups(region))) for region in range(REGIONS)}
+    case.reset(8, quad=0)
+    case.drain()
+    rounds = [("low", 0), ("low", 1), ("low", 2), ("high", 0), ("high", 1), ("high", 2), ("edge", 0), ("edge", 1)]
+    tick = 1000
+    for field, variant in rounds:
+        case.config(phase_tol=0 if field == "edge" else 2048)
+        for target in ("regions", "global"):
+            values = {}
+            for index in range(REGIONS + 1):
+                if field == "edge":
+                    pattern = (0x5A3 + 0x2C9 * index) % 4096
+                    value = pattern ^ 0xFFF if variant else pattern
+                    entry = static_estimate(0, 2047, 0, 2047, value, value)
+                else:
+                    pattern = (0x2B5 + 0x13D * index) % 0x7FD + 1
+                    value = 2048 + 5 * index + 3 if variant == 2 else (pattern ^ 0x7FF if variant else pattern)
+                    if field == "low":
+                        entry = static_estimate(value, 2047, value, 2047)
+                    else:
+                        entry = static_estimate(0, value, 0, value)
+                values[index] = value
+                case.estimate(index, entry)
+            if target == "global":
+                case.estimate(0, 0)
+            case.drain()
+
+            probes = []
+            owners = [(REGIONS, 0)] if target == "global" else [(region, region) for region in range(REGIONS)]
+            for index, region in owners:
+                value = values[index]
+                if field == "low":
+                    ages = [value - 2048] if value >= 2048 else [value - 1, value]
+                elif field == "high":
+                    ages = [2047] if value >= 2048 else [value, value + 1]
+                else:
+                    ages = [None]
+                for age in ages:
+                    for polarity in (1, 0):
+                        group = pools[region].pop()
+                        if age is None:
+                            at = tick + 10 + (value - tick - 10) % 4096
+                            probes += [(at - 10, group, 1 - polarity), (at, group, polarity)]
+                        else:
+                            probes += [(tick, group, 1 - polarity), (tick + age, group, polarity)]
+            probes.sort(key=lambda probe: probe[0])
+            for at, group, polarity in probes:
+                case.pixel(*group, polarity, at)
+            case.drain()
+            tick = probes[-1][0] + 10
     return case
 
 
 CASES = [workload_case, single_bank_case, flicker_case, ageing_case, hazards_case, routing_case, config_case,
-         backpressure_case, reset_case, random_reset_case, pipeline_case]
+         backpressure_case, reset_case, random_reset_case, directed_case]
 
 OP_NAMES = {OP_END: "end", OP_EVENT: "event", OP_ESTIMATE: "estimate", OP_IDLE: "idle", OP_DRAIN: "drain",
             OP_CONFIG: "config", OP_READY: "ready", OP_RESET: "reset", OP_SCAN: "scan", OP_MEASURE: "measure",

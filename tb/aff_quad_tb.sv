@@ -29,6 +29,7 @@ module aff_quad_tb;
 
   localparam int FLAG_TIMED = 88;
   localparam int FLAG_ATTACHED = 89;
+  localparam int FLAG_LATENCY = 90;
 
   // Expectation bits
   localparam int EXPECT_PASS = 0;
@@ -173,6 +174,7 @@ module aff_quad_tb;
   logic [63:0] word = '0;
   logic [47:0] word_expect = '0;
   logic timed = 1'b0;
+  int exact_latency = 0;
   logic first_offer = 1'b0;
   logic attached_pending = 1'b0;
   logic [81:0] attached = '0;
@@ -189,7 +191,7 @@ module aff_quad_tb;
   // Expected outputs
   logic [63:0] output_word [OUTPUT_DEPTH];
   int output_accepted [OUTPUT_DEPTH];
-  logic output_timing [OUTPUT_DEPTH];
+  int output_latency [OUTPUT_DEPTH];
   int output_head = 0;
   int output_count = 0;
   int quiet = 0;
@@ -344,7 +346,8 @@ module aff_quad_tb;
     if (word_expect[EXPECT_PASS]) begin
       output_word[(output_head + output_count) % OUTPUT_DEPTH] = word;
       output_accepted[(output_head + output_count) % OUTPUT_DEPTH] = edge_number;
-      output_timing[(output_head + output_count) % OUTPUT_DEPTH] = word_expect[EXPECT_LATENCY];
+      output_latency[(output_head + output_count) % OUTPUT_DEPTH] =
+          exact_latency > 0 ? exact_latency : (word_expect[EXPECT_LATENCY] ? LATENCY : 0);
       output_count++;
     end
     if (word_expect[EXPECT_CANDIDATE]) begin
@@ -427,11 +430,11 @@ module aff_quad_tb;
           fail($sformatf("output word %h, expected %h", evt_out_data, output_word[output_head]));
         end
         latency = output_launch - output_accepted[output_head];
-        if (output_timing[output_head]) begin
+        if (output_latency[output_head] > 0) begin
           worst_latency = latency > worst_latency ? latency : worst_latency;
-          if (latency != LATENCY) begin
+          if (latency != output_latency[output_head]) begin
             fail($sformatf("word %h offered %0d cycles after it was taken, expected %0d",
-                           evt_out_data, latency, LATENCY));
+                           evt_out_data, latency, output_latency[output_head]));
           end
         end
         output_head = (output_head + 1) % OUTPUT_DEPTH;
@@ -514,6 +517,7 @@ module aff_quad_tb;
       word_expect = (48'd1 << EXPECT_PASS) | (48'd1 << EXPECT_FILTERED);
       gap = 0;
     end
+    exact_latency = 0;
     word[55:36] = run_tick;
     next_word();
   endtask
@@ -535,6 +539,7 @@ module aff_quad_tb;
           word = line[63:0];
           word_expect = expectation[position];
           timed = line[FLAG_TIMED];
+          exact_latency = line[FLAG_LATENCY] ? int'(line[71:64]) : 0;
           gap = argument;
           in_run = 1'b0;
           next_word();
