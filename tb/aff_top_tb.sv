@@ -3,10 +3,20 @@
 
 module aff_top_tb;
 
-  localparam int REGIONS = 32;
+  localparam int REGIONS = 16;
+  localparam int COLUMNS = (REGIONS == 16) ? 4 : 8;
+  localparam int ROWS = REGIONS / COLUMNS;
+  localparam int BINS = (REGIONS <= 32) ? 16 : 8;
+  localparam int REGION_WORDS = BINS / 4;
   localparam int GROUPS = 14400;
   localparam int LAMPS = 40;
   localparam int AXI_TIMEOUT = 3000;
+
+  // Edges of an rst_n assertion and release at which the clk logic enters and leaves reset, at which the clk
+  // domain is free for AXI again, and at which evt_in_q*_ready rises
+  localparam int LOGIC_RESET_EDGE = 6;
+  localparam int AXI_FREE_EDGE = 263;
+  localparam int EVENT_READY_EDGE = 264;
 
   // Register map
   localparam logic [15:0] ADDR_ID = 16'h0000;
@@ -42,6 +52,7 @@ module aff_top_tb;
   localparam int NOISE_SINGLE_BANK = 2;
   localparam int NOISE_SAFE = 3;
   localparam int NOISE_RANDOM = 4;
+  localparam int NOISE_SPARSE = 5;
 
   // Clocks
   real period_ns = 1.0;
@@ -201,6 +212,7 @@ module aff_top_tb;
   int noise = NOISE_NONE;
   int noise_percent = 0;
   int misroute_permille = 0;
+  int sparse_bank = 0;
   longint last_candidate_edge [4];
   bit last_sent_urgent [4];
   int last_bank [4];
@@ -334,7 +346,20 @@ module aff_top_tb;
   endfunction
 
   function automatic int region_of(int gx, int gy);
-    return (gy * 4 / 90) * 8 + gx * 8 / 160;
+    return (gy * ROWS / 90) * COLUMNS + gx * COLUMNS / 160;
+  endfunction
+
+  // First group column and row of a region
+  function automatic int region_gx(int r);
+    return (160 * (r % COLUMNS) + COLUMNS - 1) / COLUMNS;
+  endfunction
+
+  function automatic int region_gy(int r);
+    return (90 * (r / COLUMNS) + ROWS - 1) / ROWS;
+  endfunction
+
+  function automatic int region_group(int r, int dx, int dy);
+    return (region_gy(r) + dy) * 160 + region_gx(r) + dx;
   endfunction
 
   function automatic int signed12(int value);
@@ -356,12 +381,17 @@ module aff_top_tb;
         break;
       end
     end
+    if (BINS == 8) return leading - 3;
     return 2 * (leading - 3) + interval[leading - 1];
   endfunction
 
   // Histogram word and 16-bit lane of a bin
+  function automatic int region_word(int q, int r);
+    return 128 * (q % 2) + REGION_WORDS * r;
+  endfunction
+
   function automatic int histogram_word(int q, int r, bit polarity, int b);
-    return 128 * (q % 2) + 4 * r + 2 * (polarity ? 0 : 1) + b / 8;
+    return region_word(q, r) + (REGION_WORDS / 2) * (polarity ? 0 : 1) + b / 8;
   endfunction
 
   function automatic logic [15:0] histogram_address(int bank, int word, int lane);
@@ -512,6 +542,10 @@ module aff_top_tb;
       gx = q + 8 * $urandom_range(2);
       gy = $urandom_range(7);
       group = gy * 160 + gx;
+    end else if (noise == NOISE_SPARSE) begin
+      gx = (q + sparse_bank) % 8 + 8 * $urandom_range(1);
+      gy = $urandom_range(7);
+      group = gy * 160 + gx;
     end else begin
       group = pick_group(q, last_bank[q]);
       if (group < 0) return;
@@ -527,6 +561,8 @@ module aff_top_tb;
       if (age < 2048 && age > 7) polarity = pushed_polarity[q][group];
     end
     push_pixel(q, gx * 4 + $urandom_range(3), gy * 4 + $urandom_range(3), polarity, 1'b0);
+    if (noise == NOISE_SPARSE)
+      for (int gap = 0; gap < 3; gap++) push_idle(q, 1'b0);
   endfunction
 
   // Planned words
@@ -680,16 +716,16 @@ module aff_top_tb;
     lane = bin_of(interval) % 8;
     if (histogram[bank][word][lane] < 65535) histogram[bank][word][lane] = histogram[bank][word][lane] + 1;
     if (histogram[bank][word][lane] == 65535) begin
-      for (int w = 0; w < 4; w++)
+      for (int w = region_word(q, r); w < region_word(q, r) + REGION_WORDS; w++)
         for (int l = 0; l < 8; l++)
-          histogram[bank][128 * (q % 2) + 4 * r + w][l] = histogram[bank][128 * (q % 2) + 4 * r + w][l] / 2;
+          histogram[bank][w][l] = histogram[bank][w][l] / 2;
     end
   endfunction
 
   function automatic void histogram_clear_region(int q, int r);
-    for (int w = 0; w < 4; w++)
+    for (int w = region_word(q, r); w < region_word(q, r) + REGION_WORDS; w++)
       for (int l = 0; l < 8; l++)
-        histogram[q / 2][128 * (q % 2) + 4 * r + w][l] = 0;
+        histogram[q / 2][w][l] = 0;
   endfunction
 
   // A candidate loads the sample slot when eight cycles have passed since the last load. Spacing at the input
@@ -919,30 +955,32 @@ module aff_top_tb;
       end
     end
 
-    // rst_n reaches the logic at edge 4 of assertion, so the first sample with reset values is edge 5
-    if (edge_number == rst_first_low + 4 && !model_cleared) begin
+    // the first sample with reset values follows the edge at which the logic enters reset
+    if (edge_number == rst_first_low + LOGIC_RESET_EDGE && !model_cleared) begin
       model_reset();
       pt_flight.delete();
       model_cleared = 1'b1;
     end
-    if (edge_number > rst_first_low + 4) model_cleared = 1'b0;
+    if (edge_number > rst_first_low + LOGIC_RESET_EDGE) model_cleared = 1'b0;
 
     // ready edges of the reset table
     if (checks_on) begin
-      if (pt_in_ready !== !(rst_history[3] | rst_history[4] | rst_history[5]))
+      if (pt_in_ready !== !(|rst_history[LOGIC_RESET_EDGE + 1:3]))
         fail($sformatf("pt_in_ready is %b, rst_n history %b", pt_in_ready, rst_history));
       since = edge_number - rst_last_low;
       for (int q = 0; q < 4; q++) begin
-        if (edge_number >= rst_first_low + 3 && since <= 262 && evt_in_ready[q] !== 1'b0)
+        if (edge_number >= rst_first_low + 3 && since <= EVENT_READY_EDGE && evt_in_ready[q] !== 1'b0)
           fail($sformatf("evt_in_q%0d_ready high %0d edges after rst_n was last low", q, since));
-        if (since == 263 && rst_history == 8'h00 && evt_in_ready[q] !== 1'b1)
-          fail($sformatf("evt_in_q%0d_ready not high at edge 262 of release", q));
-        if (edge_number >= rst_first_low + 4 && edge_number <= rst_last_low + 4 && evt_out_valid[q] !== 1'b0)
+        if (since == EVENT_READY_EDGE + 1 && rst_history == 8'h00 && evt_in_ready[q] !== 1'b1)
+          fail($sformatf("evt_in_q%0d_ready not high at edge %0d of release", q, EVENT_READY_EDGE));
+        if (edge_number >= rst_first_low + LOGIC_RESET_EDGE && edge_number <= rst_last_low + LOGIC_RESET_EDGE
+            && evt_out_valid[q] !== 1'b0)
           fail($sformatf("evt_out_q%0d_valid high in reset", q));
       end
       if (axi_edge) begin
         if ((axi_history[3] | axi_history[4] | axi_history[5]
-             || (edge_number > first_axi_after(rst_first_low + 2) && edge_number <= first_axi_after(rst_last_low + 261)))
+             || (edge_number > first_axi_after(rst_first_low + 2)
+                 && edge_number <= first_axi_after(rst_last_low + AXI_FREE_EDGE)))
             && (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0))
           fail($sformatf("AXI ready high in reset (axi_aresetn history %b, %0d edges after rst_n)", axi_history, since));
         if (axi_edge_number >= axi_first_low + 4 && axi_edge_number <= axi_last_low + 4
@@ -959,7 +997,7 @@ module aff_top_tb;
       head = pt_flight.pop_front();
       if (head.accepted < edge_number - 2) begin
         fail("pass-through word overtaken");
-      end else if (rst_history[4]) begin
+      end else if (rst_history[LOGIC_RESET_EDGE]) begin
         if (checks_on && pt_out_valid !== 1'b0) fail("pass-through word survived the reset");
       end else if (checks_on) begin
         if (pt_out_valid !== 1'b1 || pt_out_data !== head.data) begin
@@ -1009,7 +1047,7 @@ module aff_top_tb;
         end
       end
 
-      if (checks_on && out_stalled[q] && rst_history[4] == 1'b0
+      if (checks_on && out_stalled[q] && rst_history[LOGIC_RESET_EDGE] == 1'b0
           && (evt_out_valid[q] !== 1'b1 || evt_out_data[q] !== out_stalled_data[q]))
         fail($sformatf("evt_out_q%0d changed while stalled", q));
       out_stalled[q] = evt_out_valid[q] && !evt_out_ready[q];
@@ -1313,8 +1351,8 @@ module aff_top_tb;
     logic [31:0] value;
     int word;
     if (!sample_exact[q]) fail($sformatf("%s: q%0d had a candidate 4 to 11 cycles after a load, bins not predicted", where, q));
-    for (int w = 0; w < 4; w++) begin
-      word = 128 * (q % 2) + 4 * r + w;
+    for (int w = 0; w < REGION_WORDS; w++) begin
+      word = region_word(q, r) + w;
       for (int lane = 0; lane < 4; lane++) begin
         read_register(histogram_address(q / 2, word, lane), value);
         if (value !== {16'(histogram[q / 2][word][2 * lane + 1]), 16'(histogram[q / 2][word][2 * lane])})
@@ -1348,8 +1386,8 @@ module aff_top_tb;
     lamp_pixels[lamp] = pixels;
     lamp_spacing[lamp] = spacing;
     lamp_locked[lamp] = 1'b0;
-    gx0 = (r % 8) * 20 + 2;
-    gy0 = (r / 8) * 22 + 3 + ((r / 8) > 1 ? 1 : 0);
+    gx0 = region_gx(r) + 2;
+    gy0 = region_gy(r) + 3;
     for (int i = 0; i < groups; i++) begin
       lamp_gx[lamp][i] = gx0 + i;
       lamp_gy[lamp][i] = gy0;
@@ -1474,6 +1512,25 @@ module aff_top_tb;
     tick_period = 8;
     cycles(4000);
     stop_traffic();
+
+    // One event in four cycles on one bank, in one tick out of five, leaves every bank free cycles for its scrub
+    // visit. No visit is forced, so every word that passes keeps the latency of an empty pipeline. The busy tick
+    // moves through the four ticks of a scrub period.
+    tick_period = 40;
+    latency_max = 0;
+    latency_min = 1000;
+    for (int bank = 0; bank < 8; bank++) begin
+      sparse_bank = bank;
+      for (int round = 0; round < 4; round++) begin
+        noise = NOISE_NONE;
+        ticks(4);
+        noise = NOISE_SPARSE;
+        ticks(1);
+      end
+    end
+    stop_traffic();
+    note($sformatf("sparse single-bank latency %0d to %0d cycles", latency_min, latency_max));
+    if (latency_min != 7 || latency_max != 7) fail($sformatf("sparse single-bank latency %0d to %0d cycles", latency_min, latency_max));
     check_counters("single bank");
   endtask
 
@@ -1494,12 +1551,18 @@ module aff_top_tb;
     int b_on;
     int b_off;
     int misroute_group;
+    int region_a;
+    int region_b;
+    int base;
     power_on();
     set_config(32'h1, 8, 20, 32'h0FFF_0408);
 
-    // region 9: 600-tick period, ON edges at start+100, region 18: 501 ticks, ON edges at start+150. Every other
-    // region has ON edges 25 ticks apart from region to region and an ON duration 40 ticks longer in each
-    // quadrant, so that an entry landing in the wrong region or quadrant shows, and every third one is unlocked.
+    // Region A holds gx 20..39, gy 23..44 with a 600-tick period and ON edges at start+100. Region B holds gx 44,
+    // gy 50 with 501 ticks and ON edges at start+150. Every other region has ON edges 25 ticks apart from region
+    // to region and an ON duration 40 ticks longer in each quadrant, so that an entry landing in the wrong region
+    // or quadrant shows, and every third one is unlocked.
+    region_a = region_of(22, 30);
+    region_b = region_of(44, 50);
     start = 3600;
     a_on = start + 100;
     a_off = a_on + 250;
@@ -1507,10 +1570,10 @@ module aff_top_tb;
     b_off = b_on + 250;
     for (int q = 0; q < 4; q++) begin
       for (int r = 0; r < REGIONS; r++) begin
-        if (r == 9) state = locked_state(350, 250, a_on & 4095, a_off & 4095, 0);
-        else if (r == 18) state = locked_state(251, 250, b_on & 4095, b_off & 4095, 0);
+        if (r == region_a) state = locked_state(350, 250, a_on & 4095, a_off & 4095, 0);
+        else if (r == region_b) state = locked_state(251, 250, b_on & 4095, b_off & 4095, 0);
         else state = locked_state(350 + 40 * q, 250, (a_on + 25 * r) & 4095, (a_off + 25 * r) & 4095, 0);
-        if (r % 3 == 2) state[63] = 1'b0;
+        if (r % 3 == 2 && r != region_a && r != region_b) state[63] = 1'b0;
         write_state(64 * q + r, state);
         table_from_state(q, r, state);
       end
@@ -1522,8 +1585,8 @@ module aff_top_tb;
     // a match at each region's own ON edges, and an OFF transition just outside its phase tolerance
     for (int q = 0; q < 4; q++) begin
       for (int r = 0; r < REGIONS; r++) begin
-        if (r == 9 || r == 18) continue;
-        group = ((r / 8) * 22 + 12 + ((r / 8) > 1 ? 1 : 0)) * 160 + (r % 8) * 20 + 10;
+        if (r == region_a || r == region_b) continue;
+        group = region_group(r, 10, 11);
         plan_pair(q, group, 1'b1, a_on + 25 * r + 600 + 40 * q, 350 + 40 * q);
         plan_pair(q, group + 1, 1'b0, a_off + 25 * r + 600 + 40 * q + 21, 250);
         plan_pair(q, group + 2, 1'b1, a_on + 25 * r + 1200 + 80 * q, 350 + 40 * q);
@@ -1531,7 +1594,7 @@ module aff_top_tb;
     end
 
     for (int q = 0; q < 4; q++) begin
-      // match, burst and count saturation in region 9 (gx 20..39, gy 23..44)
+      // match, burst and count saturation in region A
       group = 30 * 160 + 22;
       group_reserved[q][group] = 1'b1;
       plan_pixel(q, a_off, group, 0, 1'b0);
@@ -1568,7 +1631,7 @@ module aff_top_tb;
       plan_pair(q, 35 * 160 + 27, 1'b0, a_off + 1800 + 5, 250);
       plan_pair(q, 35 * 160 + 28, 1'b0, a_off + 1800 - 5, 250);
 
-      // odd period in region 18 (gx 40..59, gy 45..67), where half a period is 250 ticks
+      // odd period in region B, where half a period is 250 ticks
       plan_pair(q, 50 * 160 + 44, 1'b1, b_on + 501 + 3, 251);
       plan_pair(q, 50 * 160 + 45, 1'b1, b_on + 1002 - 3, 251);
       plan_pair(q, 50 * 160 + 46, 1'b0, b_off + 1002 + 19, 250);
@@ -1650,8 +1713,8 @@ module aff_top_tb;
     drain();
     check_counters("tolerances");
     for (int q = 0; q < 4; q++) begin
-      check_histogram_region(q, 9, "filter");
-      check_histogram_region(q, 18, "filter");
+      check_histogram_region(q, region_a, "filter");
+      check_histogram_region(q, region_b, "filter");
     end
     check_histogram_region(0, 0, "misrouted");
 
@@ -1678,6 +1741,28 @@ module aff_top_tb;
     drain();
     check_counters("long gap");
     for (int q = 0; q < 4; q++) check_histogram_region(q, region_of(150, 60), "long gap");
+
+    // The top's tick follows a lone time-base word 8 ticks ahead but not one 2,048 ticks ahead. A locked word
+    // with a 100-tick period shows it, because its ON edge moves on only once the tick is 50 past it.
+    tick_period = 0;
+    drain();
+    base = tick & 4095;
+    write_state(64 * 3 + 1, locked_state(50, 50, (base - 45) & 4095, (base + 5) & 4095, base));
+    cycles(1200);
+    read_state(64 * 3 + 1, state);
+    if (state[40:29] !== 12'((base - 45) & 4095)) fail($sformatf("ON edge %0d moved before the tick reached it", state[40:29]));
+    tick_mask = 4'b0001;
+    tick = tick + 7;
+    advance_tick();
+    cycles(1200);
+    read_state(64 * 3 + 1, state);
+    if (state[40:29] !== 12'((base + 55) & 4095) || state[28:17] !== 12'((base + 5) & 4095))
+      fail($sformatf("edges %0d and %0d after a step of 8 ticks from %0d", state[40:29], state[28:17], base));
+    push_word(0, make_word(0, 1, 0, 0, 1'b0) ^ (64'd2048 << 36), 1'b0);
+    cycles(1200);
+    read_state(64 * 3 + 1, state);
+    if (state[40:29] !== 12'((base + 55) & 4095)) fail($sformatf("ON edge %0d after a step of 2,048 ticks", state[40:29]));
+    tick_mask = 4'b1111;
   endtask
 
   // Lamps at four periods and duties acquire lock, are then suppressed, while pedestrians out of phase pass
@@ -1696,8 +1781,8 @@ module aff_top_tb;
     ready_percent = 85;
     lamp[0] = add_lamp(0, 5, 500, 250, 2050, 8, 16, 2);
     lamp[1] = add_lamp(1, 12, 640, 160, 2087, 8, 16, 2);
-    lamp[2] = add_lamp(2, 22, 560, 392, 2124, 8, 16, 2);
-    lamp[3] = add_lamp(3, 27, 720, 360, 2161, 8, 16, 2);
+    lamp[2] = add_lamp(2, 10, 560, 392, 2124, 8, 16, 2);
+    lamp[3] = add_lamp(3, 15, 720, 360, 2161, 8, 16, 2);
     noise = NOISE_SAFE;
     noise_percent = 20;
 
@@ -1848,7 +1933,7 @@ module aff_top_tb;
     load_global();
     if (!global_lock) fail("global estimate not locked before the probe");
     exact_mode = 1'b1;
-    probe = add_lamp(2, 20, 500, 250, 1040 + ((tick - 1040) / 500 + 1) * 500, 4, 4, 0);
+    probe = add_lamp(2, 12, 500, 250, 1040 + ((tick - 1040) / 500 + 1) * 500, 4, 4, 0);
     lamp_count_from[probe] = lamp_start[probe] + 500;
     noise = NOISE_SAFE;
     wait_until_tick(lamp_start[probe] + 3 * 500 + 50);
@@ -1875,18 +1960,18 @@ module aff_top_tb;
     strict_observed = 1'b1;
     candidate_spacing = 16;
 
-    // the lamp's ON bin 9 at 65,530 under a stale peak in ON bin 4, its OFF bin 9 full beside a stale OFF bin 6
+    // The lamp's ON bin (9 for 250 ticks) at 65,530 under a stale ON peak, and its OFF bin full beside a stale OFF
+    // peak three bins lower
     for (int polarity = 0; polarity < 2; polarity++)
-      for (int b = 0; b < 16; b++)
+      for (int b = 0; b < BINS; b++)
         histogram[0][histogram_word(0, r, polarity[0], b)][b % 8] = 1000 * (b + 1) + polarity;
-    histogram[0][histogram_word(0, r, 1'b1, 9)][1] = 65530;
-    histogram[0][histogram_word(0, r, 1'b1, 4)][4] = 65533;
-    histogram[0][histogram_word(0, r, 1'b0, 9)][1] = 65535;
-    histogram[0][histogram_word(0, r, 1'b0, 6)][6] = 65534;
-    for (int w = 0; w < 4; w++)
+    histogram[0][histogram_word(0, r, 1'b1, bin_of(250))][bin_of(250) % 8] = 65530;
+    histogram[0][histogram_word(0, r, 1'b1, bin_of(250) / 2)][(bin_of(250) / 2) % 8] = 65533;
+    histogram[0][histogram_word(0, r, 1'b0, bin_of(250))][bin_of(250) % 8] = 65535;
+    histogram[0][histogram_word(0, r, 1'b0, bin_of(250) - 3)][(bin_of(250) - 3) % 8] = 65534;
+    for (int w = region_word(0, r); w < region_word(0, r) + REGION_WORDS; w++)
       for (int lane = 0; lane < 4; lane++)
-        write_register(histogram_address(0, 4 * r + w, lane),
-                       {16'(histogram[0][4 * r + w][2 * lane + 1]), 16'(histogram[0][4 * r + w][2 * lane])});
+        write_register(histogram_address(0, w, lane), {16'(histogram[0][w][2 * lane + 1]), 16'(histogram[0][w][2 * lane])});
     check_histogram_region(0, r, "preload");
 
     lamp = add_lamp(0, r, 500, 250, 1520, 8, 16, 2);
@@ -1964,6 +2049,7 @@ module aff_top_tb;
     int index;
     int word;
     int lane;
+    int shared_word;
     longint start;
     int quiet_latency;
     int worst_latency;
@@ -2087,20 +2173,21 @@ module aff_top_tb;
     expect_register(histogram_address(1, 200, 2), 32'hCAFE_F00D, '1, "histogram lane after a one-byte strobe");
     axi_write(state_address(200, 1), 32'h0BAD_CAFE, 4'b1000, response);
     expect_register(state_address(200, 1), 32'h0BAD_CAFE, '1, "state lane after a one-byte strobe");
-    for (int w = 8; w < 12; w++)
+    shared_word = histogram_word(0, 2, 1'b1, bin_of(100));
+    for (int w = region_word(0, 2); w < region_word(0, 2) + REGION_WORDS; w++)
       for (int l = 0; l < 4; l++)
         write_register(histogram_address(0, w, l), 32'h0);
     set_config(32'h3, 8, 20, LOCK_RESET);
 
     // samples of interval 100 land in bin 7 of q0 region 2 (word 8 ON, word 10 OFF) while AXI rewrites lane 0 of
-    // word 8 and works on a state word beside the estimator's
+    // the ON word and works on a state word beside the estimator's
     start_ticks(2000, 6);
     candidate_spacing = 16;
     exact_mode = 1'b0;
     strict_observed = 1'b0;
     for (int i = 0; i < 8; i++) begin
-      group_reserved[0][10 * 160 + 40 + i] = 1'b1;
-      for (int n = 0; n < 12; n++) plan_pixel(0, 2010 + 100 * n + 3 * i, 10 * 160 + 40 + i, 0, n[0]);
+      group_reserved[0][region_group(2, i, 10)] = 1'b1;
+      for (int n = 0; n < 12; n++) plan_pixel(0, 2010 + 100 * n + 3 * i, region_group(2, i, 10), 0, n[0]);
     end
     start = edge_number;
     read_register(state_address(64 + 40, 0), data);
@@ -2109,8 +2196,8 @@ module aff_top_tb;
     last_written = 0;
     while (tick < 2010 + 1100 + 30) begin
       last_written = $urandom;
-      write_register(histogram_address(0, 8, 0), last_written);
-      read_register(histogram_address(0, 8, 2), read_value);
+      write_register(histogram_address(0, shared_word, 0), last_written);
+      read_register(histogram_address(0, shared_word, 2), read_value);
       write_register(state_address(64 + 40, 0), last_written);
       start = edge_number;
       expect_register(state_address(64 + 40, 0), last_written, '1, "state word beside the estimator");
@@ -2120,8 +2207,8 @@ module aff_top_tb;
     note($sformatf("state reads took %0d cycles when quiet, at most %0d beside the estimator", quiet_latency, worst_latency));
     if (worst_latency > quiet_latency + 16) fail($sformatf("state read took %0d cycles beside the estimator", worst_latency));
     drain();
-    histogram[0][8][0] = int'(last_written[15:0]);
-    histogram[0][8][1] = int'(last_written[31:16]);
+    histogram[0][shared_word][0] = int'(last_written[15:0]);
+    histogram[0][shared_word][1] = int'(last_written[31:16]);
     if (!sample_exact[0]) fail("samples of the shared word were not all predictable");
     check_histogram_region(0, 2, "histogram word shared by AXI and samples");
     check_counters("axi");
@@ -2180,9 +2267,9 @@ module aff_top_tb;
       do next_axi_edge(); while (!s_axi_arready);
       s_axi_arvalid <= 1'b0;
       accepted_at = edge_number;
-      if (accepted_at != first_axi_after(rst_last_low + 261) + 2)
+      if (accepted_at != first_axi_after(rst_last_low + AXI_FREE_EDGE) + 2)
         fail($sformatf("read waiting in rst_n accepted at edge %0d of release, expected %0d", accepted_at - release_edge + 1,
-                       first_axi_after(rst_last_low + 261) + 2 - release_edge + 1));
+                       first_axi_after(rst_last_low + AXI_FREE_EDGE) + 2 - release_edge + 1));
       do next_axi_edge(); while (!s_axi_rvalid);
       if (s_axi_rresp !== OKAY || s_axi_rdata[27:0] !== LOCK_RESET[27:0])
         fail($sformatf("first read after rst_n returned %h (%b)", s_axi_rdata, s_axi_rresp));
@@ -2351,16 +2438,16 @@ module aff_top_tb;
         fail($sformatf("kind %0d offset %0d: AXI ready back at axi edge %0d of release", kind, offset, ready_edge - axi_last_low));
       return;
     end
-    if (ready_edge != first_axi_after(rst_last_low + 261) + 2)
+    if (ready_edge != first_axi_after(rst_last_low + AXI_FREE_EDGE) + 2)
       fail($sformatf("kind %0d offset %0d: AXI ready back at edge %0d of rst_n release, expected %0d", kind, offset,
-                     ready_edge - rst_last_low, first_axi_after(rst_last_low + 261) + 2 - rst_last_low));
+                     ready_edge - rst_last_low, first_axi_after(rst_last_low + AXI_FREE_EDGE) + 2 - rst_last_low));
 
     // rst_n: a transfer that waited is served after the clear; one accepted earlier has SLVERR unless its
     // response was out by the first axi_aclk edge after edge 3 of the assertion
     cut_edge = first_axi_after(rst_first_low + 2);
     if (!responded) begin
       fail($sformatf("no response after rst_n cut a transfer (kind %0d offset %0d)", kind, offset));
-    end else if (accepted_edge > rst_last_low) begin
+    end else if (accepted_edge > cut_edge) begin
       if (outcome != 1) fail($sformatf("transfer accepted after rst_n answered %b", response));
       if (!is_write && data !== cleared_value) fail($sformatf("read after rst_n returned %h", data));
       if (after !== (is_write ? new_value : cleared_value)) fail($sformatf("rst_n left %h at %h", after, address));
@@ -2378,6 +2465,76 @@ module aff_top_tb;
     end
   endtask
 
+  // A read taken on the same edge as the address half of a write waits behind the write. An rst_n assertion
+  // before the write data comes ends the read with SLVERR, because it was accepted before the reset, while the
+  // write is not accepted until its data is taken after the clear and then takes effect.
+  task automatic read_behind_write_half();
+    bit address_taken;
+    bit read_taken;
+    bit data_taken;
+    bit read_done;
+    bit write_done;
+    longint start;
+    logic [31:0] value;
+    write_register(ADDR_BURST, 32'h22);
+    next_axi_edge();
+    writes_outstanding = writes_outstanding + 1;
+    reads_outstanding = reads_outstanding + 1;
+    s_axi_awaddr <= ADDR_BURST;
+    s_axi_awvalid <= 1'b1;
+    s_axi_araddr <= ADDR_PHASE_TOL;
+    s_axi_arvalid <= 1'b1;
+    address_taken = 1'b0;
+    read_taken = 1'b0;
+    data_taken = 1'b0;
+    read_done = 1'b0;
+    write_done = 1'b0;
+    start = edge_number;
+    while (!(address_taken && read_taken) && edge_number - start < 100) begin
+      next_axi_edge();
+      if (s_axi_awvalid && s_axi_awready) begin
+        s_axi_awvalid <= 1'b0;
+        address_taken = 1'b1;
+      end
+      if (s_axi_arvalid && s_axi_arready) begin
+        s_axi_arvalid <= 1'b0;
+        read_taken = 1'b1;
+      end
+    end
+    if (!(address_taken && read_taken)) fail("write address and read not both taken");
+    cycles(20);
+    if (s_axi_rvalid || s_axi_bvalid) fail("response while a write waits for its data");
+
+    pulse_resets(4, 0);
+    s_axi_wdata <= 32'h5C;
+    s_axi_wstrb <= 4'hF;
+    s_axi_wvalid <= 1'b1;
+    start = edge_number;
+    while (!(read_done && write_done) && edge_number - start < AXI_TIMEOUT) begin
+      next_axi_edge();
+      if (s_axi_wvalid && s_axi_wready) begin
+        s_axi_wvalid <= 1'b0;
+        data_taken = 1'b1;
+        if (edge_number <= first_axi_after(rst_last_low + AXI_FREE_EDGE)) fail("write data taken during the clear");
+      end
+      if (s_axi_rvalid && !read_done) begin
+        read_done = 1'b1;
+        reads_outstanding = reads_outstanding - 1;
+        if (s_axi_rresp !== SLVERR || s_axi_rdata !== 32'h0)
+          fail($sformatf("read held behind a write half answered %b with %h after rst_n", s_axi_rresp, s_axi_rdata));
+      end
+      if (s_axi_bvalid && !write_done) begin
+        write_done = 1'b1;
+        writes_outstanding = writes_outstanding - 1;
+        if (!data_taken || s_axi_bresp !== OKAY) fail($sformatf("write completed after rst_n answered %b", s_axi_bresp));
+      end
+    end
+    if (!(read_done && write_done)) fail("read or write behind rst_n never answered");
+    s_axi_wvalid <= 1'b0;
+    read_register(ADDR_BURST, value);
+    if (value[7:0] !== 8'h5C) fail($sformatf("BURST reads %h after a write completed behind rst_n", value));
+  endtask
+
   task automatic test_reset_transfer();
     int outcome;
     int previous;
@@ -2385,6 +2542,7 @@ module aff_top_tb;
     bit switched;
     logic [31:0] after;
     power_on();
+    read_behind_write_half();
 
     // rst_n: waiting, then SLVERR, then complete, and never a hang
     for (int kind = 0; kind < 4; kind += 3) begin
