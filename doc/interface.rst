@@ -69,8 +69,8 @@ The minimum reset length is 4 cycles of the reset's own clock (4 ns for ``rst_n`
 A shorter pulse may be missed or may reset only part of the design. A transfer offered on a port whose ready
 output is low is not accepted. Work that is still in flight when the logic enters reset is dropped. For example,
 an event word accepted at edge 3 of an ``rst_n`` assertion is still in its quadrant's pipeline at edge 6 and never
-appears on ``evt_out``. A pass-through word accepted at edge 3 leaves stage two at edge 4 and is still offered on
-``pt_out`` until edge 6. AXI transfers are the exception and always get a response, as described below.
+appears on ``evt_out``. A pass-through word accepted at edge 3 still appears on ``pt_out``, for one cycle after edge 4
+as in normal operation. AXI transfers are the exception and always get a response, as described below.
 
 The ``clk`` logic enters reset two edges later than the ready signals fall, although one edge would do for the
 event and pass-through ports. The AXI ready signals are registered on ``axi_aclk`` and learn of a ``clk`` reset
@@ -278,6 +278,7 @@ match count (13:12) and the low 12 bits of the tick of the last polarity change 
 ``gx % 8`` at index ``gy * 20 + gx / 8``: word ``index / 8`` (0 to 224), slot ``index % 8`` (bits
 ``16 * slot + 15`` to ``16 * slot``). The region is ``row * COLS + col`` with ``col = gx * COLS / 160`` and
 ``row = gy * ROWS / 90`` (integer division), where COLS x ROWS is 4 x 4 at 16 regions, 8 x 4 at 32 and 8 x 6 at 48.
+The map is defined for these three values of ``REGIONS`` only.
 
 The quadrant's current tick is the tick of the newest type 0 or type 1 word it has taken. Each pixel event
 that is in range is decided against its group's entry as the previous event of that group left it, whatever the
@@ -413,7 +414,8 @@ takes effect for the whole lane). An address that hits nothing reads 0 and ignor
      - histogram bank 0
      - RW
      - 0
-     - quadrants 0 and 1; word w, lane l at ``0x4000 + 16 w + 4 l``
+     - quadrants 0 and 1; word w, lane l at ``0x4000 + 16 w + 4 l``. A 32-bit lane l holds bin ``2 l`` of the
+       word in bits 15:0 and bin ``2 l + 1`` in bits 31:16
    * - 0x5000 to 0x5FFF
      - histogram bank 1
      - RW
