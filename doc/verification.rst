@@ -83,6 +83,12 @@ Interface chapter fixes whatever their timing.
        clear
    * - ``test=random_reset``
      - random configuration, table and traffic, with resets of 1 to 7 cycles, some of them during the memory clear
+   * - ``test=directed``
+     - the counterexamples of the bank pipeline model, each played from reset with every word taken on its exact
+       edge and samples checked one for one, then forced scrub visits against a stream on each bank with each
+       word's output edge fixed (6, 9, 10 and 10 cycles), events right behind a forced visit to another word and to
+       the same word, event words that replace a free visit's soft entry, reserved word types with a far tick, an
+       unlocked global entry whose bounds would match, and every bit of each region table entry
 
 Top testbench
 -------------
@@ -115,7 +121,8 @@ compared whenever the traffic has drained.
      - every pixel event of each quadrant on one bank, over a few words so that neighbours share words. It prints
        ``single_bank_events_per_kcycle`` over 4,000 cycles at the real tick (at least 500), then requires 1,980
        events in the 4,000 cycles of a tick in which the scrub forces its visit, and checks the decisions again with
-       ticks 8 cycles apart
+       ticks 8 cycles apart. One event every four cycles on one bank at a time, on all eight banks and in each tick
+       of a scrub period, must take exactly 7 cycles
    * - ``test=filter``
      - decisions against region entries written through the state window with the estimator off, phase tolerance
        on both sides of an edge, window bounds, misrouted events, the filter switched off
@@ -129,7 +136,10 @@ compared whenever the traffic has drained.
    * - ``test=axi``
      - register file, memory windows and the requests that meet
    * - ``test=resets``
-     - each reset alone and both together, in mid-traffic, at the minimum length, and the first access after each
+     - each reset alone and both together, in mid-traffic, at the minimum length, and the first access after each.
+       A read taken together with a write address, then ``rst_n`` before the write data, must end with SLVERR while
+       the write completes with OKAY after the memory clear (design review C8). A lone time-base word 8 ticks ahead
+       must move the top's tick and one 2,048 ticks ahead must not
    * - ``test=reset_transfer``
      - each reset in each cycle of a transfer between ``axi_aclk`` and ``clk``, for register and memory writes and
        reads. After ``rst_n`` the transfer waits, gets SLVERR or completes, and never hangs. After ``axi_aresetn`` it
