@@ -19,10 +19,10 @@ help:
 bench: bench-quad bench-top
 
 bench-quad:
-	$(SIGNOFF) run signoff/aff_quad.toml --only lock,design,bench --out $(CHECK_OUT)/bench_quad
+	$(SIGNOFF) run signoff/aff_quad.toml --only lock,design,bench,coverage --out $(CHECK_OUT)/bench_quad
 
 bench-top:
-	$(SIGNOFF) run signoff/aff_top.toml --only lock,design,bench --out $(CHECK_OUT)/bench_top
+	$(SIGNOFF) run signoff/aff_top.toml --only lock,design,bench,coverage --out $(CHECK_OUT)/bench_top
 
 mutants-quad:
 	$(SIGNOFF) run signoff/aff_quad.toml --only mutants --out $(CHECK_OUT)/mutants_quad
@@ -45,3 +45,4 @@ include model/Makefile.inc
 include flow/Makefile.inc
 include flow/top.mk
 include flow/checks.mk
+include flow/targets.mk
