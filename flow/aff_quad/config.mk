@@ -24,6 +24,7 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang
@@ -49,3 +50,29 @@ export POST_GLOBAL_PLACE_TCL = $(AFF_SCRIPTS)/quad_post_global_place.tcl
 export POST_RESIZE_TCL = $(AFF_SCRIPTS)/quad_repair_timing.tcl
 export POST_DETAIL_PLACE_TCL = $(AFF_SCRIPTS)/supply_connect.tcl
 export PLACE_DENSITY = 0.55
+
+# Clock tree
+# Built without its own repair. The post-CTS hook balances the gated branches,
+# taps the banks' clock pins, reads the constraints again and repairs.
+export PRE_CTS_TCL = $(AFF_SCRIPTS)/quad_cts.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(AFF_SCRIPTS)/quad_post_cts.tcl
+export QUAD_FLOW_SDC = $(AFF_ROOT)/constraints/aff_quad.func.sdc
+
+# Hold repair after the tree and at global route, in ps. Hold read flat across
+# the hierarchy comes out a few ps worse than in the block alone.
+export HOLD_SLACK_MARGIN = 8
+
+# Routing
+# After the first detailed route, 28 data pins in the bank slices stood up to 24
+# ps over the 320 ps slew limit at the slow corner, and one gate enable missed
+# setup by 0.6 ps. Repair at global route therefore keeps 15% of slew and 10 ps
+# of setup in hand (percent, ps). Placement repair is left without margins.
+export PRE_GLOBAL_ROUTE_TCL = $(AFF_SCRIPTS)/quad_route.tcl
+export QUAD_GRT_SLEW_MARGIN = 15
+export QUAD_GRT_SETUP_MARGIN = 10
+
+# Antenna repair stays on, though the kit's LEF has no antenna rules, so it
+# finds nothing. The final report reads the SPEF again for each corner.
+export POST_FINAL_REPORT_TCL = $(AFF_SCRIPTS)/quad_route_final.tcl
