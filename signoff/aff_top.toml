@@ -14,7 +14,7 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "aff_quad"
-lef = "build/aff_top/quad_views/aff_quad.lef"
+lef = "build/aff_quad/views/aff_quad.lef"
 gds = "build/aff_quad/results/asap7/aff_quad/base/6_final.gds"
 lib = { slow = "build/aff_quad/views/aff_quad_slow.lib", typical = "build/aff_quad/views/aff_quad_typical.lib", fast = "build/aff_quad/views/aff_quad_fast.lib" }
 

@@ -49,9 +49,32 @@ export MACRO_ROWS_HALO_Y = 1.0
 export PDN_TCL = $(AFF_SCRIPTS)/top_pdn.tcl
 export MAX_ROUTING_LAYER = M7
 
+# Every flop becomes a scan flop before the grid is built
+export POST_FLOORPLAN_TCL = $(AFF_SCRIPTS)/top_scan_swap.tcl
+
 # Placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(AFF_SCRIPTS)/top_keepouts.tcl
-export POST_GLOBAL_PLACE_TCL = $(AFF_SCRIPTS)/top_passthrough.tcl
+export POST_GLOBAL_PLACE_TCL = $(AFF_SCRIPTS)/top_post_global_place.tcl
 export PRE_RESIZE_TCL = $(AFF_SCRIPTS)/top_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(AFF_SCRIPTS)/supply_connect.tcl
 export PLACE_DENSITY = 0.55
+
+# Clock tree
+# The flow's own repair after the tree is skipped. top_cts_post.tcl builds the quadrant
+# trunk, balances the trees, reads the constraints again and then repairs.
+export PRE_CTS_TCL = $(AFF_SCRIPTS)/top_cts_pre.tcl
+export POST_CTS_TCL = $(AFF_SCRIPTS)/top_cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_FUNC_SDC = $(AFF_ROOT)/constraints/aff_top.func.sdc
+export TOP_QUAD_LIB_SLOW = $(QUAD_LIB_SLOW)
+export TOP_QUAD_LIB_FAST = $(QUAD_LIB_FAST)
+export HOLD_SLACK_MARGIN = 10
+
+# Routing and finish
+# The repair after global routing buffers the long M7 nets over the east quadrants, and
+# the incremental route then finds no M7 track for them (GRT-0232). Repair stops after
+# the tree, where the first global route had no overflow.
+export SKIP_INCREMENTAL_REPAIR = 1
+QUAD_GDS ?= $(AFF_ROOT)/build/aff_quad/results/asap7/aff_quad/base/6_final.gds
+export ADDITIONAL_GDS = $(QUAD_GDS)
+export POST_FINAL_REPORT_TCL = $(AFF_SCRIPTS)/top_final_report.tcl
