@@ -62,7 +62,7 @@ for inst in block.getInsts():
         colour = FLOP
     elif name.startswith("ICG"):
         colour = GATE
-    elif name.startswith("TAPCELL"):
+    elif name.startswith(("TAPCELL", "FILLER", "DECAP")) or master.getType() == "CORE_SPACER":
         continue
     else:
         colour = LOGIC
