@@ -206,7 +206,7 @@ All sizes follow from the quadrant abstract and four targets in ``flow/aff_top/c
 of the specification, strips of about 8 um, channels of at most 12 um, and a west strip of at least 66 um.
 Quadrant origins sit on the 0.048 um pitch of M4 and M5, so that every quadrant pin lies on a top-level track,
 and the die is rounded to whole rows (0.27 um) and sites (0.054 um). With the quadrant of run
-``top_06_quad_outline`` (215.73 x 150.12 um) the height works out as follows.
+``quad_05_regions16`` (215.73 x 143.64 um) the height works out as follows.
 
 .. list-table::
    :header-rows: 1
@@ -216,27 +216,24 @@ and the die is rounded to whole rows (0.27 um) and sites (0.054 um). With the qu
    * - south strip, rounded up to the track pitch
      - 8.016
    * - south quadrant row
-     - 150.12
+     - 143.64
    * - middle channel, up to the last track at most 12 um above the south row
      - 11.976
    * - north quadrant row
-     - 150.12
+     - 143.64
    * - north strip, 8 um rounded up to a whole row
      - 8.088
-   * - die height (1,216 rows)
-     - 328.32
+   * - die height (1,168 rows)
+     - 315.36
 
-The width is 1.6 x 328.32 = 525.312 um (9,728 sites). The east column of quadrants starts at 525.312 - 215.73,
-rounded down to the track pitch (309.552 um), the vertical channel is 11.982 um, and the west column starts at
-81.84 um. That leaves a west strip of 81.8 um, which is more than the 70 um of the plan because the quadrant
-came out 12 um taller than planned and the aspect ratio then widens the die. The strip needs far less. The top's
-30,000 cells took about 4,000 um² after placement (taps aside), which at the 0.55 placement density is about
-7,300 um², or 23 um of strip beside the 17.8 um SRAM column. The rest is left for the hold buffers on the SRAM
-inputs, the clock tree and scan.
+At 1.6:1 the width would be 504.6 um, but two quadrants, the 11.98 um vertical channel and the 66 um west strip
+need 509.5 um, so the west strip sets the width: 509.544 um (9,436 sites), an aspect of 1.616. The east column of
+quadrants starts at 293.808 um and the west column at 66.096 um. The top's 30,000 cells took about 4,000 um² after
+placement (taps aside), which at the 0.55 placement density is about 7,300 um², or 23 um of strip beside the
+17.8 um SRAM column. The rest is left for the hold buffers on the SRAM inputs, the clock tree, scan and spares.
 
-The core is two rows inside the die on the west, south and north edges, so that the outer rails keep their
-vias, and it reaches the east edge, where the quadrants stand flush. Core area is 171,726 um², of which the
-quadrants and SRAMs take 133,053 um².
+The core is two rows (0.54 um) inside the die on the west, south and north edges, and it reaches the east edge, where the
+quadrants stand flush.
 
 Macros
 ------
@@ -251,19 +248,19 @@ Macros
    * - ``u_quad0`` (SW)
      - ``aff_quad``
      - R0
-     - 81.84, 8.016
+     - 66.096, 8.016
    * - ``u_quad1`` (SE)
      - ``aff_quad``
      - R0
-     - 309.552, 8.016
+     - 293.808, 8.016
    * - ``u_quad2`` (NW)
      - ``aff_quad``
      - R0
-     - 81.84, 170.112
+     - 66.096, 163.632
    * - ``u_quad3`` (NE)
      - ``aff_quad``
      - R0
-     - 309.552, 170.112
+     - 293.808, 163.632
    * - ``u_histogram0/u_sram/u_ram``
      - ``fakeram_256x128``
      - MY
@@ -275,7 +272,10 @@ Macros
    * - ``u_histogram1/u_sram/u_ram``
      - ``fakeram_256x128``
      - MY
-     - 0.54, 236.208
+     - 0.54, 223.248
+
+Note that the estimator SRAM stands directly on histogram bank 0. Their M4 pin shapes then come closer than the
+spacing rule allows, which left one routing violation in run ``top_09_route1``, so the two need a gap.
 
 All quadrants are unmirrored, so each has its event input on its south edge, its event output on its north
 edge and everything else on its west edge. The SRAMs form a column against the west edge and are mirrored so
@@ -346,7 +346,7 @@ Pins
      - M7
    * - south
      - ``pt_in_data[255:0]``, ``pt_in_valid``, ``pt_in_ready``
-     - evenly over the west strip east of the SRAM column (18.3 to 80.8 um), bit 0 at the west
+     - evenly over the west strip east of the SRAM column (18.3 to 64.6 um), bit 0 at the west
      - M5
    * - north
      - ``pt_out_data[255:0]``, ``pt_out_valid``
@@ -354,7 +354,7 @@ Pins
      - M5
    * - west
      - ``clk``
-     - height of the middle channel (164.1 um)
+     - height of the middle channel (157.6 um)
      - M4
    * - west
      - AXI write channels, ``axi_aclk``, ``axi_aresetn``
@@ -362,12 +362,12 @@ Pins
      - M4
    * - west
      - ``rst_n``, AXI read channels, ``scan_*``
-     - evenly from 3 um above ``clk`` up to 234 um
+     - evenly from 3 um above ``clk`` up to 221 um
      - M4
 
 A bus for the far row enters on M7, the vertical layer above the quadrants, crosses the near quadrant and drops
-into the middle channel onto the far quadrant's pins. For example ``evt_in_q2_data[3]`` enters at x = 221.33 um
-on M7, on the M7 track nearest to ``u_quad2/evt_in_data[3]`` (221.34 um), and ``evt_in_q0_data[3]`` enters at
+into the middle channel onto the far quadrant's pins. For example, in run ``top_07_passthrough_cones``, ``evt_in_q2_data[3]`` entered at x = 221.33 um
+on M7, on the M7 track nearest to ``u_quad2/evt_in_data[3]`` (221.34 um), and ``evt_in_q0_data[3]`` entered at
 221.34 um on M5 for ``u_quad0``. Every port is placed by ``top_pins.tcl``, so the flow's own pin placer finds
 nothing left to do.
 
