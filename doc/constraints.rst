@@ -54,6 +54,13 @@ delay like any other port. Placement, buffering and later hold repair then see t
 scan flop) as well as the functional ones, which is how one flow SDC closes both modes. In shift, ``scan_mode``
 holds every memory's chip enable low.
 
+At the top the flow adds one more constraint of its own (``flow/scripts/top_test_paths.tcl``), which the
+committed SDCs do not have: paths from ``scan_en`` and ``scan_mode`` get ten ``clk`` cycles of setup, with hold
+at the launch edge. Without it, repair treats the broadcast of these two pins to all four quadrants and every
+top scan flop as a 1 ns path. The tester changes them only between shift and capture, at the 10 ns shift clock.
+Sign-off never sees this multicycle, because it holds both pins by case analysis in each mode. It has no proof
+and no testbench assertion yet, which the rule for a multicycle inside one clock asks for.
+
 On-chip variation is 5% early and late on cells and nets. The ``fakeram_256x128`` and ``fakeram_256x64`` views
 are typical only, so their cells get 10%. Any slack that goes through a bank therefore rests on a typical model
 with a margin and is an estimate.
