@@ -3,7 +3,7 @@
 SIGNOFF ?= signoff
 CHECK_OUT := build/check
 
-.PHONY: all help bench bench-quad bench-top mutants-quad mutants-top early-quad early-top ci
+.PHONY: all help bench bench-quad bench-top mutants-quad mutants-top early-quad early-top ci signoff
 
 all: help
 
@@ -13,6 +13,7 @@ help:
 	@echo "make quad-place    quadrant: synthesis, floorplan and placement"
 	@echo "make top-place     top: synthesis, floorplan and placement"
 	@echo "make ci            what CI runs"
+	@echo "make signoff       both levels to GDS, sign-off and the project's own checks (hours)"
 
 # Bench checks
 
@@ -40,6 +41,10 @@ early-top: top-synth
 
 ci:
 	bash flow/scripts/ci_steps.sh
+
+# Outside CI: rebuilds both levels to GDS and runs sign-off and the project checks
+signoff:
+	bash flow/scripts/signoff_steps.sh
 
 include model/Makefile.inc
 include flow/Makefile.inc

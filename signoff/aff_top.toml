@@ -72,15 +72,20 @@ from = ["rst_n", "axi_aresetn"]
 modes = ["func"]
 reason = "outside pins; each enters a two-flop synchronizer of its own clock"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "axi_aresetn"]
-modes = ["shift"]
-reason = "scan_mode hands each reset straight to its logic, so the tester holds both inactive while it shifts"
-
 # Scan flops and chains are put in after synthesis
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for its scan twin and stitches the chains after placement"
+
+# AXI4-Lite answers only OKAY (00) and SLVERR (10), and every register is a 32-bit word
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "bit 0 of a response is 0 for both OKAY and SLVERR, the only responses the slave gives"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers and memory windows are word addressed, so the byte offset within a word is not read"

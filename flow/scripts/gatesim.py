@@ -102,6 +102,19 @@ def prepare(netlists, run_dir):
     model_files, cells = read_cell_models()
     macros = macro_ports()
     texts = [open(path).read() for path in netlists]
+
+    # A hardened block is declared as an empty module in the netlist above it. Keep only
+    # the longest definition of each module, which is the block's own netlist.
+    block = re.compile(r"^\s*module\s+(\w+)\b.*?^\s*endmodule\b", re.M | re.S)
+    longest = {}
+    for text in texts:
+        for match in block.finditer(text):
+            name = match.group(1)
+            longest[name] = max(longest.get(name, 0), len(match.group(0)))
+    for index, text in enumerate(texts):
+        texts[index] = block.sub(
+            lambda match: match.group(0) if len(match.group(0)) == longest[match.group(1)] else "", text)
+
     defined = set()
     for text in texts:
         defined |= set(re.findall(r"^\s*module\s+(\w+)", text, re.M))

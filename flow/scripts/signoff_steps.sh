@@ -1,0 +1,45 @@
+#!/usr/bin/env bash
+# Builds both levels to GDS, runs sign-off on each and the project's own checks.
+# Keeps going after a failure and prints one tally line; the failures are the next work.
+set -u
+cd "$(dirname "$0")/../.."
+mkdir -p build/check
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  local started=$SECONDS
+  if "$@" > "build/check/signoff_$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "--- $name passed in $((SECONDS - started)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "--- $name FAILED in $((SECONDS - started)) s; last lines of build/check/signoff_$name.log:"
+  fi
+  tail -n 8 "build/check/signoff_$name.log"
+}
+
+# Quadrant
+step quad_build make quad-final quad-views
+step quad_signoff signoff run signoff/aff_quad.toml
+step quad_scan_shift make scan-shift-quad
+step quad_xcheck make xcheck-quad
+step quad_targets make targets-quad
+
+# Top, with the quadrant's routed views
+step top_build make top-gds
+step top_signoff signoff run signoff/aff_top.toml
+step top_scan_shift make scan-shift-top
+step top_xcheck make xcheck-top
+step top_targets make targets-top
+step flat_timing make flat-timing
+
+echo
+[ ${#failures[@]} -gt 0 ] && echo "failed steps: ${failures[*]}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

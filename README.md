@@ -7,84 +7,104 @@ and one top (`aff_top`) learns each region's flicker period and phase from inter
 estimates back, carries a 256-bit pass-through bus and holds the AXI4-Lite port. The target is ASAP7 at 1.0 GHz,
 implemented with OpenROAD-flow-scripts and our own Tcl and Python hooks.
 
-![Placed top, run top_07_passthrough_cones](runs/top_07_place.png)
+![Routed top with its four quadrants, run top_09_route1](runs/top_09_final.png)
 
-The design is **not signed off**. Both levels are placed at full size. Clock trees, routing, GDS and a full
-sign-off run are the next work.
+The design is **not signed off**. Both levels have been taken through the clock tree, routing and GDS once, and
+`signoff run` has been run in full on the quadrant. The quadrant misses only on timing and slew by a few tens of
+ps; the top misses setup by 355 ps. The misses are listed in `signoff/pending` and below.
 
 ## Targets and results
 
-Figures name the run they come from. Bench figures come from `make bench` at commit 3817d8f. Placement figures
-come from the records in `runs/` (table `runs/runs.csv`), and are ideal-clock timing at the slow corner (SS,
-0.63 V, 100 C, 5% OCV, 30 ps uncertainty) before the clock tree, so they are estimates. The SRAMs have a
-typical-only timing view, derated by 10%.
+Each figure names the run it comes from (records and table in `runs/`). Timing is at SS (0.63 V, 100 C) with 5%
+OCV and the specification's uncertainty, hold at FF. The SRAMs have a typical-only timing view, derated by 10%,
+so every slack through a bank is an estimate.
 
-| Target | Required | Measured | Where |
+| Target | Required | Measured | Run |
 | --- | --- | --- | --- |
-| Events per 1,000 cycles, banks spread | at least 1,000 | 1,000 (quadrant and top) | quadrant and top bench, `test=workload` |
-| Events per 1,000 cycles, one bank | at least 500 | 500 (quadrant and top) | `test=single_bank` |
-| Event latency without contention | at most 7 cycles | 7, from the input handshake edge to the output handshake edge (the quadrant bench stops at the edge that loads `evt_out` and reports 6) | `test=workload` |
-| Pass-through latency | exactly 2 | 2 | top bench, `test=workload` |
-| Quadrant setup at placement | WNS no worse than -50 ps | +25.5 ps, TNS 0 | `quad_04_outline` |
-| X loop slack (B0 reserve) | at least 100 ps | 105 ps or more | `quad_04_outline` |
-| Top setup at placement | WNS no worse than -50 ps | +77.6 ps, TNS 0 (functional mode; the flow's own view with `scan_en` free reads -155 ps) | `top_07_passthrough_cones` |
-| Quadrant utilization at floorplan | 53% | 53.0% | `quad_04_outline` |
-| SLVT share | at most 28% of cells | 15.7% quadrant, 16.8% top | `quad_04_outline`, `top_07_passthrough_cones` |
-| Spares | at least 2% of cell area | 2.9% (quadrant, 126 clusters) | `quad_04_outline` |
-| Quadrant cells | 24,000 (estimate) | 35,160 after synthesis | `quad_04_outline` |
-| Top cells (own logic) | 16,000 (estimate) | 29,949 after placement | `top_07_passthrough_cones` |
-| Top outline | near 1.6:1, channels at most 12 um | 525.312 x 328.32 um (1.6:1), channels 11.98 um | `top_07_passthrough_cones` |
-| Mutants caught | 26 of 30, 14 of 20 in control | quadrant 29 of 30 and 20 of 20, top 26 of 30 and 16 of 20 | `signoff --only mutants` at 3817d8f and b3c4591 |
-| Coverage, lines and branches | 90% | quadrant 99.5% and 98.1%, top passes | `signoff --only coverage` at 3817d8f and b3c4591 |
-| Hold, IR drop, routing, DRC, LVS, spare distance | see specification | not measured yet | |
+| Events per 1,000 cycles, banks spread | at least 1,000 | 1,000 (quadrant and top) | bench `test=workload` |
+| Events per 1,000 cycles, one bank | at least 500 | 500 (quadrant and top) | bench `test=single_bank` |
+| Event latency without contention | at most 7 cycles | 7, handshake to handshake (the quadrant bench counts 6 to the edge that loads `evt_out`) | top bench `test=workload` |
+| Pass-through latency | exactly 2 | 2 | top bench `test=workload` |
+| Quadrant setup, routed | slack at least 0 | -47.8 ps (68 gate enables behind `evt_out_ready`); -0.6 ps in the first pass | `quad_07_route2`, `quad_06_route1` |
+| Quadrant hold at FF, routed | slack at least 0 | -7.1 ps (7 endpoints) | `quad_07_route2` |
+| X loop slack (B0 reserve) | at least 100 ps | 137.5 ps after placement | `quad_05_regions16` |
+| Top setup, routed | slack at least 0 | -354.8 ps, crossing buses routed round the quadrants | `top_09_route1` |
+| Top hold at FF, routed | slack at least 0 | -35.7 ps | `top_09_route1` |
+| Quadrant utilization at floorplan | 53% | 53.0% of 30,216 um² | `quad_05_regions16` |
+| Top outline | near 1.6:1, channels at most 12 um | 509.544 x 315.36 um (1.616:1, the 66 um west strip sets the width), channels 11.98 um | `top_09_route1` |
+| SLVT share | at most 28% of cells | quadrant 15.2%, top 13.7% | `quad_07_route2`, `top_09_route1` |
+| Spares | at least 2% of cell area, a spare flop and six gates within 20 um of every cell | quadrant 2.4%, 58 cells up to 22 um away (Manhattan); top 3.2%, every cell within reach | `targets.py` on `quad_07_route2` and `top_09_route1` |
+| Static IR drop | 2.5% per rail, shared out between the levels | quadrant 0.72% | `quad_07_route2` |
+| Quadrant DRC, LVS | clean | clean (sign-off) | `quad_07_route2` |
+| Top DRC | clean | one M4 spacing marker between the stacked SRAMs (router) | `top_09_route1` |
+| Quadrant cells | 24,000 (estimate) | 30,025 after synthesis, 39,200 placed and routed (5,971 hold buffers) | `quad_07_route2` |
+| Top cells (own logic) | 16,000 (estimate) | 29,341 after synthesis, 37,058 after the tree | `top_09_route1` |
+| Mutants caught | 26 of 30, 14 of 20 in control | quadrant 30 of 30 and 20 of 20, top 27 of 30 and 17 of 20 | `signoff --only mutants` |
+| Coverage, lines and branches | 90% | quadrant 99.5% and 98.1%, top 99.7% and 98.5% | `signoff --only coverage` |
+| Scan shift through every chain | no mismatch | quadrant 4 chains, top 20 chains, no wrong bit | `make scan-shift-quad` on the routed quadrant, `scan-shift-top` on the placed top |
+| Control outputs after reset, four-state | none unknown | none | `make xcheck-quad` on the routed quadrant, `xcheck-top` on the placed top |
+
+## RTL freeze
+
+The RTL is frozen at commit 167ef45 (`REGIONS` = 16, the `clk` logic reset two edges after its ready reset, held
+AXI reads ended with SLVERR behind a write half). From here an RTL change needs a reason from a report, a review
+or a failing test. Coverage runs in CI from this point.
 
 ## What is closed and what is open
 
-Closed at this commit:
+Closed:
 
-* The specification (`doc/`, reStructuredText), the Interface chapter with every port, register, reset edge and
-  collision outcome, and the design review table with R1 to R13 and six later cases (C1 to C6).
-* Murphi models of the bank pipeline and of the AXI-to-`clk` handshake (`make model`, outside CI).
-* The Python reference model, which writes the quadrant bench's cases (`python3 model/aff_model.py`).
-* All RTL at full size. Both testbenches pass every run.
-* Constraints for both levels in both modes, the quadrant flow through placement with its own floorplan, power
-  grid, scan swap, chains and spares, and the top flow through placement with the four quadrants as macros.
-* `signoff run --early` passes (SIGNOFF PARTIAL, nothing failed) on the placed quadrant and on the synthesized top.
+* The specification (`doc/`), the Interface chapter with every port, register, reset edge and collision outcome,
+  and the design review table with R1 to R13 and later cases C1 to C8.
+* Murphi models of the bank pipeline and of the AXI-to-`clk` handshake (`make model`, outside CI). The handshake
+  model now fails any AXI transfer taken while the `clk` logic is in reset, and passes on the RTL.
+* All RTL at full size with `REGIONS` = 16, the value nearest the 24,000-cell estimate (`runs/regions_sweep.rst`).
+* Both testbenches pass every run. Mutants and coverage pass at both levels.
+* Both levels through clock tree, routing and GDS, with scan chains and spares at both levels.
+* The project checks that `signoff` does not make: scan shift simulation, four-state reset simulation, target
+  scripts (utilization, outline, channels, pin edges, SLVT, spares) and flat timing across the hierarchy.
 
-Open:
+Open, each with its figure:
 
-* `REGIONS` stays at 32. The sweep in `runs/regions_sweep.rst` puts 16 regions nearest the 24,000-cell estimate
-  (23,223 against 26,398 at 32, Yosys alone). The change also moves the quadrant outline, and the top testbench's
-  cases assume the 8 x 4 region grid, so it was not made in this step.
-* Both levels are over their cell estimates (quadrant 35,160 against 24,000, top 29,949 against 16,000), within
-  the ceilings of the specification's limits. Nothing was padded or cut.
-* The top's timing of the quadrant pins rests on views written from the placed quadrant with ideal clocks.
-  The top's `signoff --early` run does not judge paths into the quadrants yet, because the quadrant's sign-off
-  views at the three corners are written only once the quadrant is routed.
-* The AXI slave can still take a transfer one or two `axi_aclk` edges after the `clk` logic has entered reset. That
-  transfer is answered with SLVERR, but the rule that no port accepts a transfer while the logic behind it is in
-  reset reads stricter, so this is listed as a weakness to settle.
-* The top mutants that survive (among them a bank chip enable stuck at 1 and the histogram write decode) have
-  not been analysed one by one.
-* One quadrant mutant survives (the forced-visit term of a write buffer's full flag). It changes only the cycles at
-  which events are taken, which the bench does not check cycle by cycle.
-* Clock trees, routing, GDS, the quadrant's timing views from a routed block, hold at the fast corner, IR drop,
-  DRC and LVS have not been run. Nothing here is signed off.
+* Quadrant timing (`quad_07_route2`): setup -47.8 ps on `evt_out_ready` into the output queue's gate enables,
+  whose clock arrives about 160 ps before their registers; hold -7.1 ps at FF; 3 clock pins over the 60 ps slew
+  limit at TT (96.8 ps); 3 data pins over 320 ps at SS (448 ps).
+* Quadrant spare reach: 58 cells in the strips beside the bank row are up to 22 um from a full set of spares.
+* Top timing (`top_09_route1`): setup -354.8 ps. The global router took the crossing buses round the quadrants on
+  M2 to M5 instead of over them on M7, and the cause is not found yet. Repair after global routing is off.
+  Hold -35.7 ps at FF. The spare flops are clocked up to 290 ps late.
+* Top routing: one M4 spacing marker where the estimator SRAM stands on histogram bank 0.
+* The top's sign-off run, flat timing on the routed top and the spare and outline scripts on the routed top are
+  recorded in `runs/` as far as they ran.
+* `make signoff` (both levels to GDS from a clean checkout, sign-off and the project checks) exists but has not yet
+  run end to end; the routed results above were built stage by stage in one build folder.
+* Three top mutants survive in the default draw. Mutant 10 (a bank chip enable stuck at 1) differs only with
+  `scan_mode` high. Mutants 29 and 100 change the timing of scrub visits, which the specification gives only
+  approximately; they have not been shown equivalent.
+* The top flow's multicycle on `scan_en` and `scan_mode` (flow only, not in the sign-off SDCs) has no proof or
+  testbench assertion yet.
+* Both levels are over their cell estimates (above), within the ceilings of the specification's limits. Nothing
+  was padded or cut. About 0.7 hold buffers per scan flop sit on the quadrant's scan chains.
+* R6 (the top bench at `REGIONS` = 48) is not run, and the top bench's filter run is valid only at 16 and 32.
+* Make rebuilds by file dates, not content.
+* B0 is not started.
 
 ## Tools
 
 The project needs the machine's `signoff` command (the sign-off, `signoff help`), OpenROAD-flow-scripts in
-`$FLOW_HOME` with its ASAP7 platform, Yosys with `read_slang`, OpenROAD, Verilator and Python 3. `make model`
-needs Debian's `rumur` package.
+`$FLOW_HOME` with its ASAP7 platform, Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog and
+Python 3. `make model` needs Debian's `rumur` package.
 
 ## Use
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command that CI runs (`.ci/run`): bench checks and mutants at both levels, the quadrant flow through global placement with its checks, and `signoff --early` at both levels |
-| `make bench` | `signoff run --only lock,design,bench` at both levels |
+| `make ci` | the test command that CI runs (`.ci/run`): bench, coverage and mutants at both levels, the quadrant flow through global placement with its checks, and `signoff --early` at both levels |
+| `make bench` | `signoff run --only lock,design,bench,coverage` at both levels |
 | `make quad-place`, `make top-place` | synthesis, floorplan and placement of a level into `build/` |
-| `make quad-check-floorplan` | holds the placed quadrant to the floorplan and scan targets |
+| `make quad-final quad-views`, `make top-gds` | clock tree, routing, GDS and the quadrant's hand-off views |
+| `make scan-shift-quad`, `xcheck-quad`, `targets-quad` and the `-top` ones, `make flat-timing` | the project's own checks on the final layouts |
+| `make signoff` | both levels to GDS, `signoff run` on each and the project checks (hours, outside CI) |
 | `make model` | the Murphi models |
 
 `build/` is where every result goes. It is not committed.
