@@ -90,11 +90,9 @@ quadrant or the top testbench, and runs of the flow by their names in the run ta
      - The die height is 8 + 138 + 12 + 138 + 8 = 304 um, more than the 298 um planned.
      - serious
      - The die is derived from the quadrant outline, and the west strip takes what 1.6 times the height leaves.
-       The current 215.73 x 150.12 um quadrant gives a die of about 525 x 328 um.
-     - not run. Runs ``top_01_first_place`` to ``top_05_quad_pin_slew`` built the die from the earlier 211.302 x
-       146.88 um quadrant (514.944 x 321.84 um). The top has not been rebuilt on the current outline, and the top
-       has no floorplan target check yet.
-     - open
+       The 215.73 x 143.64 um quadrant gives a die of 509.544 x 315.36 um.
+     - ``make targets-top`` on ``top_09_route1``: 1.616:1, channels 11.98 and 11.98 um, pins on their edges
+     - covered
    * - R9
      - The top's registers were balanced to the quadrants' clock pins, so quadrant flops lag them by the insertion
        delay (about 200 to 250 ps at SS). ``evt_out_q0`` then has about 335 ps against about 500 ps and misses by
@@ -102,8 +100,9 @@ quadrant or the top testbench, and runs of the flow by their names in the run ta
      - serious
      - Top registers balanced to the quadrants' mean flop arrival from the timing view. The quadrant output
        register sits at the north mouth of a bank channel under the ``evt_out`` pins.
-     - not run. Flat timing across the hierarchy needs both clock trees. With ideal clocks and the quadrant's
-       placed view, ``top_05_quad_pin_slew`` misses by 3.2 ps at ``evt_out_ready`` of the south quadrants.
+     - ``make flat-timing`` on ``top_09_route1`` with ``quad_07_route2``: the quadrants' mean flop arrival lies
+       -0.7 to +36.6 ps from the top's ``clk`` registers at SS (limit 30 ps, missed by ``u_quad2``). Setup across
+       the hierarchy misses by 494 ps, mostly on the crossing buses, and hold by 35.7 ps.
      - open
    * - R10
      - Bank channel centres repeat at 45.44 um. A 25 um spare grid therefore misses at least one channel and leaves a
@@ -111,8 +110,8 @@ quadrant or the top testbench, and runs of the flow by their names in the run ta
      - serious
      - Clusters first in each channel and along each strip, then on a grid of at most 14 um. The distance is
        measured on the final placement.
-     - not run. ``quad_04_outline`` places 126 clusters on a 12 um grid (2.9% of the cell area), but the
-       distance script needs the final layout of both levels.
+     - ``make targets-quad`` and ``targets-top`` on the routed levels. The top passes (3.07%, every cell in reach).
+       The quadrant has 2.41%, but 58 cells in the strips beside the bank row are up to 22.0 um from a full set.
      - open
    * - R11
      - The SRAM inputs need 50 ps of hold at all corners and a slice flop gives about 25 to 30 ps from clock
@@ -120,8 +119,10 @@ quadrant or the top testbench, and runs of the flow by their names in the run ta
      - minor
      - Each bank's clock is tapped ahead of its slice flops by about the hold time. The remaining hold buffers are
        counted in the cell budget.
-     - not run. Hold at FF needs the clock tree and the bank clock taps, which are not built yet.
-     - open
+     - ``quad_06_route1`` and ``quad_07_route2``: each bank's clock pin is tapped 40 to 57 ps ahead of its slice
+       registers at FF, and no hold buffer was needed on a bank input. Sign-off hold at FF misses by 7.1 ps on
+       other paths (scan inputs and the scrub counters).
+     - covered
    * - R12
      - ``pt_in_ready`` was said to drop only in reset and also during the 256-cycle memory clear.
      - minor
@@ -195,8 +196,8 @@ quadrant or the top testbench, and runs of the flow by their names in the run ta
      - minor
      - The ``clk`` logic enters reset two edges later (edge 6) than its ready reset, and leaves it two edges later.
        The AXI ready signals are then low before the ``clk`` logic enters reset.
-     - AXI handshake model, top ``test=resets`` and ``test=reset_transfer``
-     - open
+     - AXI handshake model (fails with a delay of 0 or 1 edge), top ``test=resets`` and ``test=reset_transfer``
+     - covered
    * - C8
      - A read address is taken together with a write address whose data has not come, and ``rst_n`` is asserted.
        The slave ended a held read at ``clk_ready`` low only when no write half was held, so after the clear the
@@ -205,5 +206,5 @@ quadrant or the top testbench, and runs of the flow by their names in the run ta
      - minor
      - A held read is ended with SLVERR whenever ``clk_ready`` is low and no request is in flight, one edge after a
        write's own abort if both are held.
-     - AXI handshake model (the variant without the abort of held transfers fails)
-     - open
+     - AXI handshake model (the variant without the abort of held transfers fails), top ``test=resets``
+     - covered
