@@ -150,7 +150,9 @@ compared whenever the traffic has drained.
 Project checks
 --------------
 
-These cover the targets that sign-off does not measure.
+These cover what sign-off does not measure. Each was seen to fail on a broken copy of its input (two chain
+stages swapped, a stopped chain clock, a flop without reset, a pin moved to the wrong edge, a widened die, SLVT
+swaps, removed spares, a clock-path slew limit in an SDC, a shortened delay budget).
 
 .. list-table::
    :header-rows: 1
@@ -159,30 +161,30 @@ These cover the targets that sign-off does not measure.
      - Target
      - Where it runs
    * - floorplan and scan targets
-     - utilization, keep-outs, pin sides, macro orientation, chains and routing layers of the placed design and the
-       flow settings
-     - CI for the quadrant (``make quad-check-floorplan``). The top has no such check yet
+     - utilization, keep-outs, pin sides, macro orientation, chains and routing layers of the placed quadrant and
+       the flow settings
+     - CI (``make quad-check-floorplan``)
    * - flow checks
      - constraints that match nothing, unconstrained endpoints, illegal macros, unconnected supplies
-     - CI for the quadrant (``make quad-check-flow``)
+     - CI (``make quad-check-flow``)
    * - scan shift simulation
-     - a pattern shifted through each chain of both levels
-     - ``make signoff`` (planned)
+     - every chain traced from the netlist and shifted through in Icarus, each bit compared
+     - ``make scan-shift-quad``, ``scan-shift-top``
    * - four-state simulation (Icarus)
-     - no control output unknown after reset
-     - ``make signoff`` (planned)
+     - no control output unknown from the end of reset, starting from all X
+     - ``make xcheck-quad``, ``xcheck-top``
+   * - targets
+     - utilization at floorplan, outline 1.6:1 +- 1%, channels at most 12 um, pin edges, SLVT at most 28% of cells,
+       spares at least 2% of the cell area, a spare flop and six spare gates within 20 um (Manhattan) of every cell,
+       clock-path slew wherever an SDC limits it
+     - ``make targets-quad``, ``targets-top``
    * - flat timing
-     - both netlists with their parasitics, setup at SS and hold at FF across the hierarchy
-     - ``make signoff`` (planned)
-   * - spare distance
-     - a spare flop and six spare gates within 20 um of each cell, spares at least 2% of the cell area
-     - ``make signoff`` (planned)
-   * - SLVT share
-     - at most 28% of the cells of each level
-     - ``make signoff`` (planned)
+     - both netlists with their parasitics (the quadrant's under each instance), setup and hold at both corners in
+       both modes, and each quadrant's mean flop arrival within 30 ps of the top's ``clk`` registers
+     - ``make flat-timing``
    * - B0 layer comparison
      - no change below M1 between the A0 and B0 GDS
-     - ``make signoff`` (not built)
+     - not built
 
 Sign-off
 --------
@@ -196,11 +198,8 @@ command and the project checks above.
 Results
 -------
 
-The benches, coverage and mutants have been run at both levels, with the default draw of mutants. The quadrant's
-coverage and mutant figures come from commit 3817d8f, and no RTL or quadrant bench file has changed since. The
-top's were taken on the top testbench before its last commit, which removed only unused variables. Both bench rows
-were run again on the current sources. No other sign-off check has been run. The placement runs and their figures
-are in the run table, and the Specification chapter quotes the ones that set the floorplan and the timing budgets.
+The benches, coverage and mutants were run at both levels on the frozen RTL, with the default draw of mutants.
+The project checks ran on the routed quadrant (run ``quad_07_route2``) and the routed top (run ``top_09_route1``).
 
 .. list-table::
    :header-rows: 1
@@ -210,41 +209,45 @@ are in the run table, and the Specification chapter quotes the ones that set the
      - Result
    * - quadrant bench
      - ``make bench-quad``
-     - all ten runs pass. ``events_per_kcycle`` 1,000, ``single_bank_events_per_kcycle`` 500,
+     - all eleven runs pass. ``events_per_kcycle`` 1,000, ``single_bank_events_per_kcycle`` 500,
        ``event_latency_cycles`` 6
-   * - quadrant coverage
-     - ``signoff run signoff/aff_quad.toml --only mutants,coverage``
-     - lines 99.5%, branches 98.1% (at least 90% needed)
-   * - quadrant mutants
-     - the same run
-     - 29 of 30 drawn over all modules caught (26 needed), 20 of 20 in control logic (14 needed)
+   * - quadrant coverage and mutants
+     - ``signoff run signoff/aff_quad.toml`` (full run of ``quad_07_route2``)
+     - lines 99.5%, branches 98.1%; mutants 30 of 30 (two more proved equivalent) and 20 of 20
+   * - quadrant on its netlists
+     - the same run (gatesim)
+     - every run passes on the synthesized and the final netlist from three random starts and from all ones
    * - top bench
      - ``make bench-top``
      - all ten runs pass. ``events_per_kcycle`` 1,000, ``single_bank_events_per_kcycle`` 500,
        ``event_latency_cycles`` 7 (limit 7), ``passthrough_latency_cycles`` 2
-   * - top coverage
-     - ``signoff run signoff/aff_top.toml --only mutants,coverage``
-     - passes (all three items)
-   * - top mutants
-     - the same run
-     - 26 of 30 over all modules caught (26 needed), 16 of 20 in control logic (14 needed)
+   * - top coverage and mutants
+     - ``signoff run signoff/aff_top.toml --only coverage,mutants``
+     - lines 99.7%, branches 98.5%; mutants 27 of 30 (26 needed) and 17 of 20 (14 needed)
    * - Murphi models
      - ``make model``
      - no error in either model, every variant gives a counterexample
+   * - scan shift
+     - ``make scan-shift-quad``
+     - 4 chains (1,646 to 1,647 flops), no wrong bit, on the routed quadrant
+   * - four-state reset
+     - ``make xcheck-quad``
+     - 7 control outputs known from the end of reset to cycle 400, on the routed quadrant
+   * - targets, top
+     - ``make targets-top``
+     - 7 of 7 pass on the routed top (1.616:1, channels 11.98 um, SLVT 13.8%, spares 3.07%, every cell in reach)
+   * - targets, quadrant
+     - ``make targets-quad``
+     - spare reach fails: 58 cells up to 22.0 um from a full set; utilization 53.0%, pins, SLVT 15.2% and spare
+       share 2.41% pass
+   * - flat timing
+     - ``make flat-timing``
+     - fails: setup -494.0 ps at SS and hold -35.7 ps at FF in func, hold -34.6 ps in shift, ``u_quad2`` mean flop
+       arrival 36.6 ps from the top's registers (limit 30 ps)
 
-The four surviving mutants of the top have not been analysed yet.
-
-The scrub visits in ``test=hazards`` brought the mutants caught over all modules from 28 to 29. They catch the
-mutant that drops ``scrub_r | scrub_x`` from ``scrub_started`` in the bank slice. That mutant lets a second free
-visit start while the first is in R or X, and the two soft entries it leaves are both taken by the next event word,
-so the word after it is lost.
-
-One mutant of the quadrant survives (mutant 19 of the default draw): ``scrub_r`` stuck at 0 in the term of the full
-flag that counts a forced visit's word on its way to the write buffer (``arriving`` in the bank slice). Without the
-term the flag can be low in the cycle after the visit's read where it should be high, and one event read may then
-issue a cycle early. No word can be lost by it. The early read blocks one write, but no event word reaches the
-buffer at that edge, because a visit never starts right behind an event read. The buffer therefore holds two words
-at most, and from the next cycle on the flag is computed from its true contents. The mutant changes only the cycles
-in which events are taken, not what leaves the quadrant, and a bank busy with events still loses no more than the
-scrub's share that the Interface chapter gives. Catching it would take a cycle model of the scrub, which the
-reference model leaves out on purpose.
+Three mutants of the top survive. Mutant 10 holds one bank's chip enable at 1 in quadrant 2, which adds only idle
+reads that nothing uses, and differs only with ``scan_mode`` high. Mutants 29 and 100 let a scrub visit be issued
+twice or its hold lift a cycle early. Each reissue still gets the newest word through forwarding, and with the
+mutant in every slice the single-bank latency and throughput and the filter, workload and reset runs were
+unchanged. They change only the timing of scrub visits, which the specification gives approximately, and they
+have not been shown equivalent.
