@@ -151,10 +151,11 @@ def prepare(netlists, run_dir):
 
     outputs = []
     pattern = re.compile(r"^(\s*)(" + "|".join(map(re.escape, renamed)) + r")(\s)", re.M) if renamed else None
-    for path, text in zip(netlists, texts):
+    # Both levels' final netlists are called 6_final.v, so each copy gets its place in the list
+    for index, (path, text) in enumerate(zip(netlists, texts)):
         if pattern:
             text = pattern.sub(lambda match: match.group(1) + renamed[match.group(2)] + match.group(3), text)
-        output = os.path.join(run_dir, os.path.basename(path))
+        output = os.path.join(run_dir, f"netlist{index}_{os.path.basename(path)}")
         with open(output, "w") as handle:
             handle.write("`timescale 1ns/1ps\n")
             handle.write(text)
