@@ -41,8 +41,10 @@ so every slack through a bank is an estimate.
 | Top cells (own logic) | 16,000 (estimate) | 29,341 after synthesis, 37,058 after the tree | `top_09_route1` |
 | Mutants caught | 26 of 30, 14 of 20 in control | quadrant 30 of 30 and 20 of 20, top 27 of 30 and 17 of 20 | `signoff --only mutants` |
 | Coverage, lines and branches | 90% | quadrant 99.5% and 98.1%, top 99.7% and 98.5% | `signoff --only coverage` |
-| Scan shift through every chain | no mismatch | quadrant 4 chains, top 20 chains, no wrong bit | `make scan-shift-quad` on the routed quadrant, `scan-shift-top` on the placed top |
-| Control outputs after reset, four-state | none unknown | none | `make xcheck-quad` on the routed quadrant, `xcheck-top` on the placed top |
+| Scan shift through every chain | no mismatch | quadrant 4 chains (6,585 flops), top 20 chains (31,277 flops), no wrong bit | `make scan-shift-quad`, `scan-shift-top` on `quad_07_route2` and `top_09_route1` |
+| Control outputs after reset, four-state | none unknown | none (7 at the quadrant, 39 at the top) | `make xcheck-quad`, `xcheck-top` on `quad_07_route2` and `top_09_route1` |
+| Flat timing across the hierarchy | slack at least 0, quadrant flops within 30 ps of the top's registers | setup -494.0 ps, hold -35.7 ps (func), `u_quad2` +36.6 ps | `make flat-timing` on `top_09_route1` with `quad_07_route2` |
+| Top static IR drop | the top's 1.5% share | VSS 2.58% | sign-off run without DRC on `top_09_route1` |
 
 ## RTL freeze
 
@@ -67,15 +69,18 @@ Closed:
 Open, each with its figure:
 
 * Quadrant timing (`quad_07_route2`): setup -47.8 ps on `evt_out_ready` into the output queue's gate enables,
-  whose clock arrives about 160 ps before their registers; hold -7.1 ps at FF; 3 clock pins over the 60 ps slew
-  limit at TT (96.8 ps); 3 data pins over 320 ps at SS (448 ps).
+  whose feed detours 180 um down the wrong bank channel; hold -7.1 ps at FF; 3 clock pins over the 60 ps slew
+  limit at TT (96.8 ps); 3 data pins over 320 ps at SS (448 ps). A scripted ECO (`make quad-eco`) moves the feed
+  and repairs the rest, but its first run was stopped in detailed routing (`quad_08_eco`), so it has no routed
+  result yet and is not part of `make signoff`.
 * Quadrant spare reach: 58 cells in the strips beside the bank row are up to 22 um from a full set of spares.
 * Top timing (`top_09_route1`): setup -354.8 ps. The global router took the crossing buses round the quadrants on
   M2 to M5 instead of over them on M7, and the cause is not found yet. Repair after global routing is off.
   Hold -35.7 ps at FF. The spare flops are clocked up to 290 ps late.
 * Top routing: one M4 spacing marker where the estimator SRAM stands on histogram bank 0.
-* The top's sign-off run, flat timing on the routed top and the spare and outline scripts on the routed top are
-  recorded in `runs/` as far as they ran.
+* The top's sign-off run without the DRC deck (`top_09_route1`) fails on slack, clocks, electrical, the routing
+  marker, IR drop (VSS 2.58% against the top's 1.5% share), levels and record; the other checks pass. The AXI
+  port's two constant response bits and four byte-offset address bits are allowed with their reasons.
 * `make signoff` (both levels to GDS from a clean checkout, sign-off and the project checks) exists but has not yet
   run end to end; the routed results above were built stage by stage in one build folder.
 * Three top mutants survive in the default draw. Mutant 10 (a bank chip enable stuck at 1) differs only with
