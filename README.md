@@ -79,8 +79,10 @@ Open, each with its figure:
   Hold -35.7 ps at FF. The spare flops are clocked up to 290 ps late.
 * Top routing: one M4 spacing marker where the estimator SRAM stands on histogram bank 0.
 * The top's sign-off run without the DRC deck (`top_09_route1`) fails on slack, clocks, electrical, the routing
-  marker, IR drop (VSS 2.58% against the top's 1.5% share), levels and record; the other checks pass. The AXI
-  port's two constant response bits and four byte-offset address bits are allowed with their reasons.
+  marker, IR drop (VSS 2.58% against the top's 1.5% share), levels and record. It passes the bench on its
+  netlists, equivalence, the RTL proof, placement, macros, grid, power and LVS. Structure and crossings failed on
+  two entries of the configuration, which now allows the AXI port's two constant response bits and four
+  byte-offset address bits with their reasons and drops a shift-mode crossing that matched nothing.
 * `make signoff` (both levels to GDS from a clean checkout, sign-off and the project checks) exists but has not yet
   run end to end; the routed results above were built stage by stage in one build folder.
 * Three top mutants survive in the default draw. Mutant 10 (a bank chip enable stuck at 1) differs only with
