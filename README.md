@@ -82,7 +82,8 @@ Open, each with its figure:
   marker, IR drop (VSS 2.58% against the top's 1.5% share), levels and record. It passes the bench on its
   netlists, equivalence, the RTL proof, placement, macros, grid, power and LVS. Structure and crossings failed on
   two entries of the configuration, which now allows the AXI port's two constant response bits and four
-  byte-offset address bits with their reasons and drops a shift-mode crossing that matched nothing.
+  byte-offset address bits with their reasons and drops a shift-mode crossing that matched nothing. Both checks
+  pass with it (`signoff run --only structure,crossings`).
 * `make signoff` (both levels to GDS from a clean checkout, sign-off and the project checks) exists but has not yet
   run end to end; the routed results above were built stage by stage in one build folder.
 * Three top mutants survive in the default draw. Mutant 10 (a bank chip enable stuck at 1) differs only with
