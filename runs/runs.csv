@@ -14,5 +14,5 @@ top_08_supply_connect,aff_top,3_place,77.6,0.0,-9.9,not run,not run,137234,29949
 quad_05_regions16,aff_quad,3_place,53.6,0.0,-8.0,not run,not run,16192,35975,REGIONS 16; outline 215.73 x 143.64 from its synthesis; X loop 137.5; SLVT 15.6%; spares 2.8%; all checks pass
 quad_06_route1,aff_quad,6_final,-0.6,-0.6,-28.9,0,0,16871,39062,sign-off FAIL: setup 1 endpoint (rst_n into a gate enable); hold 21 endpoints at FF; 41 clock pins over 60 ps slew at TT; 28 data pins over 320 ps; DRC LVS IR pass
 quad_07_route2,aff_quad,6_final,-47.8,-1540,-7.1,0,0,16874,39200,sign-off FAIL: setup 68 endpoints (evt_out_ready into output-queue gate enables); hold 7 endpoints at FF; 3 clock pins and 3 data pins over slew; DRC LVS IR pass
-top_09_route1,aff_top,6_final,-354.8,-23561,-35.7,0,1,,37058,first routed top: crossing buses routed round the quadrants on M2-M5 (M7 2.5% used); one M4 spacing marker between the stacked SRAMs; sign-off run in progress at commit
+top_09_route1,aff_top,6_final,-354.8,-23561,-35.7,0,1 (routing check; DRC deck 0),,37058,sign-off FAIL on slack clocks electrical routing ir levels record; DRC deck LVS power equivalence gatesim pass; crossing buses routed round the quadrants on M2-M5
 quad_08_eco,aff_quad,5_eco (stopped),not read,not read,not read,not run,433 (30% of first pass),,,timing ECO on quad_07_route2 stopped in its first detailed-route pass at 20 GB; placement estimate +53.5 ps on the gate enables; no routed result

@@ -72,5 +72,24 @@ where ``top_macros.tcl`` stacks the estimator SRAM directly on histogram bank 0.
    * - runtime placement / tree / global route / detailed route
      - 7:26 / 4:51 / 11:43 / 72:44
 
+Sign-off
+--------
+
+A full ``signoff run signoff/aff_top.toml`` on this GDS fails on slack, clocks, electrical, routing, IR drop,
+levels and record, and passes the rest, the DRC deck and LVS included::
+
+   setup/func/SS -0.34267 ns, evt_in_q3_data[63] to u_quad3/evt_in_data[63]; 57 of 10820 endpoints miss
+   output_setup/func/SS -0.3959 ns, u_quad0/evt_out_data[34] to evt_out_q0_data[34]; 115 of 581 endpoints miss
+   hold/func/FF -0.035667 ns, u_histogram1/c_bin_count[0]$_SDFF_PP0_/QN to spare_68_sdfhx1/SI; 36 endpoints
+   slew/func/TT 264.01 ps (at most 60), spare_21_sdfhx1/CLK; 66 of 4937 pins over
+   slew/func/SS 285 pins over; worst wire5892/A 1.282 ns (at most 0.32)
+   drop/VSS 2.5751 % (at most 1.5), 18 mV at wire9179 (163.674, 308.34)
+   rules/Metal_Spacing/M4 1: u_histogram0/u_sram/u_ram and u_estimator/sram_read_data[0] at 17.248 92.040 um
+   deck ran 258 rules (drc: 0 violations)
+
+Structure and crossings also failed in this run, on two entries of the configuration (the AXI port's constant
+response bits and byte-offset address bits, and a shift-mode crossing that matched nothing). With the
+configuration corrected, ``signoff run --only structure,crossings`` passes both.
+
 Next work: get the crossing buses onto M7 (layer range or guides for those nets), leave a gap between the stacked
 SRAMs, balance the trees at both corners, and hang the spare flops on leaves near them.

@@ -10,7 +10,7 @@ implemented with OpenROAD-flow-scripts and our own Tcl and Python hooks.
 ![Routed top with its four quadrants, run top_09_route1](runs/top_09_final.png)
 
 The design is **not signed off**. Both levels have been taken through the clock tree, routing and GDS once, and
-`signoff run` has been run in full on the quadrant. The quadrant misses only on timing and slew by a few tens of
+`signoff run` has been run in full on each. The quadrant misses only on timing and slew by a few tens of
 ps; the top misses setup by 355 ps. The misses are listed in `signoff/pending` and below.
 
 ## Targets and results
@@ -36,7 +36,7 @@ so every slack through a bank is an estimate.
 | Spares | at least 2% of cell area, a spare flop and six gates within 20 um of every cell | quadrant 2.4%, 58 cells up to 22 um away (Manhattan); top 3.2%, every cell within reach | `targets.py` on `quad_07_route2` and `top_09_route1` |
 | Static IR drop | 2.5% per rail, shared out between the levels | quadrant 0.72% | `quad_07_route2` |
 | Quadrant DRC, LVS | clean | clean (sign-off) | `quad_07_route2` |
-| Top DRC | clean | one M4 spacing marker between the stacked SRAMs (router) | `top_09_route1` |
+| Top DRC, LVS | clean | DRC deck and LVS clean (sign-off); the routing check shows one M4 spacing marker between the stacked SRAMs | `top_09_route1` |
 | Quadrant cells | 24,000 (estimate) | 30,025 after synthesis, 39,200 placed and routed (5,971 hold buffers) | `quad_07_route2` |
 | Top cells (own logic) | 16,000 (estimate) | 29,341 after synthesis, 37,058 after the tree | `top_09_route1` |
 | Mutants caught | 26 of 30, 14 of 20 in control | quadrant 30 of 30 and 20 of 20, top 27 of 30 and 17 of 20 | `signoff --only mutants` |
@@ -44,7 +44,7 @@ so every slack through a bank is an estimate.
 | Scan shift through every chain | no mismatch | quadrant 4 chains (6,585 flops), top 20 chains (31,277 flops), no wrong bit | `make scan-shift-quad`, `scan-shift-top` on `quad_07_route2` and `top_09_route1` |
 | Control outputs after reset, four-state | none unknown | none (7 at the quadrant, 39 at the top) | `make xcheck-quad`, `xcheck-top` on `quad_07_route2` and `top_09_route1` |
 | Flat timing across the hierarchy | slack at least 0, quadrant flops within 30 ps of the top's registers | setup -494.0 ps, hold -35.7 ps (func), `u_quad2` +36.6 ps | `make flat-timing` on `top_09_route1` with `quad_07_route2` |
-| Top static IR drop | the top's 1.5% share | VSS 2.58% | sign-off run without DRC on `top_09_route1` |
+| Top static IR drop | the top's 1.5% share | VSS 2.58% | sign-off on `top_09_route1` |
 
 ## RTL freeze
 
@@ -78,9 +78,9 @@ Open, each with its figure:
   M2 to M5 instead of over them on M7, and the cause is not found yet. Repair after global routing is off.
   Hold -35.7 ps at FF. The spare flops are clocked up to 290 ps late.
 * Top routing: one M4 spacing marker where the estimator SRAM stands on histogram bank 0.
-* The top's sign-off run without the DRC deck (`top_09_route1`) fails on slack, clocks, electrical, the routing
-  marker, IR drop (VSS 2.58% against the top's 1.5% share), levels and record. It passes the bench on its
-  netlists, equivalence, the RTL proof, placement, macros, grid, power and LVS. Structure and crossings failed on
+* The top's full sign-off run (`top_09_route1`) fails on slack, clocks, electrical, the routing marker, IR drop
+  (VSS 2.58% against the top's 1.5% share), levels and record. It passes the bench on its netlists, equivalence,
+  the RTL proof, placement, macros, grid, power, the DRC deck and LVS. Structure and crossings failed on
   two entries of the configuration, which now allows the AXI port's two constant response bits and four
   byte-offset address bits with their reasons and drops a shift-mode crossing that matched nothing. Both checks
   pass with it (`signoff run --only structure,crossings`).
