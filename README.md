@@ -95,6 +95,8 @@ Open, each with its figure:
   was padded or cut. About 0.7 hold buffers per scan flop sit on the quadrant's scan chains.
 * R6 (the top bench at `REGIONS` = 48) is not run, and the top bench's filter run is valid only at 16 and 32.
 * Make rebuilds by file dates, not content.
+* CI took 32 minutes from a clean clone here (8 of 8 steps pass), over its 20-minute aim. The top's mutants take
+  12 of those minutes.
 * B0 is not started.
 
 ## Tools
