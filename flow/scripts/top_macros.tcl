@@ -36,7 +36,10 @@ if { [llength $histogram_rams] != 2 || [llength $state_rams] != 1 } {
 set histogram_height [[$db findMaster fakeram_256x128] getHeight]
 set state_height [[$db findMaster fakeram_256x64] getHeight]
 set bank0_y $south_y
-set state_y [round_up [expr { $bank0_y + $histogram_height }] $track]
+# The estimator SRAM stands 2 um above bank 0: stacked directly on it, an M4 wire to the
+# estimator's pins broke the spacing rule against the bank's pin shapes (run top_09_route1).
+set ram_gap [expr { round(2.0 * [$block getDbUnitsPerMicron]) }]
+set state_y [round_up [expr { $bank0_y + $histogram_height + $ram_gap }] $track]
 set bank1_y [round_down [expr { $north_y + $quad_height - $histogram_height }] $track]
 
 set ram_x [to_um $core_margin]
