@@ -120,7 +120,7 @@ $(TOP_CTS_ODB): $(TOP_PLACED_ODB) $(TOP_CTS_HOOKS) $(TOP_SDC) $(LATE_LIB_SLOW) $
 
 # Detailed routing starts only from a global route with no overflow, which the
 # global router itself enforces, and with setup close to met, which is read by hand.
-$(TOP_GRT_ODB): $(TOP_CTS_ODB)
+$(TOP_GRT_ODB): $(TOP_CTS_ODB) flow/scripts/top_crossing_guides.tcl
 	$(ORFS_TOP_LATE) do-grt
 
 $(TOP_ROUTED_ODB): $(TOP_GRT_ODB)

@@ -75,6 +75,10 @@ export HOLD_SLACK_MARGIN = 10
 # the incremental route then finds no M7 track for them (GRT-0232). Repair stops after
 # the tree, where the first global route had no overflow.
 export SKIP_INCREMENTAL_REPAIR = 1
+# After global routing, the nets that cross a quadrant row get guides on M7 over the
+# quadrant (top_crossing_guides.tcl), since the router's layer assignment keeps them on
+# M3 and M5 and its overflow iterations then take them round the quadrants.
+export POST_GLOBAL_ROUTE_TCL = $(AFF_SCRIPTS)/top_crossing_guides.tcl
 QUAD_GDS ?= $(AFF_ROOT)/build/aff_quad/results/asap7/aff_quad/base/6_final.gds
 export ADDITIONAL_GDS = $(QUAD_GDS)
 export POST_FINAL_REPORT_TCL = $(AFF_SCRIPTS)/top_final_report.tcl

@@ -63,51 +63,9 @@ set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 
-# Event output ready feed
-# The router took evt_out_ready from the north edge to the output queue through
-# the channel between banks 0 and 1 and back, about 180 um of wire for a 100 um drop,
-# and the queue's gate enables missed setup by up to 48 ps. The repeaters on the
-# feed are moved onto a straight line down the channel below the port, evenly
-# spaced between the first one and the last, which stays beside its loads.
-set port [$block findBTerm evt_out_ready]
-lassign [$port getFirstPinLocation] found port_x port_y
-set repeaters {}
-set net [$port getNet]
-while 1 {
-  set loads [lmap iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set iterm
-  }]
-  if {[llength $loads] != 1} break
-  set inst [[lindex $loads 0] getInst]
-  if {![string match BUF* [[$inst getMaster] getName]]} break
-  lappend repeaters $inst
-  set net [[$inst findITerm Y] getNet]
-}
-set channel_left 0
-set channel_right [[$block getDieArea] xMax]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  if {[$box xMax] <= $port_x} {
-    set channel_left [expr {max($channel_left, [$box xMax])}]
-  } elseif {[$box xMin] >= $port_x} {
-    set channel_right [expr {min($channel_right, [$box xMin])}]
-  }
-}
-set widest [tcl::mathfunc::max {*}[lmap inst $repeaters {[$inst getMaster] getWidth}]]
-set feed_x [expr {max($channel_left + round(2 * $micron), min($channel_right - round(2 * $micron) - $widest, $port_x))}]
-if {[llength $repeaters] > 2} {
-  set top [lindex [[lindex $repeaters 0] getLocation] 1]
-  set bottom [lindex [[lindex $repeaters end] getLocation] 1]
-  set steps [expr {[llength $repeaters] - 1}]
-  for {set index 0} {$index < $steps} {incr index} {
-    set y [expr {round($top + ($bottom - $top) * double($index) / $steps)}]
-    [lindex $repeaters $index] setLocation $feed_x $y
-  }
-}
-utl::info FLW 930 [format "evt_out_ready feed: %d repeaters, moved to x = %.2f um" \
-  [llength $repeaters] [expr {$feed_x / $micron}]]
+# Event output ready feed (quad_feed.tcl)
+source $scripts/quad_feed.tcl
+straighten_feed
 
 # Clock slew
 # Register clock pins over 55 ps at the typical corner (the limit is 60) get a
@@ -152,6 +110,41 @@ dict for {net_name pins} $slow_clock_pins {
 # it, and repair goes to the synchronous reset paths from rst_n. Repair aims
 # below the limits by the margins.
 repair_design -slew_margin $::env(QUAD_ECO_SLEW_MARGIN) -cap_margin 10 -verbose
+
+# repair_design has no estimate of a routed net's wire here (EST-0027), so a data
+# pin that the extraction still shows over its limit (place5638/A, 364 ps, at the
+# end of a long net behind an INVx3, in run quad_08_eco) gets a buffer halfway
+# along its net, which drives the pins over the limit.
+set slew_buffer BUFx6f_ASAP7_75t_L
+set slew_nets [dict create]
+foreach pin [get_pins -of_objects [get_cells *] -filter "direction == input"] {
+  if {[get_property $pin is_clock]} continue
+  set limit 320.0
+  if {[get_property $pin slew_max] <= $limit * (1.0 - $::env(QUAD_ECO_SLEW_MARGIN) / 100.0)} continue
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} continue
+  dict lappend slew_nets [get_full_name $net] $pin
+}
+dict for {net_name pins} $slew_nets {
+  set driver [lindex [get_pins -of_objects [get_nets $net_name] -filter "direction == output"] 0]
+  if {$driver eq ""} continue
+  lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+    set x [expr {$x + $pin_x / $micron / [llength $pins]}]
+    set y [expr {$y + $pin_y / $micron / [llength $pins]}]
+  }
+  set x [expr {($x + $driver_x / $micron) / 2.0}]
+  set y [expr {($y + $driver_y / $micron) / 2.0}]
+  utl::info FLW 934 [format "data slew on %s: %d pins, buffer at (%.2f, %.2f) um" \
+    $net_name [llength $pins] $x $y]
+  insert_buffer -buffer_cell $slew_buffer -net $net_name \
+    -load_pins [lmap pin $pins {get_full_name $pin}] -location [list $x $y] \
+    -buffer_name data_slew -net_name data_slew_net
+}
+
 set_false_path -setup -from [get_ports evt_out_ready]
 repair_timing -setup -setup_margin $::env(QUAD_ECO_SETUP_MARGIN) -skip_buffering -max_passes 20 -verbose
 unset_path_exceptions -setup -from [get_ports evt_out_ready]
