@@ -21,8 +21,11 @@ add_pdn_connect -grid top -layers {M5 M6}
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # Quadrants: their M6 supply pins meet the M7 straps
+# The halo is half the rows' halo, so that the M5 straps of a strip reach past the rails
+# of its first row. With both at 1 um, the VSS rail of the row above the north quadrants
+# had no via and dropped 18 mV (2.58%) in run top_09_route1.
 define_pdn_grid -name quadrants -macro -cells aff_quad -voltage_domains CORE \
-  -halo {1.0 1.0 1.0 1.0}
+  -halo {0.5 0.5 0.5 0.5}
 add_pdn_connect -grid quadrants -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # SRAMs: M5 straps across their M4 rails, joined to M6 above
