@@ -96,7 +96,10 @@ set banks [lsort -real -index 0 [lmap inst [find_macros] {
 }]]
 set bank_bottom [tcl::mathfunc::min {*}[lmap bank $banks {lindex $bank 1}]]
 
-# First every bank channel and the strips beside the bank row, every 28 um
+# First every bank channel and the strips beside the bank row, every 20 um. At 28 um,
+# cells halfway between two clusters in the strips were up to 22 um from a spare
+# (run quad_07_route2).
+set strip_step 20
 set edges [list $core_left]
 foreach bank $banks {
   lappend edges [lindex $bank 0] [lindex $bank 2]
@@ -105,7 +108,7 @@ lappend edges $core_right
 foreach {gap_start gap_end} $edges {
   if {$gap_end - $gap_start < 4} continue
   set x [expr {($gap_start + $gap_end) / 2 - 2}]
-  for {set y [expr {$bank_bottom + 14}]} {$y < $core_top} {set y [expr {$y + 28}]} {
+  for {set y [expr {$bank_bottom + $strip_step / 2}]} {$y < $core_top} {set y [expr {$y + $strip_step}]} {
     add_spare_cluster $x $y
   }
 }
