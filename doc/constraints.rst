@@ -219,7 +219,12 @@ Exceptions
      - top
      - asynchronous pins into synchronizers
 
-There is no multicycle path and no false path between or inside clocks, so no proof is owed for one. The flow
+The sign-off constraints have no multicycle path and no false path between or inside clocks. The flow's own
+timing of the top (``top_test_paths.tcl``) leaves ``scan_en`` and ``scan_mode`` free, so that the shift paths get
+hold repair, and gives them a setup multicycle of ten ``clk`` cycles with hold at the launch edge. This rests on
+the rule in the Interface chapter that the tester holds each test input for ten cycles after a change. The top
+testbench asserts the rule on every edge, and its scan test mode run waits ten cycles after each change before
+it checks anything. The flow
 fails when a committed SDC names an object that does not exist or leaves an endpoint unconstrained
 (``make quad-check-flow``). In shift only port delays and loops are checked there, because OpenSTA passes no
 edge through a clock gate whose test enable is held at 1 and so reports every register behind one as

@@ -150,8 +150,10 @@ A spare cluster is one tie cell, one SDFHx1 and six gates (NAND2x2, NOR2x2, INVx
 1.30 um², with every input tied low. The gates and the tie are dont_touch, the flop is not, because the clock
 tree builder stops on a dont_touch register. Clusters are added after global placement and before the clock
 tree, so their flops join a clock leaf and a scan chain. They go first into every bank channel and each strip
-beside the bank row, every 28 um of height, and then on a 12 um grid over the logic band wherever no cluster is
-within 6 um. The grid keeps every cell within about 9 um of a cluster, against the specification's 20 um.
+beside the bank row, every 20 um of height, and then on a 12 um grid over the logic band wherever no cluster is
+within 6 um. The grid keeps every cell within about 9 um of a cluster, against the specification's 20 um. In the
+strips a cell can sit half a step above a cluster and across the strip's width from it. At a 28 um step that
+left 58 cells up to 22 um away (run ``quad_07_route2``), so the step is 20 um.
 
 The share is measured against the final cell area, which the clock tree and the hold buffers on the bank inputs
 will still raise. We therefore aim above 2.5% after placement rather than at the bare 2%. On this outline the
@@ -268,14 +270,15 @@ Macros
    * - ``u_estimator/u_sram/u_ram``
      - ``fakeram_256x64``
      - MY
-     - 0.54, 92.016
+     - 0.54, 94.032
    * - ``u_histogram1/u_sram/u_ram``
      - ``fakeram_256x128``
      - MY
      - 0.54, 223.248
 
-Note that the estimator SRAM stands directly on histogram bank 0. Their M4 pin shapes then come closer than the
-spacing rule allows, which left one routing violation in run ``top_09_route1``, so the two need a gap.
+The estimator SRAM stands 2 um above histogram bank 0. Stacked directly on the bank, an M4 wire to its pins came
+closer to the bank's pin shapes than the spacing rule allows, which left one routing violation in run
+``top_09_route1``.
 
 All quadrants are unmirrored, so each has its event input on its south edge, its event output on its north
 edge and everything else on its west edge. The SRAMs form a column against the west edge and are mirrored so
@@ -366,7 +369,13 @@ Pins
      - M4
 
 A bus for the far row enters on M7, the vertical layer above the quadrants, crosses the near quadrant and drops
-into the middle channel onto the far quadrant's pins. For example, in run ``top_07_passthrough_cones``, ``evt_in_q2_data[3]`` entered at x = 221.33 um
+into the middle channel onto the far quadrant's pins. The global router does not find this route by itself. Its
+layer assignment keeps a net's vertical run on M3 or M5, next to its pins, even where the quadrant leaves those
+layers no capacity, and the overflow iterations then take the net round the quadrants through the vertical
+channel, about 370 um for a 160 um drop (run ``top_10_crossing_guides``). After global routing,
+``top_crossing_guides.tcl`` therefore gives every two-pin net whose ends lie below and above one quadrant new
+guides: a via stack at each end, a jog on M6 outside the quadrant where the ends are not aligned, and one M7 run
+over the quadrant. The detailed router follows them. For example, in run ``top_07_passthrough_cones``, ``evt_in_q2_data[3]`` entered at x = 221.33 um
 on M7, on the M7 track nearest to ``u_quad2/evt_in_data[3]`` (221.34 um), and ``evt_in_q0_data[3]`` entered at
 221.34 um on M5 for ``u_quad0``. Every port is placed by ``top_pins.tcl``, so the flow's own pin placer finds
 nothing left to do.
@@ -399,7 +408,10 @@ Power grid
      - 10.8
 
 The M7 straps cross every quadrant and join its M6 supply pins in a macro grid. The quadrants block M1 to M6,
-so the lower straps stop at their halo. Over each SRAM the M5 straps run at 2.7 um to pick up the SRAM's M4
+so the lower straps stop at the grid's halo around them. That halo is 0.5 um, half the rows' halo, so that the M5
+straps of a strip reach past the rails of the row next to the quadrant. With both at 1 um, the VSS rail of the
+first row above the north quadrants got no via, and its cells dropped 18 mV (2.58%) through the rail alone in run
+``top_09_route1``. Over each SRAM the M5 straps run at 2.7 um to pick up the SRAM's M4
 rails. Every M6 to M7 connection sets ``-cut_pitch`` to 0.078 um, since pdngen's default V6 arrays put cuts 34
 nm apart and the DRC deck wants 45 nm. The M7 straps take about 11% of the M7 tracks over the quadrants, which
 leaves room for the 132 crossing bits of each quadrant column. Port and repair buffers come after the grid,

@@ -184,7 +184,8 @@ Top ports
      - in
      - 1
      - west
-     - scan shift enable and test mode; both 0 in functional use
+     - scan shift enable and test mode; both 0 in functional use. Each is held for at least ten ``clk``
+       cycles after a change, and the design's response is defined only after those ten cycles.
    * - ``scan_in``, ``scan_out``
      - in, out
      - 20

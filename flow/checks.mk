@@ -3,8 +3,8 @@
 PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 CHECK_OUT ?= build/check
-QUAD_NETLIST ?= build/aff_quad/results/asap7/aff_quad/base/6_final.v
-TOP_NETLIST ?= build/aff_top/results/asap7/aff_top/base/6_final.v
+QUAD_NETLIST ?= build/aff_quad/results/asap7/aff_quad/eco/6_final.v
+TOP_NETLIST ?= build/aff_top/results/asap7/aff_top/eco/6_final.v
 GATE_SIM = FLOW_HOME=$(FLOW_HOME) $(PYTHON)
 
 .PHONY: scan-shift-quad scan-shift-top xcheck-quad xcheck-top

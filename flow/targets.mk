@@ -8,17 +8,24 @@ TARGETS_OUT := build/check
 
 # Each level's final layout. TARGETS_STAGE=3_place checks the placed one while the flow is not finished.
 TARGETS_STAGE ?= 6_final
-TARGETS_QUAD_RESULTS := build/aff_quad/results/asap7/aff_quad/base
-TARGETS_TOP_RESULTS := build/aff_top/results/asap7/aff_top/base
+# The final databases are those of the timing ECOs, earlier stages the base variant's
+ifeq ($(TARGETS_STAGE),6_final)
+TARGETS_VARIANT := eco
+else
+TARGETS_VARIANT := base
+endif
+TARGETS_QUAD_RESULTS := build/aff_quad/results/asap7/aff_quad/$(TARGETS_VARIANT)
+TARGETS_QUAD_FLOORPLAN := build/aff_quad/results/asap7/aff_quad/base/2_floorplan.odb
+TARGETS_TOP_RESULTS := build/aff_top/results/asap7/aff_top/$(TARGETS_VARIANT)
 
 .PHONY: targets targets-quad targets-top flat-timing
 
 targets: targets-quad targets-top flat-timing
 
-targets-quad: $(TARGETS_QUAD_RESULTS)/$(TARGETS_STAGE).odb $(TARGETS_QUAD_RESULTS)/2_floorplan.odb
+targets-quad: $(TARGETS_QUAD_RESULTS)/$(TARGETS_STAGE).odb $(TARGETS_QUAD_FLOORPLAN)
 	mkdir -p $(TARGETS_OUT)
 	$(OPENROAD) -python -exit flow/scripts/targets.py quad --odb $< \
-	  --floorplan $(TARGETS_QUAD_RESULTS)/2_floorplan.odb \
+	  --floorplan $(TARGETS_QUAD_FLOORPLAN) \
 	  --sdc constraints/aff_quad.func.sdc constraints/aff_quad.shift.sdc > $(TARGETS_OUT)/targets_quad.log 2>&1; \
 	status=$$?; grep -E '^(PASS|FAIL|[0-9]+ passed)' $(TARGETS_OUT)/targets_quad.log; exit $$status
 

@@ -140,3 +140,33 @@ TOP_PICTURE ?= runs/top_place.png
 top-image: $(TOP_PLACED_ODB)
 	openroad -python -exit flow/scripts/layout_picture.py --odb $(TOP_PLACED_ODB) \
 	  --png $(TOP_PICTURE) --scale 1.5
+
+# Timing ECO on the routed top, in its own flow variant, as for the quadrant: it starts
+# from the base variant's final database and extraction.
+TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/aff_top/eco
+TOP_ECO_ROUTED_ODB := $(TOP_ECO_RESULTS)/5_route.odb
+TOP_ECO_GDS := $(TOP_ECO_RESULTS)/6_final.gds
+TOP_ECO_SLEW_MARGIN ?= 15
+TOP_ECO_SETUP_MARGIN ?= 10
+TOP_ECO_HOLD_MARGIN ?= 4
+TOP_SRAM_LIBS := $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram_256x128.lib fakeram_256x64.lib)
+
+ORFS_TOP_ECO = $(ORFS_TOP_LATE) FLOW_VARIANT=eco
+
+.PHONY: top-eco
+
+$(TOP_ECO_ROUTED_ODB): $(TOP_FINAL_ODB) flow/scripts/top_eco.tcl flow/scripts/eco_common.tcl $(TOP_SDC) \
+		$(TOP_QUAD_ROUTED_VIEWS)/aff_quad_typical.lib
+	$(ORFS_TOP_ECO) run RUN_SCRIPT=flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_eco \
+	  TOP_ECO_SOURCE=$(abspath $(TOP_FINAL_ODB)) TOP_ECO_SPEF=$(abspath $(TOP_RESULTS)/6_final.spef) \
+	  TOP_ECO_SRAM_LIBS='$(TOP_SRAM_LIBS)' \
+	  TOP_ECO_QUAD_LIB_TYPICAL=$(abspath $(TOP_QUAD_ROUTED_VIEWS)/aff_quad_typical.lib) \
+	  TOP_ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
+	  TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)
+	test -f $(TOP_ECO_RESULTS)/5_route.sdc
+
+$(TOP_ECO_GDS): $(TOP_ECO_ROUTED_ODB) flow/scripts/top_final_report.tcl
+	$(ORFS_TOP_ECO) do-finish
+	$(ORFS_TOP_ECO) do-gds
+
+top-eco: $(TOP_ECO_GDS)

@@ -3,8 +3,8 @@ design = "designs/aff_quad.json"
 
 [files]
 synth = "build/aff_quad/results/asap7/aff_quad/base/1_2_yosys.v"
-odb = "build/aff_quad/results/asap7/aff_quad/base/6_final.odb"
-gds = "build/aff_quad/results/asap7/aff_quad/base/6_final.gds"
+odb = "build/aff_quad/results/asap7/aff_quad/eco/6_final.odb"
+gds = "build/aff_quad/results/asap7/aff_quad/eco/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"

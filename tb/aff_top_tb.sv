@@ -935,6 +935,20 @@ module aff_top_tb;
     return (clk_edge % 2 == 0) ? clk_edge + 1 : clk_edge + 2;
   endfunction
 
+  // The flow times scan_en and scan_mode as multicycle paths of ten clk cycles, so the
+  // tester must hold each for ten cycles after a change, and nothing is checked before.
+  int test_input_age = 1000;
+  logic [1:0] test_inputs_seen = 2'b00;
+  always @(posedge clk) begin
+    if ({scan_en, scan_mode} !== test_inputs_seen) begin
+      if (test_input_age < 10) fail("scan_en or scan_mode changed within ten cycles of its last change");
+      test_input_age <= 0;
+      test_inputs_seen <= {scan_en, scan_mode};
+    end else if (test_input_age < 1000) begin
+      test_input_age <= test_input_age + 1;
+    end
+  end
+
   // Per-edge work: reset bookkeeping, port checks, drivers and monitors
   always @(posedge clk) begin
     logic [63:0] word;
@@ -2612,7 +2626,7 @@ module aff_top_tb;
     cycles(4);
     checks_on = 1'b0;
     scan_mode <= 1'b1;
-    cycles(2);
+    cycles(10);
     rst_n <= 1'b0;
     axi_aresetn <= 1'b0;
     cycles(2);
@@ -2623,7 +2637,7 @@ module aff_top_tb;
     cycles(1);
     if (pt_in_ready !== 1'b1) fail("pt_in_ready low one edge after a reset in scan test mode");
     scan_mode <= 1'b0;
-    cycles(2);
+    cycles(10);
 
     // back to functional mode through a full reset
     pulse_resets(4, 4);

@@ -79,6 +79,6 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # quadrant (top_crossing_guides.tcl), since the router's layer assignment keeps them on
 # M3 and M5 and its overflow iterations then take them round the quadrants.
 export POST_GLOBAL_ROUTE_TCL = $(AFF_SCRIPTS)/top_crossing_guides.tcl
-QUAD_GDS ?= $(AFF_ROOT)/build/aff_quad/results/asap7/aff_quad/base/6_final.gds
+QUAD_GDS ?= $(AFF_ROOT)/build/aff_quad/results/asap7/aff_quad/eco/6_final.gds
 export ADDITIONAL_GDS = $(QUAD_GDS)
 export POST_FINAL_REPORT_TCL = $(AFF_SCRIPTS)/top_final_report.tcl

@@ -2,6 +2,8 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
+set scripts [file dirname [file normalize [info script]]]
+source $scripts/eco_common.tcl
 
 # The typical corner is loaded as well, because sign-off judges clock slew there.
 set ::env(CORNERS) "slow fast typical"
@@ -10,7 +12,6 @@ read_db $::env(QUAD_ECO_SOURCE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
-set scripts [file dirname [file normalize [info script]]]
 set block [ord::get_db_block]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
 
@@ -24,39 +25,11 @@ set ::clock_tree_built 1
 source $::env(QUAD_FLOW_SDC)
 set_propagated_clock [all_clocks]
 
-proc report_stage {title} {
-  puts "$title"
-  report_worst_slack -max -digits 1
-  report_worst_slack -min -digits 1
-  report_tns -digits 1
-  report_check_types -max_slew -violators -scenes slow
-}
-report_stage "before the ECO"
-
-# Net signatures
-# A net whose pins, cells or cell positions differ after the edits loses its
-# wires, so that the router rebuilds it from the incremental guides.
-proc net_signatures {} {
-  set signatures [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} continue
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-        {*}[$inst getLocation] [$inst getOrient]]
-    }
-    dict set signatures [$net getName] [lsort $pins]
-  }
-  return $signatures
-}
+eco_report_stage "before the ECO"
 
 remove_fillers
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-set nets_before [net_signatures]
+set cells_before [eco_cell_places]
+set nets_before [eco_net_signatures]
 
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -149,48 +122,18 @@ set_false_path -setup -from [get_ports evt_out_ready]
 repair_timing -setup -setup_margin $::env(QUAD_ECO_SETUP_MARGIN) -skip_buffering -max_passes 20 -verbose
 unset_path_exceptions -setup -from [get_ports evt_out_ready]
 repair_timing -hold -hold_margin $::env(QUAD_ECO_HOLD_MARGIN) -verbose
-report_stage "after repair"
+eco_report_stage "after repair"
 
-# Legalization
-# Unchanged cells are locked, so that only new and resized cells move.
-set locked {}
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
-      && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    incr changed
-  }
-}
-set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+# Legalization and routing
+set changed [eco_legalize $cells_before]
 source $scripts/supply_connect.tcl
 utl::info FLW 932 "$changed cells new, resized or moved"
 write_db $::env(RESULTS_DIR)/5_eco_1_place.odb
 
-# Wires of touched nets
-set touched 0
-set nets_after [net_signatures]
-dict for {name pins} $nets_after {
-  if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq $pins} continue
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr touched
-}
-utl::info FLW 933 "$touched nets rerouted"
-
-# Routing
+set touched [eco_destroy_touched_wires $nets_before]
+utl::info FLW 933 "$touched nets changed"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_eco_congestion.rpt
+utl::info FLW 935 "[eco_destroy_all_wires] nets to route again from their guides"
 write_db $::env(RESULTS_DIR)/5_eco_2_grt.odb
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_route_drc.rpt -verbose 1
 write_db $::env(RESULTS_DIR)/5_eco_3_route.odb

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Builds both levels to GDS, runs sign-off on each and the project's own checks.
+# Builds both levels to GDS with their timing ECOs, runs sign-off on each and the project's own checks.
 # Keeps going after a failure and prints one tally line; the failures are the next work.
 set -u
 cd "$(dirname "$0")/../.."
@@ -26,6 +26,7 @@ step() {
 
 # Quadrant
 step quad_build make quad-final quad-views
+step quad_eco make quad-eco
 step quad_signoff signoff run signoff/aff_quad.toml
 step quad_scan_shift make scan-shift-quad
 step quad_xcheck make xcheck-quad
@@ -33,6 +34,7 @@ step quad_targets make targets-quad
 
 # Top, with the quadrant's routed views
 step top_build make top-gds
+step top_eco make top-eco
 step top_signoff signoff run signoff/aff_top.toml
 step top_scan_shift make scan-shift-top
 step top_xcheck make xcheck-top
