@@ -72,9 +72,10 @@ quadrant or the top testbench, and runs of the flow by their names in the run ta
        ``fakeram_256x128``.
      - serious
      - 128 words per quadrant, which is 32 bins per region up to ``REGIONS`` = 32 and 16 bins above.
-     - not run. The REGIONS sweep synthesized the quadrant alone at 48. The top's histogram with 16 bins has been
-       neither synthesized nor simulated, and the benches run at 32 only, because a bench may not override a
-       parameter.
+     - ``flow/scripts/regions48_elaborate.sh`` elaborates the whole design at ``REGIONS`` = 48 with Yosys: 34
+       ``fakeram_256x128`` and one ``fakeram_256x64``, as at 16, with two histogram words (16 bins) per region.
+       The benches run at 16 only, because a bench may not override a parameter, so the 16-bin histogram has not
+       been simulated.
      - open
    * - R7
      - ``rst_n`` falls just after an edge while ``evt_in_q0_valid`` is high. The ready flop resets a cycle or two
