@@ -1,36 +1,64 @@
 #!/usr/bin/env bash
-# Runs each CI step, keeps going after a failure, and prints one tally line.
+# Runs the CI steps in two groups side by side and prints one tally line.
 set -u
 cd "$(dirname "$0")/../.."
 mkdir -p build/check
-passed=0
-failed=0
-failures=()
 
+# Each step writes build/check/NAME.log and, once done, build/check/NAME.status.
 step() {
   local name=$1
   shift
-  echo "=== $name: $*"
   local started=$SECONDS
   if "$@" > "build/check/$name.log" 2>&1; then
+    echo "passed $((SECONDS - started))" > "build/check/$name.status"
+  else
+    echo "FAILED $((SECONDS - started))" > "build/check/$name.status"
+    return 1
+  fi
+}
+
+# The checks on RTL and the flow share nothing, so the two groups run side by side.
+# A group stops at its first failure, since its later steps build on the earlier ones.
+rtl_steps=(bench_quad bench_top mutants_quad mutants_top)
+flow_steps=(quad_place quad_floorplan_targets quad_early top_early)
+rm -f build/check/*.status
+(
+  step bench_quad make bench-quad
+  step bench_top make bench-top
+  step mutants_quad make mutants-quad
+  step mutants_top make mutants-top
+) &
+rtl_group=$!
+(
+  step quad_place make quad-place &&
+  step quad_floorplan_targets make quad-check-floorplan &&
+  step quad_early make early-quad &&
+  step top_early make early-top
+) &
+flow_group=$!
+wait $rtl_group $flow_group || true
+
+passed=0
+failed=0
+failures=()
+for name in "${rtl_steps[@]}" "${flow_steps[@]}"; do
+  echo "=== $name"
+  if [ -f "build/check/$name.status" ]; then
+    read -r result seconds < "build/check/$name.status"
+  else
+    result="FAILED"
+    seconds="not run"
+  fi
+  if [ "$result" = passed ]; then
     passed=$((passed + 1))
-    echo "--- $name passed in $((SECONDS - started)) s"
+    echo "--- $name passed in $seconds s"
   else
     failed=$((failed + 1))
     failures+=("$name")
-    echo "--- $name FAILED in $((SECONDS - started)) s; last lines of build/check/$name.log:"
+    echo "--- $name FAILED ($seconds s); last lines of build/check/$name.log:"
   fi
-  tail -n 15 "build/check/$name.log"
-}
-
-step bench_quad make bench-quad
-step bench_top make bench-top
-step mutants_quad make mutants-quad
-step mutants_top make mutants-top
-step quad_place make quad-place
-step quad_floorplan_targets make quad-check-floorplan
-step quad_early make early-quad
-step top_early make early-top
+  [ -f "build/check/$name.log" ] && tail -n 15 "build/check/$name.log"
+done
 
 echo
 [ ${#failures[@]} -gt 0 ] && echo "failed steps: ${failures[*]}"

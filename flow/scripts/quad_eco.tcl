@@ -38,7 +38,7 @@ global_route -start_incremental
 
 # Event output ready feed (quad_feed.tcl)
 source $scripts/quad_feed.tcl
-straighten_feed
+set feed_moved [straighten_feed]
 
 # Clock slew
 # Register clock pins over 55 ps at the typical corner (the limit is 60) get a
@@ -78,10 +78,10 @@ dict for {net_name pins} $slow_clock_pins {
 # Repair works on the extracted parasitics. Placement estimates of the clock
 # nets read leaf slews of 420 ps and hold misses of 70 ps that the extraction
 # doesn't show, so they are not used. Nets that the edits change are timed
-# without wire until routed. The moved feed keeps its old extraction and would
-# hold setup repair on the enables, so paths from evt_out_ready are left out of
-# it, and repair goes to the synchronous reset paths from rst_n. Repair aims
-# below the limits by the margins.
+# without wire until routed. A moved feed keeps its old extraction and would
+# hold setup repair on the enables, so where the feed moved, paths from
+# evt_out_ready are left out of setup repair. Repair aims below the limits by
+# the margins.
 repair_design -slew_margin $::env(QUAD_ECO_SLEW_MARGIN) -cap_margin 10 -verbose
 
 # repair_design has no estimate of a routed net's wire here (EST-0027), so a data
@@ -118,9 +118,13 @@ dict for {net_name pins} $slew_nets {
     -buffer_name data_slew -net_name data_slew_net
 }
 
-set_false_path -setup -from [get_ports evt_out_ready]
+if {$feed_moved} {
+  set_false_path -setup -from [get_ports evt_out_ready]
+}
 repair_timing -setup -setup_margin $::env(QUAD_ECO_SETUP_MARGIN) -skip_buffering -max_passes 20 -verbose
-unset_path_exceptions -setup -from [get_ports evt_out_ready]
+if {$feed_moved} {
+  unset_path_exceptions -setup -from [get_ports evt_out_ready]
+}
 repair_timing -hold -hold_margin $::env(QUAD_ECO_HOLD_MARGIN) -verbose
 eco_report_stage "after repair"
 

@@ -38,7 +38,7 @@ proc straighten_feed {} {
   }
   if {[llength $repeaters] < 3} {
     utl::info FLW 930 "evt_out_ready feed: [llength $repeaters] repeaters, none moved"
-    return
+    return 0
   }
   set widest [tcl::mathfunc::max {*}[lmap inst $repeaters {[$inst getMaster] getWidth}]]
   set feed_x [expr {max($channel_left + round(2 * $micron), min($channel_right - round(2 * $micron) - $widest, $port_x))}]
@@ -51,4 +51,5 @@ proc straighten_feed {} {
   }
   utl::info FLW 930 [format "evt_out_ready feed: %d repeaters, moved to x = %.2f um" \
     [llength $repeaters] [expr {$feed_x / $micron}]]
+  return [expr {[llength $repeaters] - 1}]
 }
