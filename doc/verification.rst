@@ -105,7 +105,9 @@ the order they went in and unchanged, and a word that never comes out counts as 
 allow. In the directed runs the model decides each event from the entries it keeps and from region entries written
 through the state window. With the estimator running, a suppression is allowed only near the edges of the lamp that
 the event's locked region follows, and never below an interval of 100 ticks. The statistics counters are read and
-compared whenever the traffic has drained.
+compared whenever the traffic has drained. The bench itself must hold ``scan_en`` and ``scan_mode`` for ten cycles
+after each change, the rule that the flow's multicycle on them rests on. The check failed on the earlier scan
+test mode stimulus, which changed ``scan_mode`` six cycles apart.
 
 .. list-table::
    :header-rows: 1
