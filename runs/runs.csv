@@ -16,3 +16,6 @@ quad_06_route1,aff_quad,6_final,-0.6,-0.6,-28.9,0,0,16871,39062,sign-off FAIL: s
 quad_07_route2,aff_quad,6_final,-47.8,-1540,-7.1,0,0,16874,39200,sign-off FAIL: setup 68 endpoints (evt_out_ready into output-queue gate enables); hold 7 endpoints at FF; 3 clock pins and 3 data pins over slew; DRC LVS IR pass
 top_09_route1,aff_top,6_final,-354.8,-23561,-35.7,0,1 (routing check; DRC deck 0),,37058,sign-off FAIL on slack clocks electrical routing ir levels record; DRC deck LVS power equivalence gatesim pass; crossing buses routed round the quadrants on M2-M5
 quad_08_eco,aff_quad,5_eco (stopped),not read,not read,not read,not run,433 (30% of first pass),,,timing ECO on quad_07_route2 stopped in its first detailed-route pass at 20 GB; placement estimate +53.5 ps on the gate enables; no routed result
+top_10_crossing_guides,aff_top,5_1_grt (diagnosis),not read,not read,not read,0,not run,,,layer assignment keeps crossing nets on M3/M5 over the quadrants; M7 guides after global routing (236 nets); detailed route of the test stopped for memory
+quad_09_eco,aff_quad,6_final (ECO),-7.0,-12.5,-20.4,0,0,16881,39289,ECO on quad_07_route2 with every net rerouted from its guides; sign-off passes clocks and electrical; slack misses 3 setup and 2 hold endpoints
+quad_10_signoff,aff_quad,6_final,-13.1,-33.6,-7.8,0,0,16901,39503,clean make signoff at c22133d; SIGNOFF OPEN on slack clocks (port skew 69 ps) electrical (10 balance pad inputs 338 ps) record; spares 11 cells up to 20.8 um

@@ -96,10 +96,13 @@ set banks [lsort -real -index 0 [lmap inst [find_macros] {
 }]]
 set bank_bottom [tcl::mathfunc::min {*}[lmap bank $banks {lindex $bank 1}]]
 
-# First every bank channel and the strips beside the bank row, every 20 um. At 28 um,
-# cells halfway between two clusters in the strips were up to 22 um from a spare
-# (run quad_07_route2).
-set strip_step 20
+# First every bank channel and the strips beside the bank row, evenly at most 20 um
+# apart, with half a step at each end. At 28 um, cells halfway between two clusters
+# in the strips were up to 22 um from a spare (run quad_07_route2), and with a fixed
+# 20 um step from the bottom, cells at the north end of a channel were up to 20.8 um
+# away (run quad_10_signoff).
+set strip_count [expr {int(ceil(($core_top - $bank_bottom) / 20.0))}]
+set strip_step [expr {($core_top - $bank_bottom) / $strip_count}]
 set edges [list $core_left]
 foreach bank $banks {
   lappend edges [lindex $bank 0] [lindex $bank 2]
@@ -108,8 +111,8 @@ lappend edges $core_right
 foreach {gap_start gap_end} $edges {
   if {$gap_end - $gap_start < 4} continue
   set x [expr {($gap_start + $gap_end) / 2 - 2}]
-  for {set y [expr {$bank_bottom + $strip_step / 2}]} {$y < $core_top} {set y [expr {$y + $strip_step}]} {
-    add_spare_cluster $x $y
+  for {set index 0} {$index < $strip_count} {incr index} {
+    add_spare_cluster $x [expr {$bank_bottom + ($index + 0.5) * $strip_step}]
   }
 }
 
