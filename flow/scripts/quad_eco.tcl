@@ -96,6 +96,8 @@ foreach pin [get_pins -of_objects [get_cells *] -filter "direction == input"] {
   if {[get_property $pin slew_max] <= $limit * (1.0 - $::env(QUAD_ECO_SLEW_MARGIN) / 100.0)} continue
   set net [get_nets -quiet -of_objects $pin]
   if {$net eq ""} continue
+  # Clock buffer inputs are not register clock pins, so the net's own type decides.
+  if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
   dict lappend slew_nets [get_full_name $net] $pin
 }
 dict for {net_name pins} $slew_nets {
