@@ -71,14 +71,16 @@ proc eco_destroy_touched_wires {nets_before} {
   return $touched
 }
 
-# Every signal wire is removed, and the router rebuilds the whole block from the
+# Every data wire is removed, and the router rebuilds the whole block from the
 # guides, the incremental ones for the nets that the edits changed. With only the
 # touched nets' wires removed, the router stopped with DRT-1231 (a pin without
 # access point) on pins 11 to 16 um from any changed cell (run quad_08_eco).
+# Clock wires stay unless the edits touched the net: rebuilt as well, they moved
+# hold on scan inputs by up to 40 ps (run quad_11_eco).
 proc eco_destroy_all_wires {} {
   set destroyed 0
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} continue
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
