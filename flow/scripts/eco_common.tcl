@@ -75,8 +75,9 @@ proc eco_destroy_touched_wires {nets_before} {
 # guides, the incremental ones for the nets that the edits changed. With only the
 # touched nets' wires removed, the router stopped with DRT-1231 (a pin without
 # access point) on pins 11 to 16 um from any changed cell (run quad_08_eco).
-# Clock wires stay unless the edits touched the net: rebuilt as well, they moved
-# hold on scan inputs by up to 40 ps (run quad_11_eco).
+# Clock wires stay unless the edits touched the net. In run quad_11_eco they were
+# rebuilt as well, and hold on a few scan inputs moved by up to 40 ps, most likely
+# through the clock arrivals; that cause has not been checked path by path.
 proc eco_destroy_all_wires {} {
   set destroyed 0
   foreach net [[ord::get_db_block] getNets] {
