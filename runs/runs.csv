@@ -19,3 +19,4 @@ quad_08_eco,aff_quad,5_eco (stopped),not read,not read,not read,not run,433 (30%
 top_10_crossing_guides,aff_top,5_1_grt (diagnosis),not read,not read,not read,0,not run,,,layer assignment keeps crossing nets on M3/M5 over the quadrants; M7 guides after global routing (236 nets); detailed route of the test stopped for memory
 quad_09_eco,aff_quad,6_final (ECO),-7.0,-12.5,-20.4,0,0,16881,39289,ECO on quad_07_route2 with every net rerouted from its guides; sign-off passes clocks and electrical; slack misses 3 setup and 2 hold endpoints
 quad_10_signoff,aff_quad,6_final,-13.1,-33.6,-7.8,0,0,16901,39503,clean make signoff at c22133d; SIGNOFF OPEN on slack clocks (port skew 69 ps) electrical (10 balance pad inputs 338 ps) record; spares 11 cells up to 20.8 um
+quad_11_eco,aff_quad,6_final (ECO),-11.9,-33.7,-36.1,0,0,16924,39794,ECO on quad_10_signoff with every net rerouted; sign-off passes clocks and electrical; slack misses 5 setup and 6 hold endpoints (scan inputs)
