@@ -126,21 +126,32 @@ proc crossing_guides {} {
       lassign $end kind x y pin_layer
       set column [cell_index $grid_x $x]
       set row [cell_index $grid_y $y]
-      # A quadrant pin sits on the quadrant's edge: its stack stands in the gcell
-      # outside the edge.
-      if { $kind == "quad" } {
-        set outside [expr { $side == "low" ? $row + 1 : $row - 1 }]
-        set stack_row $outside
-      } else {
-        set stack_row $row
-      }
+      # A quadrant pin sits on the quadrant's edge, so only its own layer reaches
+      # it, through the gcell that straddles the edge, and the stack stands two
+      # gcells outside. With M6 and M7 in the straddling gcell as well, the router
+      # met the quadrant's obstruction there and stalled at 190 violations (run
+      # top_11_signoff).
+      set first [lsearch {M1 M2 M3 M4 M5 M6 M7} $pin_layer]
       set x0 [cell_low $grid_x $column]
       set x1 [cell_high $grid_x $column [$die xMax]]
-      set y0 [cell_low $grid_y [expr { min($row, $stack_row) }]]
-      set y1 [cell_high $grid_y [expr { max($row, $stack_row) }] [$die yMax]]
-      set first [lsearch {M1 M2 M3 M4 M5 M6 M7} $pin_layer]
-      foreach name [lrange {M1 M2 M3 M4 M5 M6 M7} $first end] {
-        lappend guides [list $name $x0 $y0 $x1 $y1 [expr { $name == $pin_layer }]]
+      if { $kind == "quad" } {
+        set step [expr { $side == "low" ? 1 : -1 }]
+        set stack_row [expr { $row + 2 * $step }]
+        set y0 [cell_low $grid_y [expr { min($row, $stack_row) }]]
+        set y1 [cell_high $grid_y [expr { max($row, $stack_row) }] [$die yMax]]
+        lappend guides [list $pin_layer $x0 $y0 $x1 $y1 1]
+        set y0 [cell_low $grid_y [expr { min($row + $step, $stack_row) }]]
+        set y1 [cell_high $grid_y [expr { max($row + $step, $stack_row) }] [$die yMax]]
+        foreach name [lrange {M1 M2 M3 M4 M5 M6 M7} [expr { $first + 1 }] end] {
+          lappend guides [list $name $x0 $y0 $x1 $y1 0]
+        }
+      } else {
+        set stack_row $row
+        set y0 [cell_low $grid_y $row]
+        set y1 [cell_high $grid_y $row [$die yMax]]
+        foreach name [lrange {M1 M2 M3 M4 M5 M6 M7} $first end] {
+          lappend guides [list $name $x0 $y0 $x1 $y1 [expr { $name == $pin_layer }]]
+        }
       }
       # Jog along the stack's row to the trunk's column
       if { $column != $trunk_column } {
