@@ -28,26 +28,26 @@ view, derated by 10%, so every slack through a bank is an estimate.
 | Events per 1,000 cycles, one bank | at least 500 | 500 (quadrant and top) | bench `test=single_bank` |
 | Event latency without contention | at most 7 cycles | 7, handshake to handshake (the quadrant bench counts 6 to the edge that loads `evt_out`) | top bench `test=workload` |
 | Pass-through latency | exactly 2 | 2 | top bench `test=workload` |
-| Quadrant setup, routed | slack at least 0 | QSETUP | QRUN |
-| Quadrant hold at FF, routed | slack at least 0 | QHOLD | QRUN |
-| Quadrant clock slew and port skew | 60 ps at TT, 50 ps | QCLOCKS | QRUN |
+| Quadrant setup, routed | slack at least 0 | -11.9 ps after the ECO (5 gate enables behind `evt_out_ready`), -13.1 ps before | `quad_11_eco` (955203d) on `quad_10_signoff` (c22133d) |
+| Quadrant hold at FF, routed | slack at least 0 | -28.7 ps at FF and -36.1 ps at SS after the ECO (6 scan inputs), -7.8 ps before | `quad_11_eco`, `quad_10_signoff` |
+| Quadrant clock slew and port skew | 60 ps at TT, 50 ps | pass after the ECO (45.8 ps, 33.0 ps); 84.8 ps and 69.0 ps before | `quad_11_eco`, `quad_10_signoff` |
 | X loop slack (B0 reserve) | at least 100 ps | 137.5 ps after placement | `quad_05_regions16` |
 | Top setup, routed | slack at least 0 | TSETUP | `top_11_signoff` (c22133d) |
 | Top hold at FF, routed | slack at least 0 | THOLD | `top_11_signoff` (c22133d) |
 | Quadrant utilization at floorplan | 53% | 53.0% of 30,216 um² | `quad_10_signoff` (c22133d) |
 | Top outline | near 1.6:1, channels at most 12 um | 509.544 x 315.36 um (1.616:1, the 66 um west strip sets the width), channels 11.98 um | `top_09_route1` |
-| SLVT share | at most 28% of cells | quadrant 15.1%, top TSLVT | `quad_10_signoff`, `top_11_signoff` (c22133d) |
-| Spares | at least 2% of cell area, a spare flop and six gates within 20 um of every cell | quadrant 2.53%, 11 cells up to 20.8 um away (Manhattan); top TSPARES | `targets.py` on `quad_10_signoff` and `top_11_signoff` (c22133d) |
-| Static IR drop | 2.5% per rail: 1.0% quadrant, 1.5% top | quadrant QIR; top TIR | QRUN, `top_11_signoff` |
-| Quadrant DRC, LVS | clean | clean (sign-off) | `quad_10_signoff`, QRUN |
+| SLVT share | at most 28% of cells | quadrant 15.1%, top 13.7% | `quad_10_signoff`, `top_11_signoff` (c22133d) |
+| Spares | at least 2% of cell area, a spare flop and six gates within 20 um of every cell | quadrant 2.53%, 11 cells up to 20.8 um away (Manhattan); top 3.04%, 21 cells up to 23.7 um away | `targets.py` on `quad_10_signoff` and `top_11_signoff` (c22133d) |
+| Static IR drop | 2.5% per rail: 1.0% quadrant, 1.5% top | quadrant 0.97%; top TIR | `quad_11_eco`, `top_11_signoff` |
+| Quadrant DRC, LVS | clean | clean (sign-off) | `quad_10_signoff`, `quad_11_eco` |
 | Top DRC, LVS | clean | TDRC | `top_11_signoff` |
-| Quadrant cells | 24,000 (estimate) | 30,025 after synthesis, QCELLS placed and routed | QRUN |
+| Quadrant cells | 24,000 (estimate) | 30,025 after synthesis, 39,794 placed and routed after the ECO | `quad_11_eco` |
 | Top cells (own logic) | 16,000 (estimate) | 29,341 after synthesis, TCELLS | `top_11_signoff` |
 | Mutants caught | 26 of 30, 14 of 20 in control | quadrant 30 of 30 and 20 of 20, top 27 of 30 and 17 of 20 | `signoff --only mutants` |
 | Coverage, lines and branches | 90% | quadrant 99.5% and 98.1%, top 99.7% and 98.5% | `signoff --only coverage` |
-| Scan shift through every chain | no mismatch | quadrant 4 chains (6,591 flops), no wrong bit; top TSCAN | `make scan-shift-quad` on `quad_10_signoff`, `scan-shift-top` on `top_11_signoff` |
-| Control outputs after reset, four-state | none unknown | quadrant none (7 outputs); top TXCHECK | `make xcheck-quad`, `xcheck-top` on `quad_10_signoff` and `top_11_signoff` |
-| Flat timing across the hierarchy | slack at least 0, quadrant flops within 30 ps of the top's registers | TFLAT | `make flat-timing` on `top_11_signoff` with `quad_10_signoff` |
+| Scan shift through every chain | no mismatch | quadrant 4 chains (6,591 flops), top 20 chains (31,300 flops), no wrong bit | `make scan-shift-quad` on `quad_10_signoff`, `scan-shift-top` on `top_11_signoff` |
+| Control outputs after reset, four-state | none unknown | none (7 at the quadrant, 39 at the top) | `make xcheck-quad`, `xcheck-top` on `quad_10_signoff` and `top_11_signoff` |
+| Flat timing across the hierarchy | slack at least 0, quadrant flops within 30 ps of the top's registers | setup -135.8 ps at SS, hold -7.8 ps at FF (func; shift -7.8 ps), quadrant flops -25.3 to +13.3 ps from the top's registers | `make flat-timing` on `top_11_signoff` with `quad_10_signoff` |
 
 ## RTL freeze
 
@@ -80,7 +80,10 @@ Open, each with its figure:
   detailed routing stalled at about 190 violations, most where the crossing buses drop from M7 onto the quadrant
   pins at the quadrant edges, and at their via stacks in the strips (run `top_11_signoff`). The guides there put
   M6 and M7 in the gcell that straddles the quadrant's edge, against its obstruction.
-* Quadrant (ECO of the clean run, QRUN): QOPEN
+* Quadrant (`quad_11_eco`, the ECO on the clean run's quadrant): setup -11.9 ps on the gate enables behind
+  `evt_out_ready`, whose 12 ps sit in the wire from the north pin, and hold -36.1 ps at SS on six scan inputs after
+  the ECO rebuilt every wire. Spare reach fails for 11 cells up to 20.8 um at the north end of a bank channel
+  (`quad_10_signoff`); the clusters at HEAD are spread to cover it, not yet routed.
 * Top (`top_11_signoff`, router capped at five iterations): TOPEN
 * The top's timing ECO (`make top-eco`, buffer chains on the far spare flops' clocks and hold repair) was run up
   to its global route on the old top of `top_09_route1` (75 spare clock pins, 162 chain buffers, estimated hold
