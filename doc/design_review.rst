@@ -92,7 +92,7 @@ quadrant or the top testbench, and runs of the flow by their names in the run ta
      - serious
      - The die is derived from the quadrant outline, and the west strip takes what 1.6 times the height leaves.
        The 215.73 x 143.64 um quadrant gives a die of 509.544 x 315.36 um.
-     - ``make targets-top`` on ``top_09_route1``: 1.616:1, channels 11.98 and 11.98 um, pins on their edges
+     - ``make targets-top`` on ``top_11_signoff``: 1.6158:1, channels 11.98 and 11.98 um, pins on their edges
      - covered
    * - R9
      - The top's registers were balanced to the quadrants' clock pins, so quadrant flops lag them by the insertion
@@ -101,9 +101,10 @@ quadrant or the top testbench, and runs of the flow by their names in the run ta
      - serious
      - Top registers balanced to the quadrants' mean flop arrival from the timing view. The quadrant output
        register sits at the north mouth of a bank channel under the ``evt_out`` pins.
-     - ``make flat-timing`` on ``top_09_route1`` with ``quad_07_route2``: the quadrants' mean flop arrival lies
-       -0.7 to +36.6 ps from the top's ``clk`` registers at SS (limit 30 ps, missed by ``u_quad2``). Setup across
-       the hierarchy misses by 494 ps, mostly on the crossing buses, and hold by 35.7 ps.
+     - ``make flat-timing`` on ``top_11_signoff`` with ``quad_10_signoff``: the quadrants' mean flop arrival lies
+       -25.3 to +13.3 ps from the top's ``clk`` registers across both corners (limit 30 ps). Setup across the
+       hierarchy misses by 135.8 ps (configuration into ``u_quad1`` and the north quadrants' ready outputs) and
+       hold by 7.8 ps.
      - open
    * - R10
      - Bank channel centres repeat at 45.44 um. A 25 um spare grid therefore misses at least one channel and leaves a
@@ -111,8 +112,10 @@ quadrant or the top testbench, and runs of the flow by their names in the run ta
      - serious
      - Clusters first in each channel and along each strip, then on a grid of at most 14 um. The distance is
        measured on the final placement.
-     - ``make targets-quad`` and ``targets-top`` on the routed levels. The top passes (3.07%, every cell in reach).
-       The quadrant has 2.41%, but 58 cells in the strips beside the bank row are up to 22.0 um from a full set.
+     - ``make targets-quad`` and ``targets-top`` on the routed levels of the clean ``make signoff`` run. The
+       quadrant has 2.53%, with 11 cells at the north end of a bank channel up to 20.8 um from a full set
+       (``quad_10_signoff``; the clusters at HEAD are spread to cover them, not yet routed). The top has 3.04%, with
+       21 cells at the west edge up to 23.7 um away (``top_11_signoff``).
      - open
    * - R11
      - The SRAM inputs need 50 ps of hold at all corners and a slice flop gives about 25 to 30 ps from clock

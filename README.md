@@ -32,17 +32,17 @@ view, derated by 10%, so every slack through a bank is an estimate.
 | Quadrant hold at FF, routed | slack at least 0 | -28.7 ps at FF and -36.1 ps at SS after the ECO (6 scan inputs), -7.8 ps before | `quad_11_eco`, `quad_10_signoff` |
 | Quadrant clock slew and port skew | 60 ps at TT, 50 ps | pass after the ECO (45.8 ps, 33.0 ps); 84.8 ps and 69.0 ps before | `quad_11_eco`, `quad_10_signoff` |
 | X loop slack (B0 reserve) | at least 100 ps | 137.5 ps after placement | `quad_05_regions16` |
-| Top setup, routed | slack at least 0 | TSETUP | `top_11_signoff` (c22133d) |
-| Top hold at FF, routed | slack at least 0 | THOLD | `top_11_signoff` (c22133d) |
+| Top setup, routed | slack at least 0 | -69.0 ps (`cfg_phase_tol` into `u_quad1`), outputs -68.4 ps (`evt_in_q2_ready`); -354.8 ps before the crossing guides (`top_09_route1`) | `top_11_signoff` (c22133d) |
+| Top hold at FF, routed | slack at least 0 | -2.9 ps (4 scan inputs) | `top_11_signoff` (c22133d) |
 | Quadrant utilization at floorplan | 53% | 53.0% of 30,216 um² | `quad_10_signoff` (c22133d) |
-| Top outline | near 1.6:1, channels at most 12 um | 509.544 x 315.36 um (1.616:1, the 66 um west strip sets the width), channels 11.98 um | `top_09_route1` |
+| Top outline | near 1.6:1, channels at most 12 um | 509.544 x 315.36 um (1.616:1, the 66 um west strip sets the width), channels 11.98 um | `top_11_signoff` (c22133d) |
 | SLVT share | at most 28% of cells | quadrant 15.1%, top 13.7% | `quad_10_signoff`, `top_11_signoff` (c22133d) |
 | Spares | at least 2% of cell area, a spare flop and six gates within 20 um of every cell | quadrant 2.53%, 11 cells up to 20.8 um away (Manhattan); top 3.04%, 21 cells up to 23.7 um away | `targets.py` on `quad_10_signoff` and `top_11_signoff` (c22133d) |
-| Static IR drop | 2.5% per rail: 1.0% quadrant, 1.5% top | quadrant 0.97%; top TIR | `quad_11_eco`, `top_11_signoff` |
+| Static IR drop | 2.5% per rail: 1.0% quadrant, 1.5% top | quadrant 0.97%; top 1.11% (VSS) and 1.07% (VDD) | `quad_11_eco`, `top_11_signoff` |
 | Quadrant DRC, LVS | clean | clean (sign-off) | `quad_10_signoff`, `quad_11_eco` |
-| Top DRC, LVS | clean | TDRC | `top_11_signoff` |
+| Top DRC, LVS | clean | not clean: 390 routing-check markers and 8 shorts where the crossing buses drop onto the quadrant pins (router capped at five iterations), so LVS fails on the shorts, and the DRC deck finds M7 and V6 spacing markers on those wires | `top_11_signoff` |
 | Quadrant cells | 24,000 (estimate) | 30,025 after synthesis, 39,794 placed and routed after the ECO | `quad_11_eco` |
-| Top cells (own logic) | 16,000 (estimate) | 29,341 after synthesis, TCELLS | `top_11_signoff` |
+| Top cells (own logic) | 16,000 (estimate) | 29,341 after synthesis, 37,120 placed and routed | `top_11_signoff` |
 | Mutants caught | 26 of 30, 14 of 20 in control | quadrant 30 of 30 and 20 of 20, top 27 of 30 and 17 of 20 | `signoff --only mutants` |
 | Coverage, lines and branches | 90% | quadrant 99.5% and 98.1%, top 99.7% and 98.5% | `signoff --only coverage` |
 | Scan shift through every chain | no mismatch | quadrant 4 chains (6,591 flops), top 20 chains (31,300 flops), no wrong bit | `make scan-shift-quad` on `quad_10_signoff`, `scan-shift-top` on `top_11_signoff` |
@@ -84,7 +84,13 @@ Open, each with its figure:
   `evt_out_ready`, whose 12 ps sit in the wire from the north pin, and hold -36.1 ps at SS on six scan inputs after
   the ECO rebuilt every wire. Spare reach fails for 11 cells up to 20.8 um at the north end of a bank channel
   (`quad_10_signoff`); the clusters at HEAD are spread to cover it, not yet routed.
-* Top (`top_11_signoff`, router capped at five iterations): TOPEN
+* Top (`top_11_signoff`, router capped at five iterations): sign-off FAIL on routing (390 markers, 8 shorts), DRC
+  (M7 and V6 spacing on the crossing wires) and LVS (the shorts); open on slack (setup -69.0 ps on `cfg_*` into
+  `u_quad1`, outputs -68.4 ps on `evt_in_q2_ready`, hold -2.9 ps), clocks (spare flops on leaves up to 150 um
+  away: port skew 93.5 ps, 56 clock pins over 60 ps at TT), electrical (181 pins over 320 ps, on three-pin ready
+  nets from the north quadrants that the crossing guides do not cover), levels and record. IR drop now passes
+  (1.11%), with the pending row still in place during the run. Spare reach fails for 21 cells up to 23.7 um at
+  the west edge. Flat timing: setup -135.8 ps, hold -7.8 ps.
 * The top's timing ECO (`make top-eco`, buffer chains on the far spare flops' clocks and hold repair) was run up
   to its global route on the old top of `top_09_route1` (75 spare clock pins, 162 chain buffers, estimated hold
   -39.3 to +4.0 ps), but not to a routed result.
