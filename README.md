@@ -32,7 +32,7 @@ view, derated by 10%, so every slack through a bank is an estimate.
 | Quadrant hold at FF, routed | slack at least 0 | -28.7 ps at FF and -36.1 ps at SS after the ECO (6 scan inputs), -7.8 ps before | `quad_11_eco`, `quad_10_signoff` |
 | Quadrant clock slew and port skew | 60 ps at TT, 50 ps | pass after the ECO (45.8 ps, 33.0 ps); 84.8 ps and 69.0 ps before | `quad_11_eco`, `quad_10_signoff` |
 | X loop slack (B0 reserve) | at least 100 ps | 137.5 ps after placement | `quad_05_regions16` |
-| Top setup, routed | slack at least 0 | -69.0 ps (`cfg_phase_tol` into `u_quad1`), outputs -68.4 ps (`evt_in_q2_ready`); -354.8 ps before the crossing guides (`top_09_route1`) | `top_11_signoff` (c22133d) |
+| Top setup, routed | slack at least 0 | -69.0 ps (`cfg_phase_tol` into `u_quad1`), outputs -68.4 ps (`evt_in_q2_ready`); -342.7 ps before the crossing guides (`top_09_route1`) | `top_11_signoff` (c22133d) |
 | Top hold at FF, routed | slack at least 0 | -2.9 ps (4 scan inputs) | `top_11_signoff` (c22133d) |
 | Quadrant utilization at floorplan | 53% | 53.0% of 30,216 um² | `quad_10_signoff` (c22133d) |
 | Top outline | near 1.6:1, channels at most 12 um | 509.544 x 315.36 um (1.616:1, the 66 um west strip sets the width), channels 11.98 um | `top_11_signoff` (c22133d) |
@@ -43,8 +43,8 @@ view, derated by 10%, so every slack through a bank is an estimate.
 | Top DRC, LVS | clean | not clean: 390 routing-check markers and 8 shorts where the crossing buses drop onto the quadrant pins (router capped at five iterations), so LVS fails on the shorts, and the DRC deck finds M7 and V6 spacing markers on those wires | `top_11_signoff` |
 | Quadrant cells | 24,000 (estimate) | 30,025 after synthesis, 39,794 placed and routed after the ECO | `quad_11_eco` |
 | Top cells (own logic) | 16,000 (estimate) | 29,341 after synthesis, 37,120 placed and routed | `top_11_signoff` |
-| Mutants caught | 26 of 30, 14 of 20 in control | quadrant 30 of 30 and 20 of 20, top 27 of 30 and 17 of 20 | `signoff --only mutants` |
-| Coverage, lines and branches | 90% | quadrant 99.5% and 98.1%, top 99.7% and 98.5% | `signoff --only coverage` |
+| Mutants caught | 26 of 30, 14 of 20 in control | quadrant 29 of 30 (the other proved equivalent) and 20 of 20, top 27 of 30 (2 proved equivalent, 3 set aside by the tool) and 17 of 20 | sign-off on `quad_11_eco` and `top_11_signoff` |
+| Coverage, lines and branches | 90% | quadrant 99.5% and 98.1%, top 99.7% and 98.5% | sign-off on `quad_11_eco` and `top_11_signoff` |
 | Scan shift through every chain | no mismatch | quadrant 4 chains (6,591 flops), top 20 chains (31,300 flops), no wrong bit | `make scan-shift-quad` on `quad_10_signoff`, `scan-shift-top` on `top_11_signoff` |
 | Control outputs after reset, four-state | none unknown | none (7 at the quadrant, 39 at the top) | `make xcheck-quad`, `xcheck-top` on `quad_10_signoff` and `top_11_signoff` |
 | Flat timing across the hierarchy | slack at least 0, quadrant flops within 30 ps of the top's registers | setup -135.8 ps at SS, hold -7.8 ps at FF (func; shift -7.8 ps), quadrant flops -25.3 to +13.3 ps from the top's registers | `make flat-timing` on `top_11_signoff` with `quad_10_signoff` |
@@ -79,7 +79,8 @@ Open, each with its figure:
 * `make signoff` has not yet given a sign-off run of the top from start to end: in the clean run the top's
   detailed routing stalled at about 190 violations, most where the crossing buses drop from M7 onto the quadrant
   pins at the quadrant edges, and at their via stacks in the strips (run `top_11_signoff`). The guides there put
-  M6 and M7 in the gcell that straddles the quadrant's edge, against its obstruction.
+  M6 and M7 in the gcell that straddles the quadrant's edge, against its obstruction. At HEAD the stack stands
+  two gcells outside the edge (commit fb77852); this has not been routed yet.
 * Quadrant (`quad_11_eco`, the ECO on the clean run's quadrant): setup -11.9 ps on the gate enables behind
   `evt_out_ready`, whose 12 ps sit in the wire from the north pin, and hold -36.1 ps at SS on six scan inputs after
   the ECO rebuilt every wire. Spare reach fails for 11 cells up to 20.8 um at the north end of a bank channel
@@ -95,8 +96,9 @@ Open, each with its figure:
   to its global route on the old top of `top_09_route1` (75 spare clock pins, 162 chain buffers, estimated hold
   -39.3 to +4.0 ps), but not to a routed result.
 * The quadrant ECO reroutes every net from its guides, because the router stopped on pins of untouched nets
-  otherwise (run `quad_09_eco`). The new wires move some slacks by up to 25 ps after the repair, so a second,
-  small round is still needed.
+  otherwise (run `quad_09_eco`). The new wires moved hold on a few scan inputs by up to 40 ps after the repair
+  (`quad_11_eco`), most likely through the rerouted clock nets. At HEAD the ECO keeps untouched clock wires, which
+  has not run yet, and a second, small round may still be needed.
 * The spare clusters at HEAD (evenly spread, at most 20 um apart along the channels) have passed CI's placement
   but not yet a routed run.
 * Three top mutants survive in the default draw. Mutant 10 (a bank chip enable stuck at 1) differs only with
