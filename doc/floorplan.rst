@@ -150,10 +150,11 @@ A spare cluster is one tie cell, one SDFHx1 and six gates (NAND2x2, NOR2x2, INVx
 1.30 um², with every input tied low. The gates and the tie are dont_touch, the flop is not, because the clock
 tree builder stops on a dont_touch register. Clusters are added after global placement and before the clock
 tree, so their flops join a clock leaf and a scan chain. They go first into every bank channel and each strip
-beside the bank row, every 20 um of height, and then on a 12 um grid over the logic band wherever no cluster is
-within 6 um. The grid keeps every cell within about 9 um of a cluster, against the specification's 20 um. In the
-strips a cell can sit half a step above a cluster and across the strip's width from it. At a 28 um step that
-left 58 cells up to 22 um away (run ``quad_07_route2``), so the step is 20 um.
+beside the bank row, spread evenly at most 20 um apart with half a step at each end, and then on a 12 um grid
+over the logic band wherever no cluster is within 6 um. The grid keeps every cell within about 9 um of a cluster,
+against the specification's 20 um. In the strips a cell can sit half a step from a cluster and across the strip's
+width from it. A 28 um step left 58 cells up to 22 um away (run ``quad_07_route2``), and a 20 um step counted from
+the bank row's bottom left 11 cells at the north end of a channel up to 20.8 um away (run ``quad_10_signoff``).
 
 The share is measured against the final cell area, which the clock tree and the hold buffers on the bank inputs
 will still raise. We therefore aim above 2.5% after placement rather than at the bare 2%. On this outline the
