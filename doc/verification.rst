@@ -194,8 +194,8 @@ Sign-off
 Each level has its own sign-off configuration (``signoff/aff_quad.toml`` and ``signoff/aff_top.toml``), and B0 will
 add ``signoff/aff_quad_b0.toml`` and ``signoff/aff_top_b0.toml`` with the same limits. CI runs the lock, design,
 bench and coverage checks of both levels, mutants, the quadrant's placement with its flow checks, and the early checks of both
-levels. ``make signoff`` rebuilds all levels from a clean checkout to GDS, B0 included, and runs the sign-off
-command and the project checks above.
+levels, with its RTL and flow groups side by side. ``make signoff`` rebuilds all levels from a clean checkout to
+GDS with their timing ECOs (B0 once it exists), and runs the sign-off command and the project checks above.
 
 Results
 -------

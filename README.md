@@ -108,8 +108,8 @@ Open, each with its figure:
   was padded or cut. About 0.7 hold buffers per scan flop sit on the quadrant's scan chains.
 * R6: the whole design elaborates at `REGIONS` = 48 with the same 35 SRAMs, but the benches run at 16 only.
 * Make rebuilds by file dates, not content.
-* CI passed 8 of 8 steps from a clean clone in 27.6 minutes, with its RTL and flow groups side by side, while two
-  routing runs used 14 threads beside it. The aim is 20 minutes.
+* CI passed 8 of 8 steps from a clean clone in 20.5 minutes (commit 7ca70d1), with its RTL and flow groups side
+  by side and a 10-thread routing run beside it. The aim is 20 minutes.
 * B0 is not started.
 
 ## Tools
