@@ -79,8 +79,10 @@ Open, each with its figure:
 * `make signoff` has not yet given a sign-off run of the top from start to end: in the clean run the top's
   detailed routing stalled at about 190 violations, most where the crossing buses drop from M7 onto the quadrant
   pins at the quadrant edges, and at their via stacks in the strips (run `top_11_signoff`). The guides there put
-  M6 and M7 in the gcell that straddles the quadrant's edge, against its obstruction. At HEAD the stack stands
-  two gcells outside the edge (commit fb77852); this has not been routed yet.
+  M6 and M7 in the gcell that straddles the quadrant's edge, against its obstruction. With the stack two gcells
+  outside the edge (commit fb77852) the router still stalled at 189 (run `top_12_guides_outside`); most of the
+  violations sit 85 to 90 um from the west side of each north quadrant, on its south and north edges, and their
+  cause is not found yet.
 * Quadrant (`quad_11_eco`, the ECO on the clean run's quadrant): setup -11.9 ps on the gate enables behind
   `evt_out_ready`, whose 12 ps sit in the wire from the north pin, and hold -36.1 ps at SS on six scan inputs after
   the ECO rebuilt every wire. Spare reach fails for 11 cells up to 20.8 um at the north end of a bank channel
