@@ -377,8 +377,10 @@ channel, about 370 um for a 160 um drop (run ``top_10_crossing_guides``). After 
 ``top_crossing_guides.tcl`` therefore gives every two-pin net whose ends lie below and above one quadrant new
 guides: a via stack at each end, a jog on M6 outside the quadrant where the ends are not aligned, and one M7 run
 over the quadrant. The detailed router follows them. At a quadrant pin only the pin's own layer enters the gcell
-on the quadrant's edge, and the stack up to M7 stands two gcells outside. With the stack in the edge gcell, the
-router met the quadrant's obstruction there and stalled at 190 violations (run ``top_11_signoff``). For example, in run ``top_07_passthrough_cones``, ``evt_in_q2_data[3]`` entered at x = 221.33 um
+on the quadrant's edge, and the stack up to M7 stands two gcells outside. The router still stalls at about 190
+violations with these guides, with the stack in the edge gcell (run ``top_11_signoff``) or outside it (run
+``top_12_guides_outside``). Most of them sit 85 to 90 um from the west side of each north quadrant, on its south
+and north edges, and their cause is not found yet. For example, in run ``top_07_passthrough_cones``, ``evt_in_q2_data[3]`` entered at x = 221.33 um
 on M7, on the M7 track nearest to ``u_quad2/evt_in_data[3]`` (221.34 um), and ``evt_in_q0_data[3]`` entered at
 221.34 um on M5 for ``u_quad0``. Every port is placed by ``top_pins.tcl``, so the flow's own pin placer finds
 nothing left to do.

@@ -128,9 +128,7 @@ proc crossing_guides {} {
       set row [cell_index $grid_y $y]
       # A quadrant pin sits on the quadrant's edge, so only its own layer reaches
       # it, through the gcell that straddles the edge, and the stack stands two
-      # gcells outside. With M6 and M7 in the straddling gcell as well, the router
-      # met the quadrant's obstruction there and stalled at 190 violations (run
-      # top_11_signoff).
+      # gcells outside, clear of the quadrant's obstruction.
       set first [lsearch {M1 M2 M3 M4 M5 M6 M7} $pin_layer]
       set x0 [cell_low $grid_x $column]
       set x1 [cell_high $grid_x $column [$die xMax]]
