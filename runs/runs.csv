@@ -22,3 +22,4 @@ quad_10_signoff,aff_quad,6_final,-13.1,-33.6,-7.8,0,0,16901,39503,clean make sig
 quad_11_eco,aff_quad,6_final (ECO),-11.9,-33.7,-36.1,0,0,16924,39794,ECO on quad_10_signoff with every net rerouted; sign-off passes clocks and electrical; slack misses 5 setup and 6 hold endpoints (scan inputs)
 top_11_signoff,aff_top,6_final (router capped),-69.0,-162.8,-2.9,0,390 (routing check; 8 shorts),,37120,clean make signoff at c22133d; detailed route stalled at 190 violations and was capped at five iterations; sign-off FAIL on routing drc lvs; IR 1.11% passes; crossing guides took setup from -343 to -69 ps
 top_12_guides_outside,aff_top,5_2_route (stopped),not read,not read,not read,0,189 (router after 6 iterations),,,crossing guides with the stack outside the quadrant edge on the global route of top_11_signoff; the router plateaued as before; violations 85-90 um from the west side of each north quadrant
+top_13_guides_free_columns,aff_top,5_2_route,not read,not read,not read,0,0 (router after 7 iterations),,,crossing guides on free M7 columns with four-row bands at each end on the global route of top_11_signoff; 102 of 113 top_12 violations lay within 0.3 um of an M7 strap pair
