@@ -374,16 +374,36 @@ into the middle channel onto the far quadrant's pins. The global router does not
 layer assignment keeps a net's vertical run on M3 or M5, next to its pins, even where the quadrant leaves those
 layers no capacity, and the overflow iterations then take the net round the quadrants through the vertical
 channel, about 370 um for a 160 um drop (run ``top_10_crossing_guides``). After global routing,
-``top_crossing_guides.tcl`` therefore gives every two-pin net whose ends lie below and above one quadrant new
-guides: a via stack at each end, a jog on M6 outside the quadrant where the ends are not aligned, and one M7 run
-over the quadrant. The detailed router follows them. At a quadrant pin only the pin's own layer enters the gcell
-on the quadrant's edge, and the stack up to M7 stands two gcells outside. The router still stalls at about 190
-violations with these guides, with the stack in the edge gcell (run ``top_11_signoff``) or outside it (run
-``top_12_guides_outside``). Most of them sit 85 to 90 um from the west side of each north quadrant, on its south
-and north edges, and their cause is not found yet. For example, in run ``top_07_passthrough_cones``, ``evt_in_q2_data[3]`` entered at x = 221.33 um
+``top_crossing_guides.tcl`` therefore gives every net whose ends lie below and above one quadrant, within its
+width, new guides: a via stack at each end, a jog on M6 outside the quadrant, and one M7 run over the quadrant.
+A side with several cells within 30 um of each other shares one box of guides on M1 to M7. The detailed router
+follows them. At a quadrant pin only the pin's own layer enters the gcell on the quadrant's edge, and the stack
+and jog use a band of four gcell rows (2.28 um) outside it. Each M7 run takes the gcell column nearest to its
+quadrant pin or port in which at most every other free M7 track is taken. With one column for each run, at the
+pin, the router stalled at about 190 violations (runs ``top_11_signoff`` and ``top_12_guides_outside``): the M7
+strap pairs fill whole 0.57 um gcell columns, and 102 of the 113 violations with a box lay within 0.3 um of one,
+most where the south quadrants' evt_out bus (84.96 to 91.20 um from the quadrant's west side) meets the pairs at
+x = 153.2 and 380.0 um. With the free columns (80 of 236 runs moved) and the bands, the same global route
+routed with no violations in 7 iterations (run ``top_13_guides_free_columns``).
+
+For example, in run ``top_07_passthrough_cones``, ``evt_in_q2_data[3]`` entered at x = 221.33 um
 on M7, on the M7 track nearest to ``u_quad2/evt_in_data[3]`` (221.34 um), and ``evt_in_q0_data[3]`` entered at
 221.34 um on M5 for ``u_quad0``. Every port is placed by ``top_pins.tcl``, so the flow's own pin placer finds
 nothing left to do.
+
+Buffers ahead of repair
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Two hooks run ahead of ``repair_design`` at placement, since its buffers for a net over a quadrant are legalized
+at the net's ends. ``top_crossing_buffers.tcl`` puts a BUFx8 1 um outside the driving pin of every quadrant
+output whose loads all lie beyond the other quadrant of its column (108 nets: evt_out of the south quadrants,
+evt_in_ready of the north quadrants, the ready nets into the south strip). The quadrant's own output buffer
+drove the 160 um M7 run to slews up to 0.93 ns in run ``top_11_signoff``. ``top_detour_buffers.tcl`` handles the
+nets that cross a quadrant sideways, whose ends both lie within the quadrant's height: M7 runs only north to
+south, so the route goes round the quadrant through the middle channel or an edge strip. Each such load gets two
+BUFx4, one beside each side of the quadrant at the height of the nearest channel or strip, and repair then
+buffers the middle segment along the channel (60 loads; a 220 um wire between two buffers at the ends read 893
+ps of slew and -25 ps at global route in run ``top_14_crossing_buffers``).
 
 Power grid
 ----------

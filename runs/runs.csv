@@ -23,3 +23,6 @@ quad_11_eco,aff_quad,6_final (ECO),-11.9,-33.7,-36.1,0,0,16924,39794,ECO on quad
 top_11_signoff,aff_top,6_final (router capped),-69.0,-162.8,-2.9,0,390 (routing check; 8 shorts),,37120,clean make signoff at c22133d; detailed route stalled at 190 violations and was capped at five iterations; sign-off FAIL on routing drc lvs; IR 1.11% passes; crossing guides took setup from -343 to -69 ps
 top_12_guides_outside,aff_top,5_2_route (stopped),not read,not read,not read,0,189 (router after 6 iterations),,,crossing guides with the stack outside the quadrant edge on the global route of top_11_signoff; the router plateaued as before; violations 85-90 um from the west side of each north quadrant
 top_13_guides_free_columns,aff_top,5_2_route,not read,not read,not read,0,0 (router after 7 iterations),,,crossing guides on free M7 columns with four-row bands at each end on the global route of top_11_signoff; 102 of 113 top_12 violations lay within 0.3 um of an M7 strap pair
+top_14_crossing_buffers,aff_top,5_1_grt,-25.4,-52.8,-124.0,0,not run,,,from top_11's global placement: BUFx8 at 108 crossing quadrant outputs and spare clock chains; outputs +4.5 ps (from -68.4); a net crossing u_quad2 sideways reads 893 ps of slew
+top_15_detour_buffers,aff_top,5_1_grt,-157.9,-276.5,-137.6,0,not run,,,detour buffers for 60 loads across a quadrant's width and spares off chain ends; spare clock chains laid over the quadrants heap at their edges (spare clock 540 ps late); a placement buffer hides one crossing output (-38.9 ps)
+top_16_spare_ways,aff_top,5_1_grt,-65.2,-95.4,-199.0,0,not run,,,spare clock chains along macro-free ways but laid from the pin: their long first wires overload one leaf (158 fF, 638 ps) and an SRAM on it misses hold by 186 ps; crossing outputs all met

@@ -93,12 +93,15 @@ foreach entry $::top_detached_clocks {
 }
 
 # Spare flops
-# Long wires from a leaf to the far spares are buffered as the builder would.
+# Each joins its nearest leaf, through a chain of BUFx12f, one every 60 um, where the leaf
+# stands further away. repair_clock_nets alone left 56 spare clock pins over the 60 ps
+# clock slew limit at TT, up to 259 ps (run top_11_signoff).
 foreach name $::top_detached_spares {
   set pin [[$block findInst $name] findITerm CLK]
   $pin connect [lindex [nearest_leaf $leaves [$pin getBBox]] 0]
 }
-repair_clock_nets
+source [file join $top_scripts top_spare_clocks.tcl]
+chain_spare_clocks BUFx12f_ASAP7_75t_L 60.0
 utl::info FLW 940 "[llength $::top_detached_spares] spare flops on their nearest clk leaves"
 estimate_parasitics -placement
 

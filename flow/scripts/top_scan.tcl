@@ -64,13 +64,27 @@ proc top_port_buffer { net } {
 
 # Joins each list of scan flops, in order, from scan_in[k] to scan_out[k], k counting from 16.
 # A chain never ends on a synchronizer's first stage, since the crossing check rejects it.
+# Nor does it start or end on a spare flop: a chain's end registers face the scan ports,
+# and a spare's clock, on a leaf that may stand 100 um away, missed the 50 ps port skew
+# (spare_21_sdfhx1, 93.5 ps in run top_11_signoff).
 proc stitch_top_chains { chains } {
   set block [ord::get_db_block]
   set index $::top_first_chain
   foreach chain $chains {
-    while { [string match *first_stage* [[lindex $chain end] getName]] } {
-      set chain [linsert [lrange $chain 0 end-1] end-1 [lindex $chain end]]
+    # The last flop that is neither becomes the tail, and the first that is no spare the head.
+    for { set tail [expr { [llength $chain] - 1 }] } { $tail > 0 } { incr tail -1 } {
+      set name [[lindex $chain $tail] getName]
+      if { ![string match *first_stage* $name] && ![string match spare_* $name] } {
+        break
+      }
     }
+    set chain [concat [lreplace $chain $tail $tail] [list [lindex $chain $tail]]]
+    for { set head_index 0 } { $head_index < [llength $chain] - 1 } { incr head_index } {
+      if { ![string match spare_* [[lindex $chain $head_index] getName]] } {
+        break
+      }
+    }
+    set chain [concat [list [lindex $chain $head_index]] [lreplace $chain $head_index $head_index]]
 
     # The unused input has no net until now
     set port [$block findBTerm "scan_in\[$index\]"]
