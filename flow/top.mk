@@ -16,7 +16,7 @@ TOP_SDC := constraints/aff_top.func.sdc
 TOP_FLOORPLAN_HOOKS := $(addprefix flow/scripts/,top_geometry.tcl top_outline.tcl top_macros.tcl \
 	top_pins.tcl top_pdn.tcl top_scan.tcl top_scan_swap.tcl top_test_paths.tcl)
 TOP_PLACE_HOOKS := $(addprefix flow/scripts/,top_geometry.tcl top_keepouts.tcl top_passthrough.tcl \
-	top_spares.tcl top_scan.tcl top_post_global_place.tcl top_repair.tcl top_detour_buffers.tcl top_crossing_buffers.tcl \
+	top_spares.tcl top_scan.tcl top_post_global_place.tcl top_repair.tcl top_quadrants.tcl top_detour_buffers.tcl top_crossing_buffers.tcl \
 	supply_connect.tcl)
 TOP_CTS_ODB := $(TOP_RESULTS)/4_cts.odb
 TOP_GRT_ODB := $(TOP_RESULTS)/5_1_grt.odb
@@ -121,7 +121,7 @@ $(TOP_CTS_ODB): $(TOP_PLACED_ODB) $(TOP_CTS_HOOKS) $(TOP_SDC) $(LATE_LIB_SLOW) $
 
 # Detailed routing starts only from a global route with no overflow, which the
 # global router itself enforces, and with setup close to met, which is read by hand.
-$(TOP_GRT_ODB): $(TOP_CTS_ODB) flow/scripts/top_crossing_guides.tcl
+$(TOP_GRT_ODB): $(TOP_CTS_ODB) flow/scripts/top_crossing_guides.tcl flow/scripts/top_quadrants.tcl
 	$(ORFS_TOP_LATE) do-grt
 
 $(TOP_ROUTED_ODB): $(TOP_GRT_ODB)
@@ -157,7 +157,7 @@ ORFS_TOP_ECO = $(ORFS_TOP_LATE) FLOW_VARIANT=eco
 .PHONY: top-eco
 
 $(TOP_ECO_ROUTED_ODB): $(TOP_FINAL_ODB) flow/scripts/top_eco.tcl flow/scripts/eco_common.tcl \
-		flow/scripts/top_spare_clocks.tcl flow/scripts/top_crossing_guides.tcl $(TOP_SDC) \
+		flow/scripts/top_spare_clocks.tcl flow/scripts/top_crossing_guides.tcl flow/scripts/top_quadrants.tcl $(TOP_SDC) \
 		$(TOP_QUAD_ROUTED_VIEWS)/aff_quad_typical.lib
 	$(ORFS_TOP_ECO) run RUN_SCRIPT=flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_eco \
 	  TOP_ECO_SOURCE=$(abspath $(TOP_FINAL_ODB)) TOP_ECO_SPEF=$(abspath $(TOP_RESULTS)/6_final.spef) \

@@ -14,18 +14,12 @@
 # global route in run top_15_detour_buffers). A chain of such single-load buffers counts
 # as the net it leads to, and its buffers move beside the driving pin instead.
 
+source [file join [file dirname [info script]] top_quadrants.tcl]
+
 proc crossing_buffers { cell_name } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set quads {}
-  foreach inst [$block getInsts] {
-    if { [[$inst getMaster] getName] == "aff_quad" } {
-      lappend quads $inst
-    }
-  }
-  if { [llength $quads] != 4 } {
-    error "aff_top: expected four quadrants, found [llength $quads]"
-  }
+  set quads [quadrant_insts]
   if { [get_lib_cells */$cell_name] == "" } {
     error "aff_top: no cell $cell_name"
   }

@@ -19,6 +19,8 @@
 # gcell rows outside the quadrant, so that an M6 supply strap cannot fill them either.
 
 
+source [file join [file dirname [info script]] top_quadrants.tcl]
+
 proc crossing_guides {} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
@@ -36,15 +38,7 @@ proc crossing_guides {} {
   set cell_w [expr { [lindex $grid_x 1] - [lindex $grid_x 0] }]
   set cell_h [expr { [lindex $grid_y 1] - [lindex $grid_y 0] }]
 
-  set quads {}
-  foreach inst [$block getInsts] {
-    if { [[$inst getMaster] getName] == "aff_quad" } {
-      lappend quads [$inst getBBox]
-    }
-  }
-  if { [llength $quads] != 4 } {
-    error "aff_top: expected four quadrants, found [llength $quads]"
-  }
+  set quads [quadrant_boxes]
 
   # Index of the gcell that holds a coordinate (the grid is uniform but for the last cell)
   proc cell_index { value step count } {

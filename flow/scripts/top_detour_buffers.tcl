@@ -12,19 +12,13 @@
 # segment then runs over free rows, and repair_design buffers the long middle one along
 # the channel.
 
+source [file join [file dirname [info script]] top_quadrants.tcl]
+
 proc detour_buffers { cell_name } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
-  set quads {}
-  foreach inst [$block getInsts] {
-    if { [[$inst getMaster] getName] == "aff_quad" } {
-      lappend quads [$inst getBBox]
-    }
-  }
-  if { [llength $quads] != 4 } {
-    error "aff_top: expected four quadrants, found [llength $quads]"
-  }
+  set quads [quadrant_boxes]
   set cell [lindex [get_lib_cells */$cell_name] 0]
   if { $cell == "" } {
     error "aff_top: no cell $cell_name"
