@@ -7,7 +7,8 @@ TOP_WORK := build/aff_top
 TOP_RESULTS := $(TOP_WORK)/results/asap7/aff_top/base
 TOP_LOGS := $(TOP_WORK)/logs/asap7/aff_top/base
 TOP_CONFIG := flow/aff_top/config.mk
-TOP_CORES ?= 8
+# The top is built alone once the quadrant is done (make signoff): 14 of the 15 cores.
+TOP_CORES ?= 14
 TOP_SYNTH_V := $(TOP_RESULTS)/1_2_yosys.v
 TOP_FLOORPLAN_ODB := $(TOP_RESULTS)/2_floorplan.odb
 TOP_PLACED_ODB := $(TOP_RESULTS)/3_place.odb
