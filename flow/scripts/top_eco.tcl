@@ -36,9 +36,12 @@ set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 
-# Spare flop clocks: chains on any far spare clock pin that the tree hook left
+# Spare flop clocks: chains on any far spare clock pin that the tree hook left. The tree
+# hook's chain buffers stand up to 60 um apart before legalization, so only pins more than
+# 90 um from their driver count as far; at 60 um, 54 pins got 108 more buffers on the
+# routed top of run top_17_routed.
 source $scripts/top_spare_clocks.tcl
-chain_spare_clocks BUFx12f_ASAP7_75t_L 60.0
+chain_spare_clocks BUFx12f_ASAP7_75t_L 60.0 90.0
 
 # Data slew, setup, hold
 # Repair works on the extracted parasitics, and nets that the edits change are

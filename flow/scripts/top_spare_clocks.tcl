@@ -116,12 +116,14 @@ proc spare_way {grid from_x from_y to_x to_y} {
   return $way
 }
 
-proc chain_spare_clocks {clock_buffer step_um} {
+# Pins within reach_um of their driver (Manhattan) keep their wire; by default the step.
+proc chain_spare_clocks {clock_buffer step_um {reach_um ""}} {
   set block [ord::get_db_block]
   set micron [expr {double([$block getDbUnitsPerMicron])}]
   set cell [expr {round(4.0 * $micron)}]
   set grid [spare_grid $cell]
   set clock_step [expr {$step_um * $micron}]
+  set reach [expr {($reach_um eq "" ? $step_um : $reach_um) * $micron}]
   set chained 0
   set chain_buffers 0
   set no_way 0
@@ -135,7 +137,7 @@ proc chain_spare_clocks {clock_buffer step_um} {
       set inst [$iterm getInst]
       if {![spare_only $inst]} continue
       lassign [$iterm getAvgXY] found pin_x pin_y
-      if {abs($pin_x - $driver_x) + abs($pin_y - $driver_y) <= $clock_step} continue
+      if {abs($pin_x - $driver_x) + abs($pin_y - $driver_y) <= $reach} continue
       # The way from the pin back to the driver. The chain's first buffer stands 2 um from
       # the driver, so that the leaf net gains only a short stub; the next ones follow
       # every step, and the last stands 2 um from the pin. With the chains laid from the
