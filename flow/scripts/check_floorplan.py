@@ -77,8 +77,13 @@ def standard_cells(block):
             if inst.getMaster().getType() == "CORE" and not inst.getMaster().getName().startswith("TAPCELL")]
 
 
+SPARE_NAME = re.compile(r"spare_[0-9]+_")
+
+
 def spare_cells(cells):
-    return [inst for inst in cells if inst.getName().startswith("spare_")]
+    """Cells of the spare clusters (spare_<index>_<cell>); the top's clock chains to the spare flops
+    are working buffers, not spares."""
+    return [inst for inst in cells if SPARE_NAME.match(inst.getName())]
 
 
 def shift_loads(net):

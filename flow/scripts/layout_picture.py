@@ -1,6 +1,7 @@
 """Draws a placed block as a small PNG: banks, keep-outs, cells by kind, pins."""
 
 import argparse
+import re
 import struct
 import zlib
 
@@ -56,7 +57,7 @@ for inst in block.getInsts():
         gap = block.getDbUnitsPerMicron() // 3
         fill(odb.Rect(box.xMin() + gap, box.yMin(), box.xMax() - gap, box.yMax()), BANK)
         continue
-    elif inst.getName().startswith("spare_"):
+    elif re.match(r"spare_[0-9]+_", inst.getName()):
         colour = SPARE
     elif name.startswith("SDF"):
         colour = FLOP
