@@ -239,12 +239,16 @@ Timing ECOs
 The last misses of each routed level are repaired by a scripted ECO on its final database (``make quad-eco``,
 ``make top-eco``), in the flow variant ``eco``, which ``make signoff`` runs after each level's build. Both read the
 level's own extraction at every corner and time the functional mode as sign-off does, with both test inputs held
-low. They repair slew, setup without new buffers and hold with 4 ps in hand, legalize only the new and resized
-cells, and route again. The quadrant's ECO first moves the repeaters of the ``evt_out_ready`` feed onto a straight
-line under its pin and gives register clock pins over 55 ps a driver of their own. The top's ECO puts a chain of
-buffers, one every 40 um, on the clock of each spare flop that hangs on a leaf more than 40 um away.
+low. They repair slew, setup without new buffers and hold with a margin in hand (12 ps at the quadrant, 4 ps at the
+top), legalize only the new and resized cells, and route again. The quadrant's ECO first moves the repeaters of the
+``evt_out_ready`` feed onto a straight line under its pin and gives register clock pins over 55 ps a driver of
+their own. The spare flops' clock chains are built in the top's clock-tree step (a BUFx12f 2 um from the leaf and
+then one every 60 um along a way round the macros); the top's ECO adds a chain only to a spare clock pin more than
+90 um from its driver, and writes the crossing guides again after its incremental global route.
 
 Routing only the touched nets stopped the detailed router on pins of untouched nets (DRT-1231), so every data net
 is routed again from its guides, which takes about 80 minutes at the quadrant. The new wires move a few slacks
 after the repair has judged them, by up to 40 ps on scan inputs in run ``quad_11_eco``, where the clock nets were
-rerouted as well; the ECO now keeps the wires of untouched clock nets.
+rerouted as well. The ECO now keeps the wires of untouched clock nets, and in run ``quad_12_signoff`` hold moved by
+8.1 ps (from +4.0 ps aimed at to -4.1 ps signed off at two endpoints), hence the quadrant's 12 ps margin, which has
+not run yet.

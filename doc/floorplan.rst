@@ -405,6 +405,26 @@ BUFx4, one beside each side of the quadrant at the height of the nearest channel
 buffers the middle segment along the channel (60 loads; a 220 um wire between two buffers at the ends read 893
 ps of slew and -25 ps at global route in run ``top_14_crossing_buffers``).
 
+Spares and their clocks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's spare clusters (as in the quadrant: a tie, an SDFHx1 and six gates) go every 24 um along the middle of
+each edge strip, the middle channel and the vertical channel, then on an 18 um grid over the west strip, and then
+on a 6 um lattice wherever the grid left no cluster within 9 um. The grid's places under the SRAM column are
+skipped, and the lattice pass covers the rows beside the column's ends, where the port and hold buffers of the
+west pins stood up to 24.6 um from a full set in run ``top_17_routed`` (the lattice pass has not run yet).
+
+The top's registers all sit in the strips, so a spare flop in a channel can be 300 um from the nearest register
+leaf. The clock-tree step joins each spare flop to its nearest leaf through a chain of BUFx12f: the first 2 um from
+the leaf's driver, then one every 60 um along the shortest way round the macros on a 4 um grid, the last beside the
+flop. Chains laid along the straight line over a quadrant had their buffers legalized in heaps at its edges (the
+spare clocks came 540 ps after the registers', run ``top_15_detour_buffers``), and chains laid from the flop back
+left long first wires on the leaf (158 fF on one leaf, 638 ps of slew, an SRAM on it missed hold by 186 ps, run
+``top_16_spare_ways``). The spare flops' clocks still arrive up to 229 ps after the registers' mean at TT (run
+``top_17_routed``), which the hold repair covers on their scan inputs and which a B0 change that uses a far spare
+flop has to allow for. No scan chain starts or ends on a spare flop, since the chain's end registers face the scan
+ports and are held to the port skew.
+
 Power grid
 ----------
 

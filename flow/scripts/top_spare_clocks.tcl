@@ -186,7 +186,7 @@ proc chain_spare_clocks {clock_buffer step_um {reach_um ""}} {
         set load_net [get_full_name [get_nets -of_objects $load]]
         insert_buffer -buffer_cell $clock_buffer -net $load_net -load_pins [list [get_full_name $load]] \
           -location [list [expr {$x / $micron}] [expr {$y / $micron}]] \
-          -buffer_name spare_clock -net_name spare_clock_net
+          -buffer_name clock_chain -net_name clock_chain_net
         set new_net [sta::sta_to_db_net [get_nets -of_objects $load]]
         $new_net setSigType CLOCK
         set load [get_pins [[[$new_net getFirstOutput] getInst] getName]/A]

@@ -127,5 +127,16 @@ for { set y [expr { [$core yMin] + $pitch / 2 }] } { $y < [$core yMax] } { incr 
     }
   }
 }
+# Then any place of the west strip that the grid left without a cluster within half a pitch,
+# on a 6 um lattice: the grid's places under the SRAM column are skipped, which left the port
+# and hold buffers beside the column's ends up to 24.6 um from a full set (run top_17_routed).
+set fine [to_dbu 6.0]
+for { set y [expr { [$core yMin] + $fine / 2 }] } { $y < [$core yMax] } { incr y $fine } {
+  for { set x [expr { [$core xMin] + $fine / 2 }] } { $x < $west_x } { incr x $fine } {
+    if { ![spare_near $x $y [expr { $pitch / 2 }]] } {
+      add_spare_cluster [expr { max([$core xMin], $x - $half_cluster) }] $y
+    }
+  }
+}
 utl::info FLW 924 "added [llength $::spare_places] spare clusters, $channel_clusters of them in\
   strips and channels, $::spare_skipped places under macros skipped"
