@@ -7,14 +7,17 @@ and one top (`aff_top`) learns each region's flicker period and phase from inter
 estimates back, carries a 256-bit pass-through bus and holds the AXI4-Lite port. The target is ASAP7 at 1.0 GHz,
 implemented with OpenROAD-flow-scripts and our own Tcl and Python hooks.
 
-![Routed top with its four quadrants, run top_11_signoff](runs/top_11_final.png)
+![Routed top with its four quadrants, run top_17_routed](runs/top_17_final.png)
 
-The design is **not signed off**. `make signoff` has run once from a clean checkout (commit c22133d). It built
-the quadrant to GDS and ran `signoff run` on it in full (SIGNOFF OPEN: every miss is listed in `signoff/pending`),
-but the top's detailed routing did not converge (190 violations after 11 iterations of 2 to 4.5 minutes each).
-It was stopped, and the top was routed again in the same checkout from the same global route with the router
-capped at five iterations, and signed off from there. The quadrant's timing ECO ran on the clean quadrant
-afterwards; the top's has not run. The misses are listed in `signoff/pending` and below.
+The design is **not signed off**. The second `make signoff` from a clean clone (commit ef7bd4d, with the top's
+fixes of d3eacc4 to 4c8fcdd pulled in before its top stages; run `quad_12_signoff` and `top_18_make_signoff`) built the
+quadrant to GDS with its ECO, and sign-off passes every quadrant check but two: hold misses by 2.3 to 4.1 ps at two
+endpoints, and the record row that only a passing run writes. The top's detailed routing, which stalled at about
+190 violations in the first clean run, now converges to none in 7 iterations, since the M7 runs over the
+quadrants keep off the M7 supply straps (run `top_13_guides_free_columns`). The top built from placement with this
+session's hooks (run `top_17_routed`, with the quadrant of `quad_10_signoff`, no ECO) passes routing, LVS, IR drop,
+port skew and 20 more checks, and is open on setup (-0.7 ps at one endpoint), hold (-23.3 ps at FF), electrical
+(161 pins over the slew limit) and clock slew (22 pins). The misses are listed in `signoff/pending` and below.
 
 ## Targets and results
 
