@@ -92,7 +92,7 @@ quadrant or the top testbench, and runs of the flow by their names in the run ta
      - serious
      - The die is derived from the quadrant outline, and the west strip takes what 1.6 times the height leaves.
        The 215.73 x 143.64 um quadrant gives a die of 509.544 x 315.36 um.
-     - ``make targets-top`` on ``top_11_signoff``: 1.6158:1, channels 11.98 and 11.98 um, pins on their edges
+     - ``targets.py top`` on ``top_17_routed``: 1.6158:1, channels 11.98 and 11.98 um, pins on their edges
      - covered
    * - R9
      - The top's registers were balanced to the quadrants' clock pins, so quadrant flops lag them by the insertion
@@ -101,10 +101,9 @@ quadrant or the top testbench, and runs of the flow by their names in the run ta
      - serious
      - Top registers balanced to the quadrants' mean flop arrival from the timing view. The quadrant output
        register sits at the north mouth of a bank channel under the ``evt_out`` pins.
-     - ``make flat-timing`` on ``top_11_signoff`` with ``quad_10_signoff``: the quadrants' mean flop arrival lies
-       -25.3 to +13.3 ps from the top's ``clk`` registers across both corners (limit 30 ps). Setup across the
-       hierarchy misses by 135.8 ps (configuration into ``u_quad1`` and the north quadrants' ready outputs) and
-       hold by 7.8 ps.
+     - the steps of ``make flat-timing`` on ``top_17_routed`` with ``quad_10_signoff``: every quadrant's mean flop
+       arrival lies -7.8 to +19.5 ps from the top's ``clk`` registers across both corners (limit 30 ps). Setup
+       across the hierarchy misses by 59.8 ps at SS and hold by 23.3 ps at FF (before the top's ECO).
      - open
    * - R10
      - Bank channel centres repeat at 45.44 um. A 25 um spare grid therefore misses at least one channel and leaves a
@@ -112,10 +111,10 @@ quadrant or the top testbench, and runs of the flow by their names in the run ta
      - serious
      - Clusters first in each channel and along each strip, then on a grid of at most 14 um. The distance is
        measured on the final placement.
-     - ``make targets-quad`` and ``targets-top`` on the routed levels of the clean ``make signoff`` run. The
-       quadrant has 2.53%, with 11 cells at the north end of a bank channel up to 20.8 um from a full set
-       (``quad_10_signoff``; the clusters at HEAD are spread to cover them, not yet routed). The top has 3.04%, with
-       21 cells at the west edge up to 23.7 um away (``top_11_signoff``).
+     - ``make targets-quad`` on ``quad_12_signoff`` (clean ``make signoff``): 2.65%, every cell within reach
+       since the clusters are spread evenly at most 20 um apart. ``targets.py top`` on ``top_17_routed``: 3.04%,
+       27 cells beside the ends of the SRAM column up to 24.6 um away; the west strip's finer pass at HEAD has not
+       run yet.
      - open
    * - R11
      - The SRAM inputs need 50 ps of hold at all corners and a slice flop gives about 25 to 30 ps from clock

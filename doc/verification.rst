@@ -201,8 +201,9 @@ Results
 -------
 
 The benches, coverage and mutants were run at both levels on the frozen RTL, with the default draw of mutants.
-The project checks ran in the clean ``make signoff`` run on the routed quadrant (run ``quad_10_signoff``) and,
-by hand after its router was capped, on the routed top (run ``top_11_signoff``).
+The quadrant's project checks ran in the clean ``make signoff`` run on its ECO variant (run ``quad_12_signoff``);
+the top's ran by hand on the routed top of run ``top_17_routed`` (before its ECO, with the quadrant of
+``quad_10_signoff``).
 
 .. list-table::
    :header-rows: 1
@@ -215,39 +216,38 @@ by hand after its router was capped, on the routed top (run ``top_11_signoff``).
      - all eleven runs pass. ``events_per_kcycle`` 1,000, ``single_bank_events_per_kcycle`` 500,
        ``event_latency_cycles`` 6
    * - quadrant coverage and mutants
-     - ``signoff run signoff/aff_quad.toml`` (full run of ``quad_10_signoff``)
+     - ``signoff run signoff/aff_quad.toml`` (full run of ``quad_12_signoff``)
      - lines 99.5%, branches 98.1%; mutants 29 of 30 (the other proved equivalent) and 20 of 20
    * - quadrant on its netlists
      - the same run (gatesim)
-     - every run passes on the synthesized and the final netlist from three random starts and from all ones
+     - every run passes on the synthesized and the final netlist
    * - top bench
      - ``make bench-top``
      - all ten runs pass. ``events_per_kcycle`` 1,000, ``single_bank_events_per_kcycle`` 500,
        ``event_latency_cycles`` 7 (limit 7), ``passthrough_latency_cycles`` 2
    * - top coverage and mutants
-     - ``signoff run signoff/aff_top.toml`` (full run of ``top_11_signoff``)
+     - ``signoff run signoff/aff_top.toml`` (full run of ``top_17_routed``)
      - lines 99.7%, branches 98.5%; mutants 27 of 30 (26 needed) and 17 of 20 (14 needed)
    * - Murphi models
      - ``make model``
      - no error in either model, every variant gives a counterexample
    * - scan shift
      - ``make scan-shift-quad``, ``make scan-shift-top``
-     - no wrong bit in the 4 chains of the quadrant (6,591 flops) or the 20 of the top (31,300 flops)
+     - no wrong bit in the 4 chains of the quadrant (6,597 flops) or the 20 of the top (31,300 flops)
    * - four-state reset
      - ``make xcheck-quad``, ``make xcheck-top``
      - 7 control outputs of the quadrant and 39 of the top known from the end of reset to cycle 400
    * - targets, top
-     - ``make targets-top``
-     - spare reach fails: 21 cells at the west edge up to 23.7 um from a full set; outline 1.6158:1, channels
-       11.98 um, pins, SLVT 13.7% and spare share 3.04% pass
+     - ``targets.py top`` on ``top_17_routed``
+     - spare reach fails: 27 cells beside the ends of the SRAM column up to 24.6 um from a full set; outline
+       1.6158:1, channels 11.98 um, pins, SLVT 13.9% and spare share 3.04% pass
    * - targets, quadrant
      - ``make targets-quad``
-     - spare reach fails: 11 cells up to 20.8 um from a full set; utilization 53.0%, pins, SLVT 15.1% and spare
-       share 2.53% pass
+     - all pass: utilization 53.0%, pins, SLVT 14.9%, spare share 2.65% and spare reach (no cell out of reach)
    * - flat timing
-     - ``make flat-timing``
-     - fails: setup -135.8 ps at SS and hold -7.8 ps at FF in func, hold -7.8 ps in shift; every quadrant's mean
-       flop arrival within 30 ps of the top's registers (-25.3 to +13.3 ps)
+     - the steps of ``make flat-timing`` on ``top_17_routed`` with ``quad_10_signoff``
+     - fails: setup -59.8 ps at SS and hold -23.3 ps at FF in func (hold -8.4 ps at SS), and hold -20.3 ps at FF in shift; every
+       quadrant's mean flop arrival within 30 ps of the top's registers (-7.8 to +19.5 ps)
 
 Three mutants of the top survive. Mutant 10 holds one bank's chip enable at 1 in quadrant 2, which adds only idle
 reads that nothing uses, and differs only with ``scan_mode`` high. Mutants 29 and 100 let a scrub visit be issued

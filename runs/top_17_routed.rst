@@ -51,3 +51,10 @@ top's registers.
 
 The top's ECO was started on this database and stopped in its first routing iteration, because with the
 ``make signoff`` run's detailed route and this run's sign-off beside it the machine had 3 GB of its 47 GB left.
+
+Scan shift and the four-state check on this database (with the quadrant netlist of ``quad_10_signoff``)::
+
+   SCAN SHIFT PASS: 20 chains, 31300 flops
+   XCHECK PASS: 39 control signals known in every cycle from the end of reset to cycle 400
+
+Flat timing in shift: setup met (93.1 ps at SS), hold -8.4 ps at SS and -20.3 ps at FF.

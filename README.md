@@ -31,26 +31,26 @@ view, derated by 10%, so every slack through a bank is an estimate.
 | Events per 1,000 cycles, one bank | at least 500 | 500 (quadrant and top) | bench `test=single_bank` |
 | Event latency without contention | at most 7 cycles | 7, handshake to handshake (the quadrant bench counts 6 to the edge that loads `evt_out`) | top bench `test=workload` |
 | Pass-through latency | exactly 2 | 2 | top bench `test=workload` |
-| Quadrant setup, routed | slack at least 0 | -11.9 ps after the ECO (5 gate enables behind `evt_out_ready`), -13.1 ps before | `quad_11_eco` (955203d) on `quad_10_signoff` (c22133d) |
-| Quadrant hold at FF, routed | slack at least 0 | -28.7 ps at FF and -36.1 ps at SS after the ECO (6 scan inputs), -7.8 ps before | `quad_11_eco`, `quad_10_signoff` |
-| Quadrant clock slew and port skew | 60 ps at TT, 50 ps | pass after the ECO (45.8 ps, 33.0 ps); 84.8 ps and 69.0 ps before | `quad_11_eco`, `quad_10_signoff` |
+| Quadrant setup, routed | slack at least 0 | +2.4 ps after the ECO (`evt_out_ready` into an output gate enable) | `quad_12_signoff` (make signoff at ef7bd4d) |
+| Quadrant hold at FF, routed | slack at least 0 | -4.1 ps at FF, -2.3 ps at SS, 2 endpoints, after the ECO (the rerouting took 8.1 ps of its 4 ps margin) | `quad_12_signoff` |
+| Quadrant clock slew and port skew | 60 ps at TT, 50 ps | pass (45.6 ps, 49.1 ps) | `quad_12_signoff` |
 | X loop slack (B0 reserve) | at least 100 ps | 137.5 ps after placement | `quad_05_regions16` |
-| Top setup, routed | slack at least 0 | -69.0 ps (`cfg_phase_tol` into `u_quad1`), outputs -68.4 ps (`evt_in_q2_ready`); -342.7 ps before the crossing guides (`top_09_route1`) | `top_11_signoff` (c22133d) |
-| Top hold at FF, routed | slack at least 0 | -2.9 ps (4 scan inputs) | `top_11_signoff` (c22133d) |
-| Quadrant utilization at floorplan | 53% | 53.0% of 30,216 um² | `quad_10_signoff` (c22133d) |
-| Top outline | near 1.6:1, channels at most 12 um | 509.544 x 315.36 um (1.616:1, the 66 um west strip sets the width), channels 11.98 um | `top_11_signoff` (c22133d) |
-| SLVT share | at most 28% of cells | quadrant 15.1%, top 13.7% | `quad_10_signoff`, `top_11_signoff` (c22133d) |
-| Spares | at least 2% of cell area, a spare flop and six gates within 20 um of every cell | quadrant 2.53%, 11 cells up to 20.8 um away (Manhattan); top 3.04%, 21 cells up to 23.7 um away | `targets.py` on `quad_10_signoff` and `top_11_signoff` (c22133d) |
-| Static IR drop | 2.5% per rail: 1.0% quadrant, 1.5% top | quadrant 0.97%; top 1.11% (VSS) and 1.07% (VDD) | `quad_11_eco`, `top_11_signoff` |
-| Quadrant DRC, LVS | clean | clean (sign-off) | `quad_10_signoff`, `quad_11_eco` |
-| Top DRC, LVS | clean | not clean: 390 routing-check markers and 8 shorts where the crossing buses drop onto the quadrant pins (router capped at five iterations), so LVS fails on the shorts, and the DRC deck finds M7 and V6 spacing markers on those wires | `top_11_signoff` |
-| Quadrant cells | 24,000 (estimate) | 30,025 after synthesis, 39,794 placed and routed after the ECO | `quad_11_eco` |
-| Top cells (own logic) | 16,000 (estimate) | 29,341 after synthesis, 37,120 placed and routed | `top_11_signoff` |
-| Mutants caught | 26 of 30, 14 of 20 in control | quadrant 29 of 30 (the other proved equivalent) and 20 of 20, top 27 of 30 (2 proved equivalent, 3 set aside by the tool) and 17 of 20 | sign-off on `quad_11_eco` and `top_11_signoff` |
-| Coverage, lines and branches | 90% | quadrant 99.5% and 98.1%, top 99.7% and 98.5% | sign-off on `quad_11_eco` and `top_11_signoff` |
-| Scan shift through every chain | no mismatch | quadrant 4 chains (6,591 flops), top 20 chains (31,300 flops), no wrong bit | `make scan-shift-quad` on `quad_10_signoff`, `scan-shift-top` on `top_11_signoff` |
-| Control outputs after reset, four-state | none unknown | none (7 at the quadrant, 39 at the top) | `make xcheck-quad`, `xcheck-top` on `quad_10_signoff` and `top_11_signoff` |
-| Flat timing across the hierarchy | slack at least 0, quadrant flops within 30 ps of the top's registers | setup -135.8 ps at SS, hold -7.8 ps at FF (func; shift -7.8 ps), quadrant flops -25.3 to +13.3 ps from the top's registers | `make flat-timing` on `top_11_signoff` with `quad_10_signoff` |
+| Top setup, routed | slack at least 0 | -0.7 ps before the ECO (`cfg_phase_tol[1]` into `u_quad1`, one endpoint), outputs met; -69.0 ps in `top_11_signoff` | `top_17_routed` (b39a44d) |
+| Top hold at FF, routed | slack at least 0 | -23.3 ps before the ECO (130 endpoints, scan inputs, most on spare flops) | `top_17_routed` |
+| Quadrant utilization at floorplan | 53% | 53.0% of 30,216 um² | `quad_12_signoff` |
+| Top outline | near 1.6:1, channels at most 12 um | 509.544 x 315.36 um (1.616:1, the 66 um west strip sets the width), channels 11.98 um | `top_17_routed` |
+| SLVT share | at most 28% of cells | quadrant 14.9%, top 13.9% | `quad_12_signoff`, `top_17_routed` |
+| Spares | at least 2% of cell area, a spare flop and six gates within 20 um of every cell | quadrant 2.65%, every cell within reach; top 3.04%, 27 cells up to 24.6 um away beside the ends of the SRAM column | `targets.py` on `quad_12_signoff` and `top_17_routed` |
+| Static IR drop | 2.5% per rail: 1.0% quadrant, 1.5% top | quadrant 0.92%; top 1.11% | `quad_12_signoff`, `top_17_routed` |
+| Quadrant DRC, LVS | clean | clean (sign-off) | `quad_12_signoff` |
+| Top DRC, LVS | clean | clean (sign-off, routing check too); 390 routing markers and 8 shorts in `top_11_signoff` | `top_17_routed` |
+| Quadrant cells | 24,000 (estimate) | 30,025 after synthesis, 39,912 placed and routed after the ECO | `quad_12_signoff` |
+| Top cells (own logic) | 16,000 (estimate) | 29,341 after synthesis, 36,697 placed and routed | `top_17_routed` |
+| Mutants caught | 26 of 30, 14 of 20 in control | quadrant 29 of 30 (the other proved equivalent) and 20 of 20, top 27 of 30 (26 needed) and 17 of 20 | sign-off on `quad_12_signoff` and `top_17_routed` |
+| Coverage, lines and branches | 90% | quadrant 99.5% and 98.1%, top 99.7% and 98.5% | sign-off on `quad_12_signoff` and `top_17_routed` |
+| Scan shift through every chain | no mismatch | quadrant 4 chains (6,597 flops), no wrong bit; top 20 chains (31,300 flops), no wrong bit | `make scan-shift-quad` on `quad_12_signoff`, `scan-shift-top` on `top_17_routed` |
+| Control outputs after reset, four-state | none unknown | none (7 at the quadrant, 39 at the top) | `make xcheck-quad` on `quad_12_signoff`, `xcheck-top` on `top_17_routed` |
+| Flat timing across the hierarchy | slack at least 0, quadrant flops within 30 ps of the top's registers | setup -59.8 ps at SS, hold -23.3 ps at FF (func; shift: hold -20.3 ps at FF), quadrant flops -7.8 to +19.5 ps from the top's registers | `flat_timing.tcl` on `top_17_routed` with `quad_10_signoff` |
 
 ## RTL freeze
 
@@ -69,52 +69,48 @@ Closed:
   levels. The top bench asserts the ten-cycle hold of `scan_en` and `scan_mode` that the flow's multicycle on
   them assumes (the Interface chapter states the rule).
 * Both levels through clock tree, routing and GDS, with scan chains and spares, and timing ECOs for both levels
-  (`make quad-eco`, `make top-eco`), which `make signoff` now runs.
+  (`make quad-eco`, `make top-eco`), which `make signoff` runs.
+* The quadrant from a clean `make signoff`: every sign-off check passes but hold (2 endpoints, up to 4.1 ps) and
+  the record row; scan shift, four-state reset and every target script pass, spare reach included
+  (`quad_12_signoff`).
+* The top's routing: the M7 runs over the quadrants keep off the M7 supply straps, and detailed routing converges
+  with no violation (`top_13_guides_free_columns`, `top_17_routed`). Routing, DRC and LVS pass at the top.
+* The top's long nets: a strong buffer at each quadrant output that crosses the other row, two buffers at the
+  corners of the way round a quadrant for the nets that cross one sideways, and the spare flops' clock chains
+  along macro-free ways from their leaves (`top_14` to `top_17`). Outputs across the other row went from -68.4 ps
+  to met, and setup from -69.0 ps to -0.7 ps before the ECO.
 * The project checks that `signoff` does not make: scan shift simulation, four-state reset simulation, target
   scripts (utilization, outline, channels, pin edges, SLVT, spares) and flat timing across the hierarchy.
-* The top's crossing buses: the global router kept them off M7 over the quadrants (run `top_10_crossing_guides`),
-  and a hook after global routing now gives them M7 guides.
-* The top's IR drop on the row next to the north quadrants (the strips' M5 straps now reach its rails) and the
-  M4 spacing marker between the stacked SRAMs (2 um gap), both from run `top_09_route1`.
+* The top's IR drop (1.11%) and the M4 spacing between the stacked SRAMs.
 
 Open, each with its figure:
 
-* `make signoff` has not yet given a sign-off run of the top from start to end: in the clean run the top's
-  detailed routing stalled at about 190 violations, most where the crossing buses drop from M7 onto the quadrant
-  pins at the quadrant edges, and at their via stacks in the strips (run `top_11_signoff`). The guides there put
-  M6 and M7 in the gcell that straddles the quadrant's edge, against its obstruction. With the stack two gcells
-  outside the edge (commit fb77852) the router still stalled at 189 (run `top_12_guides_outside`); most of the
-  violations sit 85 to 90 um from the west side of each north quadrant, on its south and north edges, and their
-  cause is not found yet.
-* Quadrant (`quad_11_eco`, the ECO on the clean run's quadrant): setup -11.9 ps on the gate enables behind
-  `evt_out_ready`, whose 12 ps sit in the wire from the north pin, and hold -36.1 ps at SS on six scan inputs after
-  the ECO rebuilt every wire. Spare reach fails for 11 cells up to 20.8 um at the north end of a bank channel
-  (`quad_10_signoff`); the clusters at HEAD are spread to cover it, not yet routed.
-* Top (`top_11_signoff`, router capped at five iterations): sign-off FAIL on routing (390 markers, 8 shorts), DRC
-  (M7 and V6 spacing on the crossing wires) and LVS (the shorts); open on slack (setup -69.0 ps on `cfg_*` into
-  `u_quad1`, outputs -68.4 ps on `evt_in_q2_ready`, hold -2.9 ps), clocks (spare flops on leaves up to 150 um
-  away: port skew 93.5 ps, 56 clock pins over 60 ps at TT), electrical (181 pins over 320 ps, on three-pin ready
-  nets from the north quadrants that the crossing guides do not cover), levels and record. IR drop now passes
-  (1.11%), with the pending row still in place during the run. Spare reach fails for 21 cells up to 23.7 um at
-  the west edge. Flat timing: setup -135.8 ps, hold -7.8 ps.
-* The top's timing ECO (`make top-eco`, buffer chains on the far spare flops' clocks and hold repair) was run up
-  to its global route on the old top of `top_09_route1` (75 spare clock pins, 162 chain buffers, estimated hold
-  -39.3 to +4.0 ps), but not to a routed result.
-* The quadrant ECO reroutes every net from its guides, because the router stopped on pins of untouched nets
-  otherwise (run `quad_09_eco`). The new wires moved hold on a few scan inputs by up to 40 ps after the repair
-  (`quad_11_eco`), most likely through the rerouted clock nets. At HEAD the ECO keeps untouched clock wires, which
-  has not run yet, and a second, small round may still be needed.
-* The spare clusters at HEAD (evenly spread, at most 20 um apart along the channels) have passed CI's placement
-  but not yet a routed run.
+* `make signoff` has run the quadrant part and the top's build from a clean clone (ef7bd4d, with the top's hook
+  commits up to 4c8fcdd pulled in before the top's stages; nothing that the quadrant reads changed in between).
+  Its top stages built the top to GDS (detailed route 32 minutes at 14 threads, no violation) and ran the top's
+  ECO (481 hold buffers, every data net rerouted, no violation); its top sign-off and checks are recorded in
+  `top_18_make_signoff`.
+* Quadrant (`quad_12_signoff`): hold -2.3 ps at SS and -4.1 ps at FF at two endpoints after the ECO; the ECO's hold
+  margin is now 12 ps, which has not run yet.
+* Top (`top_17_routed`, before its ECO, with the quadrant of `quad_10_signoff`): setup -0.7 ps at one endpoint
+  (`cfg_phase_tol[1]` into `u_quad1`), hold -23.3 ps at FF (130 scan inputs, most on spare flops whose clocks come
+  through their chains), 161 pins over the 320 ps data slew limit (worst 0.428 ns in `u_sample_arbiter`), 22 clock
+  pins over 60 ps at TT (worst 200.1 ps at the pass-through output register). The top's ECO is meant for these;
+  it ran in the `make signoff` run (`top_18_make_signoff`). Spare reach fails for 27 cells beside the ends of the SRAM column; a
+  finer pass of spare clusters in the west strip is in the flow at HEAD and has not run yet.
+* Flat timing on `top_17_routed` with `quad_10_signoff`: setup -59.8 ps at SS, hold -23.3 ps at FF.
+* The spare flops' clocks arrive up to 229 ps after the registers' mean at TT, which a B0 change that uses a far
+  spare flop has to allow for.
 * Three top mutants survive in the default draw. Mutant 10 (a bank chip enable stuck at 1) differs only with
   `scan_mode` high. Mutants 29 and 100 change the timing of scrub visits, which the specification gives only
   approximately; they have not been shown equivalent.
 * Both levels are over their cell estimates (above), within the ceilings of the specification's limits. Nothing
   was padded or cut. About 0.7 hold buffers per scan flop sit on the quadrant's scan chains.
 * R6: the whole design elaborates at `REGIONS` = 48 with the same 35 SRAMs, but the benches run at 16 only.
-* Make rebuilds by file dates, not content.
-* CI passed 8 of 8 steps from a clean clone in 20.5 minutes (commit 7ca70d1), with its RTL and flow groups side
-  by side and a 10-thread routing run beside it. The aim is 20 minutes.
+* Make rebuilds by file dates, not content. A `make` target run in a tree without the quadrant's build (such as
+  `make flat-timing` there) starts the quadrant's flow from synthesis.
+* CI passed 8 of 8 steps from a clean clone at ed4f265 in 25 minutes, beside a routing run and a sign-off run.
+  The aim is 20 minutes.
 * B0 is not started.
 
 ## Tools
