@@ -73,10 +73,13 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 source $scripts/supply_connect.tcl
 
-# The written SDC leaves the test inputs free, as the flow's own stages do.
+# The written SDC leaves the test inputs free, as the flow's own stages do, with their
+# ten-cycle setup. Without the test paths, the final report of the ECO variant timed
+# scan_en into the spare flops in one cycle (-638.5 ps, run top_18_make_signoff).
 set ::env(AFF_FLOW) 1
 unset_case_analysis [get_ports {scan_en scan_mode}]
 source $::env(TOP_FUNC_SDC)
+source $scripts/top_test_paths.tcl
 set_propagated_clock [all_clocks]
 write_db $::env(RESULTS_DIR)/5_route.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc

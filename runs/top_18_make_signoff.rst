@@ -1,0 +1,59 @@
+top_18_make_signoff
+===================
+
+The top part of the ``make signoff`` run of ``quad_12_signoff``: a clean clone made at ef7bd4d, into which the
+top's hook commits d3eacc4 to 4c8fcdd were pulled while the quadrant's stages ran, before any top stage started
+(only top files, docs and records changed; the steps are those of ``signoff_steps.sh`` at ef7bd4d, one after the
+other, the top at 14 threads). The quadrant is this run's own (``quad_12_signoff``).
+
+Steps and times::
+
+   --- top_build passed in 4360 s       synthesis to GDS; detailed route 32 minutes, 0 violations
+   --- top_eco passed in 2457 s         timing ECO, every data net rerouted, 0 violations
+   === top_signoff: signoff run signoff/aff_top.toml       (running when this record was written)
+
+Top build::
+
+   [INFO FLW-0943] 56 loads across a quadrant's width get two BUFx4_ASAP7_75t_R each at the corners of the way round
+   [INFO FLW-0944] 132 quadrant outputs that cross the other row get a BUFx8_ASAP7_75t_R at the pin, or their own buffers moved there (132 buffers)
+   [INFO FLW-0950] 65 spare clock pins get 331 chain buffers
+   [INFO FLW-0936] slow: quadrant pins 304.6 ps, quadrant flops 644.1 ps, registers 639.6 ps (clk), 634.3 ps (axi_aclk)
+   [INFO RSZ-0032] Inserted 4931 hold buffers.
+   [INFO FLW-0940] 265 nets crossing a quadrant get M7 guides (2 with more than two pins, 106 off their pin's column); 0 crossing nets are left to the global router
+   detailed route    violations by iteration 13127, 1808, 1083, 68, 3, 3, 0 (32 minutes, 21.5 GB)
+   final report      setup +30.4 ps, hold -35.3 ps (the flow's view, test inputs free)
+
+ECO (``5_eco.log``, timed as sign-off times func)::
+
+   before the ECO    worst slack max 32.7    worst slack min -33.3
+   [INFO FLW-0950] 0 spare clock pins get 0 chain buffers
+   [INFO RSZ-0038] Inserted 38 buffers in 40 nets.            (slew)
+   [INFO RSZ-0032] Inserted 481 hold buffers.
+   after repair      worst slack max 32.7    worst slack min 4.0
+   [INFO FLW-0951] 519 cells new, resized or moved
+   [INFO FLW-0940] 265 nets crossing a quadrant get M7 guides (2 with more than two pins, 104 off their pin's column); 0 crossing nets are left to the global router
+   [INFO FLW-0953] 36345 nets to route again from their guides
+   detailed route    violations by iteration 13243, 1731, 1012, 77, 5, 5, 0
+
+The ECO variant's own final report reads setup -638.5 ps: its SDC left out the flow's ten-cycle setup on
+``scan_en`` and ``scan_mode``, so ``scan_en`` into the spare flops was timed in one cycle. The ECO now writes its
+SDC with the test paths (not run yet). Sign-off holds both inputs by case analysis and does not see this.
+
+Sign-off of the ECO variant, as far as it had run when this was written::
+
+   FAIL  electrical   13 of 14 items passed       only "nothing fails under the pending row aff_top:electrical: remove the row"
+   FAIL  slack        36 of 37 items passed       only "nothing fails under the pending row aff_top:slack: remove the row"
+   OPEN  clocks       13 of 16 items passed
+         fail slew/func/TT: 217.38 ps (at most 60), spare_115_sdfhx1/CLK; 22 of 4936 pins over
+         fail port_skew/func/FF/clk: 0.053649 ns (at most 0.05), u_tick/seen_tick[15]$_SDFF_PP0_/CLK at 0.4397, mean 0.386; 13 of 572 port registers over
+   PASS  routing      6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   FAIL  ir           0 of 2 items passed
+         fail drop/VSS: 2.5536 % (at most 1.5), 17.9 mV at clkbuf_4_15_0_clk_regs (64.152, 197.1)
+         fail drop/VDD: 1.8561 % (at most 1.5), 13 mV at clkbuf_4_15_0_clk_regs (64.152, 196.83)
+
+So after its ECO the top meets setup and hold at every corner in both modes and the data slew limit, and routes
+and traces clean. Open: 22 clock pins over 60 ps at TT (worst a spare flop), port skew 3.6 ps over at FF on 13
+port registers, and a static drop of 2.55% at a BUFx24 of the register tree that stands within 2 um of u_quad2's
+west side, where the strips' M5 straps stop at the quadrant's halo (not analysed further; ``top_17_routed`` had no
+buffer there and read 1.11%).

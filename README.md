@@ -10,14 +10,14 @@ implemented with OpenROAD-flow-scripts and our own Tcl and Python hooks.
 ![Routed top with its four quadrants, run top_17_routed](runs/top_17_final.png)
 
 The design is **not signed off**. The second `make signoff` from a clean clone (commit ef7bd4d, with the top's
-fixes of d3eacc4 to 4c8fcdd pulled in before its top stages; run `quad_12_signoff` and `top_18_make_signoff`) built the
-quadrant to GDS with its ECO, and sign-off passes every quadrant check but two: hold misses by 2.3 to 4.1 ps at two
-endpoints, and the record row that only a passing run writes. The top's detailed routing, which stalled at about
-190 violations in the first clean run, now converges to none in 7 iterations, since the M7 runs over the
-quadrants keep off the M7 supply straps (run `top_13_guides_free_columns`). The top built from placement with this
-session's hooks (run `top_17_routed`, with the quadrant of `quad_10_signoff`, no ECO) passes routing, LVS, IR drop,
-port skew and 20 more checks, and is open on setup (-0.7 ps at one endpoint), hold (-23.3 ps at FF), electrical
-(161 pins over the slew limit) and clock slew (22 pins). The misses are listed in `signoff/pending` and below.
+hook commits d3eacc4 to 4c8fcdd pulled in before its top stages; runs `quad_12_signoff` and `top_18_make_signoff`)
+built both levels to GDS with their timing ECOs and ran sign-off on both. The quadrant passes every check but two:
+hold misses by 2.3 to 4.1 ps at two endpoints, and the record row that only a passing run writes. The top's
+detailed routing, which stalled at about 190 violations in the first clean run, now converges to none, since the
+M7 runs over the quadrants keep off the M7 supply straps (run `top_13_guides_free_columns`). After its ECO the top
+meets setup and hold at every corner and the data slew limit, and passes routing and LVS; it is open on clock
+slew (22 pins over 60 ps at TT), port skew (53.6 ps at FF against 50) and static IR drop (2.55% at one clock
+buffer beside a quadrant). The misses are listed in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -35,15 +35,15 @@ view, derated by 10%, so every slack through a bank is an estimate.
 | Quadrant hold at FF, routed | slack at least 0 | -4.1 ps at FF, -2.3 ps at SS, 2 endpoints, after the ECO (the rerouting took 8.1 ps of its 4 ps margin) | `quad_12_signoff` |
 | Quadrant clock slew and port skew | 60 ps at TT, 50 ps | pass (45.6 ps, 49.1 ps) | `quad_12_signoff` |
 | X loop slack (B0 reserve) | at least 100 ps | 137.5 ps after placement | `quad_05_regions16` |
-| Top setup, routed | slack at least 0 | -0.7 ps before the ECO (`cfg_phase_tol[1]` into `u_quad1`, one endpoint), outputs met; -69.0 ps in `top_11_signoff` | `top_17_routed` (b39a44d) |
-| Top hold at FF, routed | slack at least 0 | -23.3 ps before the ECO (130 endpoints, scan inputs, most on spare flops) | `top_17_routed` |
+| Top setup, routed | slack at least 0 | met after the ECO at every corner and mode; -0.7 ps before it (`top_17_routed`), -69.0 ps in `top_11_signoff` | `top_18_make_signoff` |
+| Top hold at FF, routed | slack at least 0 | met after the ECO (481 hold buffers); -23.3 ps before it (`top_17_routed`) | `top_18_make_signoff` |
 | Quadrant utilization at floorplan | 53% | 53.0% of 30,216 um² | `quad_12_signoff` |
 | Top outline | near 1.6:1, channels at most 12 um | 509.544 x 315.36 um (1.616:1, the 66 um west strip sets the width), channels 11.98 um | `top_17_routed` |
 | SLVT share | at most 28% of cells | quadrant 14.9%, top 13.9% | `quad_12_signoff`, `top_17_routed` |
 | Spares | at least 2% of cell area, a spare flop and six gates within 20 um of every cell | quadrant 2.65%, every cell within reach; top 3.04%, 27 cells up to 24.6 um away beside the ends of the SRAM column | `targets.py` on `quad_12_signoff` and `top_17_routed` |
-| Static IR drop | 2.5% per rail: 1.0% quadrant, 1.5% top | quadrant 0.92%; top 1.11% | `quad_12_signoff`, `top_17_routed` |
+| Static IR drop | 2.5% per rail: 1.0% quadrant, 1.5% top | quadrant 0.92%; top 2.55% (VSS) and 1.86% (VDD) at a BUFx24 of the register tree beside u_quad2's west side (1.11% in `top_17_routed`) | `quad_12_signoff`, `top_18_make_signoff` |
 | Quadrant DRC, LVS | clean | clean (sign-off) | `quad_12_signoff` |
-| Top DRC, LVS | clean | clean (sign-off, routing check too); 390 routing markers and 8 shorts in `top_11_signoff` | `top_17_routed` |
+| Top DRC, LVS | clean | clean in `top_17_routed` (DRC on 327 windows, LVS, routing check); after the ECO routing and LVS clean, DRC see `top_18_make_signoff` | `top_17_routed`, `top_18_make_signoff` |
 | Quadrant cells | 24,000 (estimate) | 30,025 after synthesis, 39,912 placed and routed after the ECO | `quad_12_signoff` |
 | Top cells (own logic) | 16,000 (estimate) | 29,341 after synthesis, 36,697 placed and routed | `top_17_routed` |
 | Mutants caught | 26 of 30, 14 of 20 in control | quadrant 29 of 30 (the other proved equivalent) and 20 of 20, top 27 of 30 (26 needed) and 17 of 20 | sign-off on `quad_12_signoff` and `top_17_routed` |
@@ -78,26 +78,23 @@ Closed:
 * The top's long nets: a strong buffer at each quadrant output that crosses the other row, two buffers at the
   corners of the way round a quadrant for the nets that cross one sideways, and the spare flops' clock chains
   along macro-free ways from their leaves (`top_14` to `top_17`). Outputs across the other row went from -68.4 ps
-  to met, and setup from -69.0 ps to -0.7 ps before the ECO.
+  to met, and setup from -69.0 ps to -0.7 ps before the ECO and to met after it (`top_18_make_signoff`).
 * The project checks that `signoff` does not make: scan shift simulation, four-state reset simulation, target
   scripts (utilization, outline, channels, pin edges, SLVT, spares) and flat timing across the hierarchy.
 * The top's IR drop (1.11%) and the M4 spacing between the stacked SRAMs.
 
 Open, each with its figure:
 
-* `make signoff` has run the quadrant part and the top's build from a clean clone (ef7bd4d, with the top's hook
-  commits up to 4c8fcdd pulled in before the top's stages; nothing that the quadrant reads changed in between).
-  Its top stages built the top to GDS (detailed route 32 minutes at 14 threads, no violation) and ran the top's
-  ECO (481 hold buffers, every data net rerouted, no violation); its top sign-off and checks are recorded in
-  `top_18_make_signoff`.
-* Quadrant (`quad_12_signoff`): hold -2.3 ps at SS and -4.1 ps at FF at two endpoints after the ECO; the ECO's hold
-  margin is now 12 ps, which has not run yet.
-* Top (`top_17_routed`, before its ECO, with the quadrant of `quad_10_signoff`): setup -0.7 ps at one endpoint
-  (`cfg_phase_tol[1]` into `u_quad1`), hold -23.3 ps at FF (130 scan inputs, most on spare flops whose clocks come
-  through their chains), 161 pins over the 320 ps data slew limit (worst 0.428 ns in `u_sample_arbiter`), 22 clock
-  pins over 60 ps at TT (worst 200.1 ps at the pass-through output register). The top's ECO is meant for these;
-  it ran in the `make signoff` run (`top_18_make_signoff`). Spare reach fails for 27 cells beside the ends of the SRAM column; a
-  finer pass of spare clusters in the west strip is in the flow at HEAD and has not run yet.
+* `make signoff` has run end to end only in the clone described above, whose top stages came from later commits
+  than its start. At HEAD it adds the top's placement beside the quadrant, 14 threads for the later stages, the
+  quadrant ECO's 12 ps hold margin, the top's finer spare pass and the test paths in the top ECO's SDC, none of
+  which has run in a `make signoff` yet.
+* Quadrant (`quad_12_signoff`): hold -2.3 ps at SS and -4.1 ps at FF at two endpoints after the ECO.
+* Top (`top_18_make_signoff`): clock slew 217.4 ps at TT at a spare flop (22 of 4,936 clock pins over 60 ps),
+  port skew 53.6 ps at FF (13 port registers over 50 ps), static drop 2.55% at `clkbuf_4_15_0_clk_regs`, a
+  register-tree BUFx24 within 2 um of u_quad2's west side, where the strip's M5 straps stop at the quadrant's
+  halo (not analysed further). Spare reach fails for 27 cells beside the ends of the SRAM column
+  (`top_17_routed`); the finer spare pass at HEAD has not run.
 * Flat timing on `top_17_routed` with `quad_10_signoff`: setup -59.8 ps at SS, hold -23.3 ps at FF.
 * The spare flops' clocks arrive up to 229 ps after the registers' mean at TT, which a B0 change that uses a far
   spare flop has to allow for.
