@@ -54,6 +54,7 @@ Sign-off of the ECO variant, as far as it had run when this was written::
 
 So after its ECO the top meets setup and hold at every corner in both modes and the data slew limit, and routes
 and traces clean. Open: 22 clock pins over 60 ps at TT (worst a spare flop), port skew 3.6 ps over at FF on 13
-port registers, and a static drop of 2.55% at a BUFx24 of the register tree that stands within 2 um of u_quad2's
-west side, where the strips' M5 straps stop at the quadrant's halo (not analysed further; ``top_17_routed`` had no
-buffer there and read 1.11%).
+port registers, and a static drop of 2.55% at a BUFx24 of the register tree (x 63.3 to 65.0 um) in the 5 um
+column between the west strip's last M5 strap pair (VDD at x 60.4 um, VSS at 60.2 um) and u_quad2's halo (65.6 um),
+whose rails are fed from one side only (``top_17_routed`` had no such buffer there and read 1.11%). A strap pair at
+the halo's edge is the likely fix; it has not been tried.

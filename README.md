@@ -92,8 +92,8 @@ Open, each with its figure:
 * Quadrant (`quad_12_signoff`): hold -2.3 ps at SS and -4.1 ps at FF at two endpoints after the ECO.
 * Top (`top_18_make_signoff`): clock slew 217.4 ps at TT at a spare flop (22 of 4,936 clock pins over 60 ps),
   port skew 53.6 ps at FF (13 port registers over 50 ps), static drop 2.55% at `clkbuf_4_15_0_clk_regs`, a
-  register-tree BUFx24 within 2 um of u_quad2's west side, where the strip's M5 straps stop at the quadrant's
-  halo (not analysed further). Spare reach fails for 27 cells beside the ends of the SRAM column
+  register-tree BUFx24 in the 5 um column between the west strip's last M5 strap pair (x = 60.5 um) and u_quad2's
+  halo, whose rails are fed from one side only (a strap at the halo's edge is the likely fix, not tried). Spare reach fails for 27 cells beside the ends of the SRAM column
   (`top_17_routed`); the finer spare pass at HEAD has not run.
 * Flat timing on `top_17_routed` with `quad_10_signoff`: setup -59.8 ps at SS, hold -23.3 ps at FF.
 * The spare flops' clocks arrive up to 229 ps after the registers' mean at TT, which a B0 change that uses a far
