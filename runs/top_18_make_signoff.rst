@@ -10,7 +10,7 @@ Steps and times::
 
    --- top_build passed in 4360 s       synthesis to GDS; detailed route 32 minutes, 0 violations
    --- top_eco passed in 2457 s         timing ECO, every data net rerouted, 0 violations
-   === top_signoff: signoff run signoff/aff_top.toml       (running when this record was written)
+   --- top_signoff                      SIGNOFF FAIL aff_top (not signed off): 23 passed; failed: ir, slack, electrical; open: clocks, levels, record
 
 Top build::
 
@@ -39,21 +39,30 @@ The ECO variant's own final report reads setup -638.5 ps: its SDC left out the f
 ``scan_en`` and ``scan_mode``, so ``scan_en`` into the spare flops was timed in one cycle. The ECO now writes its
 SDC with the test paths (not run yet). Sign-off holds both inputs by case analysis and does not see this.
 
-Sign-off of the ECO variant, as far as it had run when this was written::
+Sign-off of the ECO variant (the pending rows in the clone were those of c8bf5af)::
 
    FAIL  electrical   13 of 14 items passed       only "nothing fails under the pending row aff_top:electrical: remove the row"
    FAIL  slack        36 of 37 items passed       only "nothing fails under the pending row aff_top:slack: remove the row"
+         setup/func/SS 0.028238 ns, input_open$_DFF_P_/QN to u_quad3/evt_in_valid
+         output_setup/func/SS 0.009787 ns, input_open$_DFF_P_/QN to evt_in_q3_ready
+         hold/func/FF 0.000157 ns, u_histogram0/peak_data[79]$_SDFF_PP0_/QN to u_histogram0/w_data[64]$_SDFF_PP0_/SI
    OPEN  clocks       13 of 16 items passed
          fail slew/func/TT: 217.38 ps (at most 60), spare_115_sdfhx1/CLK; 22 of 4936 pins over
          fail port_skew/func/FF/clk: 0.053649 ns (at most 0.05), u_tick/seen_tick[15]$_SDFF_PP0_/CLK at 0.4397, mean 0.386; 13 of 572 port registers over
    PASS  routing      6 of 6 items passed
    PASS  lvs          7 of 7 items passed
+   PASS  drc          3 of 3 items passed          327 of 1,632 windows, 258 rules
+   PASS  mutants      2 of 2 items passed          27 of 30 and 17 of 20
    FAIL  ir           0 of 2 items passed
          fail drop/VSS: 2.5536 % (at most 1.5), 17.9 mV at clkbuf_4_15_0_clk_regs (64.152, 197.1)
          fail drop/VDD: 1.8561 % (at most 1.5), 13 mV at clkbuf_4_15_0_clk_regs (64.152, 196.83)
+   OPEN  levels       aff_quad: build/signoff/aff_quad/report.json says OPEN
 
-So after its ECO the top meets setup and hold at every corner in both modes and the data slew limit, and routes
-and traces clean. Open: 22 clock pins over 60 ps at TT (worst a spare flop), port skew 3.6 ps over at FF on 13
+Figures: 37,739 cells, 5,205.6 um2 of cells and 127,461.0 um2 of macros, 83.0% utilisation, 274.2 mW with the four
+quadrants, lines 99.7% and branches 98.5%.
+
+So after its ECO the top meets setup and hold at every corner in both modes and the data slew limit, and routes,
+passes the deck and traces clean. Open: 22 clock pins over 60 ps at TT (worst a spare flop), port skew 3.6 ps over at FF on 13
 port registers, and a static drop of 2.55% at a BUFx24 of the register tree (x 63.3 to 65.0 um) in the 5 um
 column between the west strip's last M5 strap pair (VDD at x 60.4 um, VSS at 60.2 um) and u_quad2's halo (65.6 um),
 whose rails are fed from one side only (``top_17_routed`` had no such buffer there and read 1.11%). A strap pair at

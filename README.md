@@ -15,9 +15,9 @@ built both levels to GDS with their timing ECOs and ran sign-off on both. The qu
 hold misses by 2.3 to 4.1 ps at two endpoints, and the record row that only a passing run writes. The top's
 detailed routing, which stalled at about 190 violations in the first clean run, now converges to none, since the
 M7 runs over the quadrants keep off the M7 supply straps (run `top_13_guides_free_columns`). After its ECO the top
-meets setup and hold at every corner and the data slew limit, and passes routing and LVS; it is open on clock
-slew (22 pins over 60 ps at TT), port skew (53.6 ps at FF against 50) and static IR drop (2.55% at one clock
-buffer beside a quadrant). The misses are listed in `signoff/pending` and below.
+meets setup and hold at every corner and the data slew limit, and passes routing, DRC and LVS; it is open on clock
+slew (22 pins over 60 ps at TT) and port skew (53.6 ps at FF against 50), and fails static IR drop (2.55% at one
+clock buffer beside a quadrant). The misses are listed in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -35,17 +35,17 @@ view, derated by 10%, so every slack through a bank is an estimate.
 | Quadrant hold at FF, routed | slack at least 0 | -4.1 ps at FF, -2.3 ps at SS, 2 endpoints, after the ECO (the rerouting took 8.1 ps of its 4 ps margin) | `quad_12_signoff` |
 | Quadrant clock slew and port skew | 60 ps at TT, 50 ps | pass (45.6 ps, 49.1 ps) | `quad_12_signoff` |
 | X loop slack (B0 reserve) | at least 100 ps | 137.5 ps after placement | `quad_05_regions16` |
-| Top setup, routed | slack at least 0 | met after the ECO at every corner and mode; -0.7 ps before it (`top_17_routed`), -69.0 ps in `top_11_signoff` | `top_18_make_signoff` |
-| Top hold at FF, routed | slack at least 0 | met after the ECO (481 hold buffers); -23.3 ps before it (`top_17_routed`) | `top_18_make_signoff` |
+| Top setup, routed | slack at least 0 | +9.8 ps after the ECO (`evt_in_q3_ready` output; +28.2 ps inside); -0.7 ps before it (`top_17_routed`), -69.0 ps in `top_11_signoff` | `top_18_make_signoff` |
+| Top hold at FF, routed | slack at least 0 | +0.2 ps after the ECO (481 hold buffers); -23.3 ps before it (`top_17_routed`) | `top_18_make_signoff` |
 | Quadrant utilization at floorplan | 53% | 53.0% of 30,216 um² | `quad_12_signoff` |
 | Top outline | near 1.6:1, channels at most 12 um | 509.544 x 315.36 um (1.616:1, the 66 um west strip sets the width), channels 11.98 um | `top_17_routed` |
 | SLVT share | at most 28% of cells | quadrant 14.9%, top 13.9% | `quad_12_signoff`, `top_17_routed` |
 | Spares | at least 2% of cell area, a spare flop and six gates within 20 um of every cell | quadrant 2.65%, every cell within reach; top 3.04%, 27 cells up to 24.6 um away beside the ends of the SRAM column | `targets.py` on `quad_12_signoff` and `top_17_routed` |
 | Static IR drop | 2.5% per rail: 1.0% quadrant, 1.5% top | quadrant 0.92%; top 2.55% (VSS) and 1.86% (VDD) at a BUFx24 of the register tree beside u_quad2's west side (1.11% in `top_17_routed`) | `quad_12_signoff`, `top_18_make_signoff` |
 | Quadrant DRC, LVS | clean | clean (sign-off) | `quad_12_signoff` |
-| Top DRC, LVS | clean | clean in `top_17_routed` (DRC on 327 windows, LVS, routing check); after the ECO routing and LVS clean, DRC see `top_18_make_signoff` | `top_17_routed`, `top_18_make_signoff` |
+| Top DRC, LVS | clean | clean after the ECO (DRC on 327 of 1,632 windows, LVS, routing check); 390 routing markers and 8 shorts in `top_11_signoff` | `top_18_make_signoff` |
 | Quadrant cells | 24,000 (estimate) | 30,025 after synthesis, 39,912 placed and routed after the ECO | `quad_12_signoff` |
-| Top cells (own logic) | 16,000 (estimate) | 29,341 after synthesis, 36,697 placed and routed | `top_17_routed` |
+| Top cells (own logic) | 16,000 (estimate) | 29,341 after synthesis, 37,739 placed and routed after the ECO | `top_18_make_signoff` |
 | Mutants caught | 26 of 30, 14 of 20 in control | quadrant 29 of 30 (the other proved equivalent) and 20 of 20, top 27 of 30 (26 needed) and 17 of 20 | sign-off on `quad_12_signoff` and `top_17_routed` |
 | Coverage, lines and branches | 90% | quadrant 99.5% and 98.1%, top 99.7% and 98.5% | sign-off on `quad_12_signoff` and `top_17_routed` |
 | Scan shift through every chain | no mismatch | quadrant 4 chains (6,597 flops), no wrong bit; top 20 chains (31,300 flops), no wrong bit | `make scan-shift-quad` on `quad_12_signoff`, `scan-shift-top` on `top_17_routed` |
