@@ -67,3 +67,21 @@ port registers, and a static drop of 2.55% at a BUFx24 of the register tree (x 6
 column between the west strip's last M5 strap pair (VDD at x 60.4 um, VSS at 60.2 um) and u_quad2's halo (65.6 um),
 whose rails are fed from one side only (``top_17_routed`` had no such buffer there and read 1.11%). A strap pair at
 the halo's edge is the likely fix; it has not been tried.
+
+The project's checks in the same run::
+
+   --- top_scan_shift passed in 492 s    SCAN SHIFT PASS: 20 chains, 31324 flops
+   --- top_xcheck passed in 75 s         XCHECK PASS: 39 control signals known in every cycle from the end of reset to cycle 400
+   --- top_targets FAILED in 5 s         FAIL a spare flop and 6 spare gates within 20 um of every cell: 42 of 36718 cells
+                                         out of reach, worst output1216 at (2.0, 137.6) 25.5 um (outline, channels, pins,
+                                         SLVT 13.4% and spares 2.99% pass)
+   --- flat_timing FAILED in 544 s       func slow: setup -47.8 ps, hold -2.3 ps; func fast: hold -14.8 ps;
+                                         quadrant flops +45.0 to +63.9 ps (SS) and +36.1 to +49.9 ps (FF) after the top's
+                                         registers (limit 30 ps); shift passes at both corners
+   failed steps: top_signoff top_targets flat_timing
+   10 passed, 3 failed
+
+The top's tree balanced its registers to the quadrant view of ``quad_12_signoff`` (quadrant flops 644.1 ps,
+registers 639.6 ps at SS), yet flat timing with that quadrant's netlist and extraction puts its flops 36 to 64 ps
+later; with ``quad_10_signoff``'s views (``top_17_routed``) the same check was within 19.5 ps. The cause has not
+been looked at.

@@ -40,7 +40,7 @@ view, derated by 10%, so every slack through a bank is an estimate.
 | Quadrant utilization at floorplan | 53% | 53.0% of 30,216 um² | `quad_12_signoff` |
 | Top outline | near 1.6:1, channels at most 12 um | 509.544 x 315.36 um (1.616:1, the 66 um west strip sets the width), channels 11.98 um | `top_17_routed` |
 | SLVT share | at most 28% of cells | quadrant 14.9%, top 13.9% | `quad_12_signoff`, `top_17_routed` |
-| Spares | at least 2% of cell area, a spare flop and six gates within 20 um of every cell | quadrant 2.65%, every cell within reach; top 3.04%, 27 cells up to 24.6 um away beside the ends of the SRAM column | `targets.py` on `quad_12_signoff` and `top_17_routed` |
+| Spares | at least 2% of cell area, a spare flop and six gates within 20 um of every cell | quadrant 2.65%, every cell within reach; top 2.99%, 42 cells up to 25.5 um away beside the ends of the SRAM column | `targets.py` in `quad_12_signoff` and `top_18_make_signoff` |
 | Static IR drop | 2.5% per rail: 1.0% quadrant, 1.5% top | quadrant 0.92%; top 2.55% (VSS) and 1.86% (VDD) at a BUFx24 of the register tree beside u_quad2's west side (1.11% in `top_17_routed`) | `quad_12_signoff`, `top_18_make_signoff` |
 | Quadrant DRC, LVS | clean | clean (sign-off) | `quad_12_signoff` |
 | Top DRC, LVS | clean | clean after the ECO (DRC on 327 of 1,632 windows, LVS, routing check); 390 routing markers and 8 shorts in `top_11_signoff` | `top_18_make_signoff` |
@@ -48,9 +48,9 @@ view, derated by 10%, so every slack through a bank is an estimate.
 | Top cells (own logic) | 16,000 (estimate) | 29,341 after synthesis, 37,739 placed and routed after the ECO | `top_18_make_signoff` |
 | Mutants caught | 26 of 30, 14 of 20 in control | quadrant 29 of 30 (the other proved equivalent) and 20 of 20, top 27 of 30 (26 needed) and 17 of 20 | sign-off on `quad_12_signoff` and `top_17_routed` |
 | Coverage, lines and branches | 90% | quadrant 99.5% and 98.1%, top 99.7% and 98.5% | sign-off on `quad_12_signoff` and `top_17_routed` |
-| Scan shift through every chain | no mismatch | quadrant 4 chains (6,597 flops), no wrong bit; top 20 chains (31,300 flops), no wrong bit | `make scan-shift-quad` on `quad_12_signoff`, `scan-shift-top` on `top_17_routed` |
-| Control outputs after reset, four-state | none unknown | none (7 at the quadrant, 39 at the top) | `make xcheck-quad` on `quad_12_signoff`, `xcheck-top` on `top_17_routed` |
-| Flat timing across the hierarchy | slack at least 0, quadrant flops within 30 ps of the top's registers | setup -59.8 ps at SS, hold -23.3 ps at FF (func; shift: hold -20.3 ps at FF), quadrant flops -7.8 to +19.5 ps from the top's registers | `flat_timing.tcl` on `top_17_routed` with `quad_10_signoff` |
+| Scan shift through every chain | no mismatch | quadrant 4 chains (6,597 flops), top 20 chains (31,324 flops), no wrong bit | `make scan-shift-quad`, `scan-shift-top` in `quad_12_signoff`, `top_18_make_signoff` |
+| Control outputs after reset, four-state | none unknown | none (7 at the quadrant, 39 at the top) | `make xcheck-quad`, `xcheck-top` in `quad_12_signoff`, `top_18_make_signoff` |
+| Flat timing across the hierarchy | slack at least 0, quadrant flops within 30 ps of the top's registers | func: setup -47.8 ps at SS, hold -14.8 ps at FF, quadrant flops 36.1 to 63.9 ps after the top's registers; shift passes (in `top_17_routed` with `quad_10_signoff`: within 19.5 ps, setup -59.8 ps) | `make flat-timing` in `top_18_make_signoff` |
 
 ## RTL freeze
 
@@ -93,9 +93,12 @@ Open, each with its figure:
 * Top (`top_18_make_signoff`): clock slew 217.4 ps at TT at a spare flop (22 of 4,936 clock pins over 60 ps),
   port skew 53.6 ps at FF (13 port registers over 50 ps), static drop 2.55% at `clkbuf_4_15_0_clk_regs`, a
   register-tree BUFx24 in the 5 um column between the west strip's last M5 strap pair (x = 60.5 um) and u_quad2's
-  halo, whose rails are fed from one side only (a strap at the halo's edge is the likely fix, not tried). Spare reach fails for 27 cells beside the ends of the SRAM column
-  (`top_17_routed`); the finer spare pass at HEAD has not run.
-* Flat timing on `top_17_routed` with `quad_10_signoff`: setup -59.8 ps at SS, hold -23.3 ps at FF.
+  halo, whose rails are fed from one side only (a strap at the halo's edge is the likely fix, not tried). Spare reach fails for 42 cells beside the ends of the SRAM column
+  (up to 25.5 um); the finer spare pass at HEAD has not run.
+* Flat timing in `top_18_make_signoff`: setup -47.8 ps at SS and hold -14.8 ps at FF in func, and the quadrants'
+  flops 36 to 64 ps after the top's registers (R9's limit is 30 ps), where `top_17_routed` with the quadrant of
+  `quad_10_signoff` was within 19.5 ps. The top balanced its registers to the quadrant's view of `quad_12_signoff`;
+  why flat timing sees its flops later has not been looked at.
 * The spare flops' clocks arrive up to 229 ps after the registers' mean at TT, which a B0 change that uses a far
   spare flop has to allow for.
 * Three top mutants survive in the default draw. Mutant 10 (a bank chip enable stuck at 1) differs only with
