@@ -103,7 +103,9 @@ quadrant or the top testbench, and runs of the flow by their names in the run ta
        register sits at the north mouth of a bank channel under the ``evt_out`` pins.
      - the steps of ``make flat-timing`` on ``top_17_routed`` with ``quad_10_signoff``: every quadrant's mean flop
        arrival lies -7.8 to +19.5 ps from the top's ``clk`` registers across both corners (limit 30 ps). Setup
-       across the hierarchy misses by 59.8 ps at SS and hold by 23.3 ps at FF (before the top's ECO).
+       across the hierarchy misses by 59.8 ps at SS and hold by 23.3 ps at FF (before the top's ECO). In the
+       ``make signoff`` run (``top_18_make_signoff``, quadrant of ``quad_12_signoff``) the quadrants' flops come 36
+       to 64 ps after the top's registers, over the limit; the cause has not been looked at.
      - open
    * - R10
      - Bank channel centres repeat at 45.44 um. A 25 um spare grid therefore misses at least one channel and leaves a
