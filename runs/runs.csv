@@ -29,3 +29,4 @@ top_16_spare_ways,aff_top,5_1_grt,-65.2,-95.4,-199.0,0,not run,,,spare clock cha
 quad_12_signoff,aff_quad,6_final (ECO),2.4,0.0,-4.1,0,0,16926,39912,make signoff from a clean clone at ef7bd4d; ECO keeping clock wires; SIGNOFF OPEN on slack (hold -2.3 SS -4.1 FF at 2 endpoints) and record only; spares reach pass; scan shift xcheck targets pass
 top_17_routed,aff_top,6_final,-0.7,-0.7,-23.3,0,0,132589,36697,hooks of b39a44d from top_16's placement with chains from the leaf; routes clean in 7 iterations; sign-off passes routing DRC LVS IR port skew; open slack clocks electrical (no ECO)
 top_18_make_signoff,aff_top,6_final (ECO),9.8,0.0,0.2,0,0,132667,37739,make signoff top part (clean clone at ef7bd4d with the top's hook commits to 4c8fcdd); after the ECO setup hold data slew routing DRC LVS pass; FAIL ir 2.55%; open clock slew port skew; scan shift and xcheck pass; spare reach 42 cells and flat timing (quadrant flops 36-64 ps late) fail
+top_19_ir_strap,aff_top,6_final (trial),,,,,,,,one M5 strap pair at the west quadrant column's edge copied onto top_18's routed grid: static drop VSS 2.60% to 1.09% and VDD 1.93% to 0.96% (analyze_power_grid at TT); added to top_pdn.tcl; no full build yet

@@ -34,3 +34,13 @@ define_pdn_grid -name srams -macro -cells {fakeram_256x128 fakeram_256x64} -volt
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
+
+# Strap beside the west quadrant column
+# The lattice stops 5.6 um short of the west column, whose halo cuts the next pair, so the
+# rails between were fed from one side only, and a register-tree BUFx24 there dropped
+# 2.55% on VSS (run top_18_make_signoff). One more pair, ending 0.25 um short of the rows'
+# end, feeds them from both sides. The lattice meets the other columns within 1.7 um.
+source [file join [file dirname [info script]] top_geometry.tcl]
+set strap_x [expr { $west_x - [to_dbu 1.596] - [[[ord::get_db_block] getCoreArea] xMin] + [to_dbu 0.06] }]
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 100 -number_of_straps 1 \
+  -offset [to_um $strap_x] -starts_with GROUND
