@@ -226,8 +226,9 @@ the top's ran by hand on the routed top of run ``top_17_routed`` (before its ECO
      - all ten runs pass. ``events_per_kcycle`` 1,000, ``single_bank_events_per_kcycle`` 500,
        ``event_latency_cycles`` 7 (limit 7), ``passthrough_latency_cycles`` 2
    * - top coverage and mutants
-     - ``signoff run signoff/aff_top.toml`` (full run of ``top_17_routed``)
-     - lines 99.7%, branches 98.5%; mutants 27 of 30 (26 needed) and 17 of 20 (14 needed)
+     - ``make bench-top`` and ``signoff run signoff/aff_top.toml --only mutants``
+     - lines 99.7%, branches 98.5%; mutants 30 of 30 (26 needed, one of them caught as a hang) and 17 of 20
+       (14 needed), see below
    * - Murphi models
      - ``make model``
      - no error in either model, every variant gives a counterexample
@@ -249,9 +250,72 @@ the top's ran by hand on the routed top of run ``top_17_routed`` (before its ECO
      - fails: setup -59.8 ps at SS and hold -23.3 ps at FF in func (hold -8.4 ps at SS), and hold -20.3 ps at FF in shift; every
        quadrant's mean flop arrival within 30 ps of the top's registers (-7.8 to +19.5 ps)
 
-Three mutants of the top survive. Mutant 10 holds one bank's chip enable at 1 in quadrant 2, which adds only idle
-reads that nothing uses, and differs only with ``scan_mode`` high. Mutants 29 and 100 let a scrub visit be issued
-twice or its hold lift a cycle early. Each reissue still gets the newest word through forwarding, and with the
-mutant in every slice the single-bank latency and throughput and the filter, workload and reset runs were
-unchanged. They change only the timing of scrub visits, which the specification gives approximately, and they
-have not been shown equivalent.
+Mutants of the top
+~~~~~~~~~~~~~~~~~~
+
+Six mutants of the top's default draw survived the bench before the checks below were added, three of the 30 drawn
+over all modules and three of the 20 in control logic (27 of 30 and 17 of 20 caught). The table names each as the
+sign-off report does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Answer
+   * - 10
+     - chip enable of bank 4 in quadrant 2 held at 1
+     - caught by ``test=random_start`` (a reset in scan test mode)
+   * - 29
+     - ``scrub_busy`` of bank 2 in quadrant 0 held at 0, so a visit can be issued again while one is in flight
+     - caught by ``test=single_bank`` (scrub cost at ticks of 8 cycles)
+   * - 34
+     - bit 8 of a region's state word cleared when the sweep writes the word back
+     - caught by ``test=filter`` (last sample tick read back)
+   * - 90
+     - histogram bank 0 writes back the word of every operation, reads included
+     - survives, equivalent by the argument below
+   * - 101
+     - ``scrub_started`` of bank 6 in quadrant 3 without ``scrub_x``
+     - survives, argument below
+   * - 109
+     - ``port_address`` of bank 2 in quadrant 0 loaded from write buffer entry 0 in idle cycles
+     - survives, equivalent by the argument below
+
+Mutant 10 differs only while ``scan_mode`` is high. The specification holds every bank's chip enable low in scan
+test mode, and the Interface chapter defines the response once ``scan_mode`` has been steady for ten cycles, so the
+bench may use that mode. A reset taken there clears the registers but not the memories, because the memory clear
+runs with the chip enables low. ``test=random_start`` writes one ON entry in every bank of every quadrant, then
+holds ``scan_mode`` high for about 440 cycles around a reset of the minimum length. That covers the clear and the
+first time-base word, so every quadrant knows the tick again before its scrub can write. After ``scan_mode`` falls
+the bench sends an OFF event to each entry, and each must count as a transition. With mutant 10 the clear reaches
+bank 4 of quadrant 2, and ``SAMPLES`` reads 31 against 32 candidates.
+
+The scrub takes one read and one write of each bank in every period of four ticks. With all of a quadrant's events
+on one bank and ticks of 8 cycles, that leaves exactly 15 events in each 32-cycle period. ``test=single_bank`` counts
+them over 16 periods on each bank in turn and requires 238 to 242, because the window's edges can move one visit in
+or out. The design takes 240 on every bank. With mutant 29 an idle bank reissues its free visit in every cycle, so
+its cleaned word gets no write cycle until the visit is forced, and in some periods the busy bank of the same
+quadrant gets no visit at all. Bank 3 of quadrant 0 then takes 248 events.
+
+The sweep of a locked region moves its predicted edges and nothing else. ``test=filter`` writes the last sample
+tick with its low nine bits set and reads it back after the sweeps. Mutant 34 has cleared bit 3 of the tick by then (3,583
+reads as 3,575).
+
+Mutant 90 writes back the word of every histogram operation, AXI and peak-search reads included. The word it writes
+is the one the read returned, which forwarding from the operation one slot ahead has already brought up to date.
+No other write can reach the bank between that read and this write, because the bank starts an operation every
+other cycle and writes in the order the operations start. The bank therefore holds the same words in every cycle.
+Mutant 109 changes ``port_address`` only in cycles without a bank access. The chip enable is low then, and every
+other use of the address (the forwarding compares, the visit address and the event's own address copies) counts
+only when an access is at the bank inputs. We take both as equivalent by this argument, which is not a proof.
+
+Mutant 101 drops ``scrub_x`` from ``scrub_started`` in one slice, so for one cycle, while the cleaned word is in X,
+the slice sees no visit in progress. A forced visit then holds the bank's events for one more cycle, and if no
+event read is at the bank inputs in that cycle the visit is issued a second time. The second visit reads the same
+word through forwarding and writes the same cleaned word, so decisions, order and counters do not change. The
+extra hold stays within the five cycles that the specification allows. A second visit needs a cycle that the
+bank's own events left free, and it delays the next event of that bank by a cycle, which the specification's
+approximate single-bank rate cannot show. With the mutant in bank 0 of quadrant 0, where ``test=single_bank`` keeps
+the bank busy, the counts stayed at 240. We found no difference at the ports, and the mutant has not been shown
+equivalent.

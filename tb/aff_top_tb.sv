@@ -212,7 +212,7 @@ module aff_top_tb;
   int noise = NOISE_NONE;
   int noise_percent = 0;
   int misroute_permille = 0;
-  int sparse_bank = 0;
+  int busy_bank = 0;
   longint last_candidate_edge [4];
   bit last_sent_urgent [4];
   int last_bank [4];
@@ -539,11 +539,11 @@ module aff_top_tb;
       return;
     end
     if (noise == NOISE_SINGLE_BANK) begin
-      gx = q + 8 * $urandom_range(2);
+      gx = (q + busy_bank) % 8 + 8 * $urandom_range(2);
       gy = $urandom_range(7);
       group = gy * 160 + gx;
     end else if (noise == NOISE_SPARSE) begin
-      gx = (q + sparse_bank) % 8 + 8 * $urandom_range(1);
+      gx = (q + busy_bank) % 8 + 8 * $urandom_range(1);
       gy = $urandom_range(7);
       group = gy * 160 + gx;
     end else begin
@@ -1523,8 +1523,23 @@ module aff_top_tb;
     for (int q = 0; q < 4; q++)
       if (accepted_pixels[q] - start_pixels[q] < 1980)
         fail($sformatf("q%0d took %0d pixel events in 4000 cycles of a forced scrub tick", q, accepted_pixels[q] - start_pixels[q]));
+
+    // Ticks 8 cycles apart, with each quadrant's events on each bank in turn. The scrub takes exactly one read
+    // and one write of the busy bank in each period of four ticks, which leaves 15 events a period. Window
+    // edges can move one visit in or out, hence the two events either side.
     tick_period = 8;
-    cycles(4000);
+    for (int bank = 0; bank < 8; bank++) begin
+      busy_bank = bank;
+      ticks(4);
+      wait_until_tick((tick / 4 + 1) * 4);
+      for (int q = 0; q < 4; q++) start_pixels[q] = accepted_pixels[q];
+      ticks(64);
+      for (int q = 0; q < 4; q++)
+        if (accepted_pixels[q] - start_pixels[q] < 238 || accepted_pixels[q] - start_pixels[q] > 242)
+          fail($sformatf("q%0d took %0d pixel events on bank %0d in 16 scrub periods of 8-cycle ticks, expected 238 to 242",
+                         q, accepted_pixels[q] - start_pixels[q], (q + bank) % 8));
+    end
+    busy_bank = 0;
     stop_traffic();
 
     // One event in four cycles on one bank, in one tick out of five, leaves every bank free cycles for its scrub
@@ -1534,7 +1549,7 @@ module aff_top_tb;
     latency_max = 0;
     latency_min = 1000;
     for (int bank = 0; bank < 8; bank++) begin
-      sparse_bank = bank;
+      busy_bank = bank;
       for (int round = 0; round < 4; round++) begin
         noise = NOISE_NONE;
         ticks(4);
@@ -1565,6 +1580,7 @@ module aff_top_tb;
     int b_on;
     int b_off;
     int misroute_group;
+    int last;
     int region_a;
     int region_b;
     int base;
@@ -1760,11 +1776,15 @@ module aff_top_tb;
     // with a 100-tick period shows it, because its ON edge moves on only once the tick is 50 past it.
     tick_period = 0;
     drain();
+    // The sweep moves the edges and nothing else, so the last sample tick (all ones in its low nine bits here)
+    // must read back as written.
     base = tick & 4095;
-    write_state(64 * 3 + 1, locked_state(50, 50, (base - 45) & 4095, (base + 5) & 4095, base));
+    last = (base | 511) & 4095;
+    write_state(64 * 3 + 1, locked_state(50, 50, (base - 45) & 4095, (base + 5) & 4095, last));
     cycles(1200);
     read_state(64 * 3 + 1, state);
     if (state[40:29] !== 12'((base - 45) & 4095)) fail($sformatf("ON edge %0d moved before the tick reached it", state[40:29]));
+    if (state[16:5] !== 12'(last)) fail($sformatf("last sample tick %0d after sweeps, written as %0d", state[16:5], last));
     tick_mask = 4'b0001;
     tick = tick + 7;
     advance_tick();
@@ -1772,6 +1792,7 @@ module aff_top_tb;
     read_state(64 * 3 + 1, state);
     if (state[40:29] !== 12'((base + 55) & 4095) || state[28:17] !== 12'((base + 5) & 4095))
       fail($sformatf("edges %0d and %0d after a step of 8 ticks from %0d", state[40:29], state[28:17], base));
+    if (state[16:5] !== 12'(last)) fail($sformatf("last sample tick %0d after an edge advance, written as %0d", state[16:5], last));
     push_word(0, make_word(0, 1, 0, 0, 1'b0) ^ (64'd2048 << 36), 1'b0);
     cycles(1200);
     read_state(64 * 3 + 1, state);
@@ -2598,6 +2619,11 @@ module aff_top_tb;
   // A random start state, then both resets at the minimum length
   task automatic test_random_start();
     logic [31:0] data;
+    int group;
+    bit kept_valid [4][8];
+    bit kept_polarity [4][8];
+    int kept_count [4][8];
+    int kept_time [4][8];
     power_on();
     expect_register(ADDR_ID, ID_VALUE, '1, "ID");
     check_after_clk_reset("random start");
@@ -2622,6 +2648,26 @@ module aff_top_tb;
     pt_percent = 0;
     check_counters("random start");
 
+    // one ON entry in every bank of every quadrant, written back before scan test mode starts
+    for (int q = 0; q < 4; q++) begin
+      for (int bank = 0; bank < 8; bank++) begin
+        group = 80 * 160 + 96 + bank;
+        group_reserved[q][group] = 1'b1;
+        plan_pixel(q, tick + 2, group, 0, 1'b1);
+      end
+    end
+    ticks(4);
+    drain();
+    for (int q = 0; q < 4; q++) begin
+      for (int bank = 0; bank < 8; bank++) begin
+        group = 80 * 160 + 96 + bank;
+        kept_valid[q][bank] = entry_valid[q][group];
+        kept_polarity[q][bank] = entry_polarity[q][group];
+        kept_count[q][bank] = entry_count[q][group];
+        kept_time[q][bank] = entry_time[q][group];
+      end
+    end
+
     // scan test mode bypasses the synchronizers, so pt_in_ready follows rst_n after one edge
     cycles(4);
     checks_on = 1'b0;
@@ -2631,13 +2677,52 @@ module aff_top_tb;
     axi_aresetn <= 1'b0;
     cycles(2);
     if (pt_in_ready !== 1'b0) fail("pt_in_ready high one edge into a reset in scan test mode");
+    cycles(2);
     rst_n <= 1'b1;
     cycles(1);
     axi_aresetn <= 1'b1;
     cycles(1);
     if (pt_in_ready !== 1'b1) fail("pt_in_ready low one edge after a reset in scan test mode");
+
+    // The memory clear after that reset runs while scan_mode holds every bank's chip enable low, so the
+    // entries above must survive it. Time-base words keep flowing, so that each quadrant knows the tick
+    // again before its scrub can write.
+    cycles(400);
+    tick_period = 0;
+    while (send_queue[0].size() + send_queue[1].size() + send_queue[2].size() + send_queue[3].size() > 0) @(cycle_done);
+    cycles(20);
     scan_mode <= 1'b0;
     cycles(10);
+    for (int q = 0; q < 4; q++) flight[q].delete();
+    checks_on = 1'b1;
+    freeze_estimate();
+    cycles(1200);
+    load_global();
+    for (int q = 0; q < 4; q++) begin
+      load_table(q, region_of(96, 80));
+      for (int bank = 0; bank < 8; bank++) begin
+        group = 80 * 160 + 96 + bank;
+        entry_valid[q][group] = kept_valid[q][bank];
+        entry_polarity[q][group] = kept_polarity[q][bank];
+        entry_count[q][group] = kept_count[q][bank];
+        entry_time[q][group] = kept_time[q][bank];
+        pushed_valid[q][group] = kept_valid[q][bank];
+        pushed_polarity[q][group] = kept_polarity[q][bank];
+        pushed_time[q][group] = kept_time[q][bank];
+        taken_valid[q][group] = kept_valid[q][bank];
+        taken_polarity[q][group] = kept_polarity[q][bank];
+        taken_time[q][group] = kept_time[q][bank];
+      end
+    end
+
+    // an OFF event on each kept entry is a transition, and so a sample candidate
+    start_ticks(tick + 1, 4);
+    for (int q = 0; q < 4; q++)
+      for (int bank = 0; bank < 8; bank++)
+        plan_pixel(q, tick + 2 + 4 * bank, 80 * 160 + 96 + bank, 1, 1'b0);
+    ticks(40);
+    drain();
+    check_counters("after a reset in scan test mode");
 
     // back to functional mode through a full reset
     pulse_resets(4, 4);

@@ -46,7 +46,7 @@ view, derated by 10%, so every slack through a bank is an estimate.
 | Top DRC, LVS | clean | clean after the ECO (DRC on 327 of 1,632 windows, LVS, routing check); 390 routing markers and 8 shorts in `top_11_signoff` | `top_18_make_signoff` |
 | Quadrant cells | 24,000 (estimate) | 30,025 after synthesis, 39,912 placed and routed after the ECO | `quad_12_signoff` |
 | Top cells (own logic) | 16,000 (estimate) | 29,341 after synthesis, 37,739 placed and routed after the ECO | `top_18_make_signoff` |
-| Mutants caught | 26 of 30, 14 of 20 in control | quadrant 29 of 30 (the other proved equivalent) and 20 of 20, top 27 of 30 (26 needed) and 17 of 20 | sign-off on `quad_12_signoff` and `top_17_routed` |
+| Mutants caught | 26 of 30, 14 of 20 in control | quadrant 29 of 30 (the other proved equivalent) and 20 of 20, top 30 of 30 (26 needed) and 17 of 20 | sign-off on `quad_12_signoff`; `signoff run signoff/aff_top.toml --only mutants` at the commit that added the top bench's checks |
 | Coverage, lines and branches | 90% | quadrant 99.5% and 98.1%, top 99.7% and 98.5% | sign-off on `quad_12_signoff` and `top_17_routed` |
 | Scan shift through every chain | no mismatch | quadrant 4 chains (6,597 flops), top 20 chains (31,324 flops), no wrong bit | `make scan-shift-quad`, `scan-shift-top` in `quad_12_signoff`, `top_18_make_signoff` |
 | Control outputs after reset, four-state | none unknown | none (7 at the quadrant, 39 at the top) | `make xcheck-quad`, `xcheck-top` in `quad_12_signoff`, `top_18_make_signoff` |
@@ -101,9 +101,9 @@ Open, each with its figure:
   why flat timing sees its flops later has not been looked at.
 * The spare flops' clocks arrive up to 229 ps after the registers' mean at TT, which a B0 change that uses a far
   spare flop has to allow for.
-* Three top mutants survive in the default draw. Mutant 10 (a bank chip enable stuck at 1) differs only with
-  `scan_mode` high. Mutants 29 and 100 change the timing of scrub visits, which the specification gives only
-  approximately; they have not been shown equivalent.
+* Three top mutants of the control draw survive (30 of 30 and 17 of 20 caught). Mutants 90 and 109 change no
+  stored word or output, by the argument in the Verification chapter, and mutant 101 adds a hold cycle or a second
+  scrub visit that we found no way to see at the ports. None of the three is proved equivalent.
 * Both levels are over their cell estimates (above), within the ceilings of the specification's limits. Nothing
   was padded or cut. About 0.7 hold buffers per scan flop sit on the quadrant's scan chains.
 * R6: the whole design elaborates at `REGIONS` = 48 with the same 35 SRAMs, but the benches run at 16 only.
