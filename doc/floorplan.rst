@@ -425,6 +425,15 @@ left long first wires on the leaf (158 fF on one leaf, 638 ps of slew, an SRAM o
 flop has to allow for. No scan chain starts or ends on a spare flop, since the chain's end registers face the scan
 ports and are held to the port skew.
 
+The top's ECO mends what the tree step cannot see with placement estimates. Every register or SRAM clock pin over
+50 ps of slew at TT (sign-off allows 60) is looked at on the routed wires. Pins more than 20 um from their driver
+get a BUFx12f beside them, one for each group that lies within 20 um, and a leaf whose own output is over 37.5 ps is
+split in two, each half driven from the leaf's input by a copy of its buffer placed among its loads. In run
+``top_18_make_signoff`` this was an SRAM that the tree step hung on the nearest ungated leaf 102 um away, with five
+spare flops on the same wire, the pass-through output register 118 um from its level-4 driver, and a leaf in the
+south strip that also drives 26 of the spare chains' first buffers. The ECO then balances the trees again with the
+extracted wires (see the specification's clock distribution section).
+
 Power grid
 ----------
 
@@ -456,8 +465,11 @@ The M7 straps cross every quadrant and join its M6 supply pins in a macro grid. 
 so the lower straps stop at the grid's halo around them. That halo is 0.5 um, half the rows' halo, so that the M5
 straps of a strip reach past the rails of the row next to the quadrant. With both at 1 um, the VSS rail of the
 first row above the north quadrants got no via, and its cells dropped 18 mV (2.58%) through the rail alone in run
-``top_09_route1``. Over each SRAM the M5 straps run at 2.7 um to pick up the SRAM's M4
-rails. Every M6 to M7 connection sets ``-cut_pitch`` to 0.078 um, since pdngen's default V6 arrays put cuts 34
+``top_09_route1``. The lattice puts a pair at x = 60.18 um and the next one in the halo of the west quadrant
+column, so one more pair stands at 64.50/64.69 um, 0.25 um short of the rows' end. Without it the rails of that
+5 um column were fed from the west only, and a BUFx24 of the register tree there dropped 2.55% (run
+``top_18_make_signoff``; 1.09% with the pair in run ``top_19_ir_strap``). Over each SRAM the M5 straps run at 2.7 um
+to pick up the SRAM's M4 rails. Every M6 to M7 connection sets ``-cut_pitch`` to 0.078 um, since pdngen's default V6 arrays put cuts 34
 nm apart and the DRC deck wants 45 nm. The M7 straps take about 11% of the M7 tracks over the quadrants, which
 leaves room for the 132 crossing bits of each quadrant column. Port and repair buffers come after the grid,
 and ``supply_connect.tcl`` joins their supply pins at the end of placement.

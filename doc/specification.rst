@@ -370,11 +370,15 @@ at mid height, 150.12 / 2 + 12 / 2 = 81.06 um above or below the channel's centr
 one quadrant width and the vertical channel apart (about 228 um). The top's trunk runs east along the middle channel
 to the point midway between the two columns and splits there into two arms of about 114 um. Each arm turns north
 and south for the last 81.06 um, the west arm along the edge of the west strip and the east arm in the vertical
-channel. All four pins are then reached over equal wire and the same number of buffers. No clock tree has been
-built yet at either level.
+channel. All four pins are then reached over equal wire and the same number of buffers.
 
 The top's registers are balanced to the mean arrival at the quadrants' flip-flops, which is the trunk delay plus the
-quadrant's mean insertion delay taken from its timing view, and not to the quadrants' clock pins. Port budgets are
+quadrant's mean insertion delay, and not to the quadrants' clock pins. The quadrant's view flow writes that mean
+beside each Liberty view (366.0 ps at SS from the pin for ``quad_12_signoff``), since the middle of the view's
+earliest and latest insertion was 13.5 ps short of it. The tree step balances with placement estimates, and the
+top's ECO balances again with the extracted wires, by delay buffers ahead of the register tree and ``axi_aclk``
+(or of the trunk, if the registers come later). The routed trunk reached the quadrant pins 18 to 38 ps later than
+its estimate in run ``top_18_make_signoff``. Port budgets are
 counted from the mean arrival at the top's registers, and the event ports begin and end on quadrant flops, so the
 two means must agree. With the top's registers balanced to the pins instead, quadrant flops lag them by the
 quadrant's insertion delay (about 200 to 250 ps at SS) and the event output paths miss. ``axi_aclk`` has a separate

@@ -25,7 +25,7 @@ TOP_ROUTED_ODB := $(TOP_RESULTS)/5_route.odb
 TOP_FINAL_ODB := $(TOP_RESULTS)/6_final.odb
 TOP_GDS := $(TOP_RESULTS)/6_final.gds
 TOP_CTS_HOOKS := $(addprefix flow/scripts/,top_geometry.tcl top_cts_pre.tcl top_clock_trunk.tcl top_spare_clocks.tcl \
-	top_cts_post.tcl top_test_paths.tcl supply_connect.tcl)
+	top_clock_balance.tcl top_cts_post.tcl top_test_paths.tcl supply_connect.tcl)
 
 # Quadrant views
 # Until the quadrant is routed, its abstract comes from its newest placed or floorplanned
@@ -54,6 +54,7 @@ TOP_QUAD_ROUTED_VIEWS := $(TOP_WORK)/quad_routed_views
 ifneq ($(wildcard $(TOP_QUAD_ROUTED_SOURCE)/aff_quad_slow.lib $(TOP_QUAD_ROUTED_SOURCE)/aff_quad_fast.lib),)
 LATE_LIB_SLOW := $(TOP_QUAD_ROUTED_VIEWS)/aff_quad_slow.lib
 LATE_LIB_FAST := $(TOP_QUAD_ROUTED_VIEWS)/aff_quad_fast.lib
+LATE_INSERTION := $(TOP_QUAD_ROUTED_VIEWS)/aff_quad_slow.insertion $(TOP_QUAD_ROUTED_VIEWS)/aff_quad_fast.insertion
 else
 LATE_LIB_SLOW := $(TOP_QUAD_LIB_SLOW)
 LATE_LIB_FAST := $(TOP_QUAD_LIB_FAST)
@@ -94,6 +95,10 @@ $(TOP_QUAD_ROUTED_VIEWS)/aff_quad_%.lib: $(TOP_QUAD_ROUTED_SOURCE)/aff_quad_%.li
 	mkdir -p $(@D)
 	sed '1s/^library (aff_quad)/library (aff_quad_$*)/' $< > $@
 
+$(TOP_QUAD_ROUTED_VIEWS)/aff_quad_%.insertion: $(TOP_QUAD_ROUTED_SOURCE)/aff_quad_%.insertion
+	mkdir -p $(@D)
+	cp $< $@
+
 top-synth: $(TOP_SYNTH_V)
 top-floorplan: $(TOP_FLOORPLAN_ODB)
 top-place: $(TOP_PLACED_ODB)
@@ -117,7 +122,7 @@ top-route: $(TOP_ROUTED_ODB)
 top-final: $(TOP_FINAL_ODB)
 top-gds: $(TOP_GDS)
 
-$(TOP_CTS_ODB): $(TOP_PLACED_ODB) $(TOP_CTS_HOOKS) $(TOP_SDC) $(LATE_LIB_SLOW) $(LATE_LIB_FAST)
+$(TOP_CTS_ODB): $(TOP_PLACED_ODB) $(TOP_CTS_HOOKS) $(TOP_SDC) $(LATE_LIB_SLOW) $(LATE_LIB_FAST) $(LATE_INSERTION)
 	$(ORFS_TOP_LATE) do-cts
 
 # Detailed routing starts only from a global route with no overflow, which the
@@ -149,8 +154,11 @@ TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/aff_top/eco
 TOP_ECO_ROUTED_ODB := $(TOP_ECO_RESULTS)/5_route.odb
 TOP_ECO_GDS := $(TOP_ECO_RESULTS)/6_final.gds
 TOP_ECO_SLEW_MARGIN ?= 15
-TOP_ECO_SETUP_MARGIN ?= 10
-TOP_ECO_HOLD_MARGIN ?= 4
+# The rerouted top lost 23.6 ps of setup and 7.2 ps of hold against the repair's estimate in
+# run top_20_eco_clocks (+6.0 to -17.6 ps, +4.1 to -3.1 ps), so repair aims that much higher
+# (not run yet at 30 and 12).
+TOP_ECO_SETUP_MARGIN ?= 30
+TOP_ECO_HOLD_MARGIN ?= 12
 TOP_SRAM_LIBS := $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram_256x128.lib fakeram_256x64.lib)
 
 ORFS_TOP_ECO = $(ORFS_TOP_LATE) FLOW_VARIANT=eco
@@ -159,7 +167,7 @@ ORFS_TOP_ECO = $(ORFS_TOP_LATE) FLOW_VARIANT=eco
 
 $(TOP_ECO_ROUTED_ODB): $(TOP_FINAL_ODB) flow/scripts/top_eco.tcl flow/scripts/eco_common.tcl \
 		flow/scripts/top_spare_clocks.tcl flow/scripts/top_crossing_guides.tcl flow/scripts/top_quadrants.tcl $(TOP_SDC) \
-		$(TOP_QUAD_ROUTED_VIEWS)/aff_quad_typical.lib
+		flow/scripts/top_clock_balance.tcl flow/scripts/top_clock_sinks.tcl $(TOP_QUAD_ROUTED_VIEWS)/aff_quad_typical.lib $(LATE_INSERTION)
 	$(ORFS_TOP_ECO) run RUN_SCRIPT=flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_eco \
 	  TOP_ECO_SOURCE=$(abspath $(TOP_FINAL_ODB)) TOP_ECO_SPEF=$(abspath $(TOP_RESULTS)/6_final.spef) \
 	  TOP_ECO_SRAM_LIBS='$(TOP_SRAM_LIBS)' \

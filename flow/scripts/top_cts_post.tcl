@@ -107,84 +107,13 @@ estimate_parasitics -placement
 
 # Clock balance
 # The top's registers must meet the quadrants' mean flop arrival, which is the trunk's
-# arrival at a quadrant pin plus the quadrant's own insertion. The quadrant's timing view
-# gives the earliest and latest insertion, and we take the middle.
+# arrival at a quadrant pin plus the quadrant's own mean insertion, which its view flow writes.
 set ::clock_tree_built 1
 source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
 
-proc quadrant_insertion { liberty } {
-  set stream [open $liberty]
-  set text [read $stream]
-  close $stream
-  foreach side { min max } {
-    set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} $side]
-    if { ![regexp $pattern $text -> value] } {
-      utl::error FLW 935 "$liberty has no ${side}_clock_tree_path on its clock pin"
-    }
-    set $side $value
-  }
-  return [expr { ($min + $max) / 2.0 }]
-}
-
-# Middle of the earliest and latest arrival at each quadrant pin, as for a register.
-# Timing is brought up to date by measuring the registers first.
-proc quadrant_arrival { corner } {
-  mean_clock_arrival clk $corner
-  set sum 0.0
-  set quads [get_cells -filter "ref_name == aff_quad" *]
-  foreach quad $quads {
-    set vertex [lindex [[get_pins [get_full_name $quad]/clk] vertices] 0]
-    set times [::clock_arrival::at_vertex $vertex rise]
-    set sum [expr { $sum + [sta::time_sta_ui [dict get $times clk $corner]] }]
-  }
-  return [expr { $sum / [llength $quads] }]
-}
-
-set ::top_insertion [dict create slow [quadrant_insertion $::env(TOP_QUAD_LIB_SLOW)] \
-  fast [quadrant_insertion $::env(TOP_QUAD_LIB_FAST)]]
-
-proc quadrant_flops { corner } {
-  return [expr { [quadrant_arrival $corner] + [dict get $::top_insertion $corner] }]
-}
-
-# Buffers go ahead of a root pin until the gap that the script measures is below half
-# of one buffer's delay, taken as at least 20 ps. The first buffer gives that delay, and
-# the rest go in together.
-proc add_delay_buffer { root index } {
-  set inst [$root getInst]
-  lassign [$inst getLocation] x y
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [[$root getNet] getName] \
-    -load_pins [get_pins [$inst getName]/[[$root getMTerm] getName]] \
-    -location [list [to_um $x] [to_um $y]] -buffer_name [$inst getName]_delay_$index
-}
-
-proc delay_ahead_of { root gap_script } {
-  set gap [uplevel #0 $gap_script]
-  set added 0
-  set step 0.0
-  while { $gap > max($step, 20.0) / 2 } {
-    if { $step == 0.0 } {
-      set count 1
-    } else {
-      set count [expr { max(1, int(0.8 * $gap / $step)) }]
-    }
-    for { set index 0 } { $index < $count } { incr index } {
-      add_delay_buffer $root $added
-      incr added
-    }
-    estimate_parasitics -placement
-    set next [uplevel #0 $gap_script]
-    utl::info FLW 938 [format "%d delay buffers ahead of %s, gap %.1f ps" $added \
-      [[$root getInst] getName] $next]
-    if { $next >= $gap } {
-      break
-    }
-    set step [expr { ($gap - $next) / $count }]
-    set gap $next
-  }
-  return $added
-}
+source [file join $top_scripts top_clock_balance.tcl]
+set ::balance_update { estimate_parasitics -placement }
 
 # Late leaves
 # The builder brings a far group of registers (the tick unit in the south strip) about
@@ -248,18 +177,10 @@ estimate_parasitics -placement
 utl::info FLW 942 [format "%d late leaves, %.1f ps late, %d other branches delayed by %d buffers" \
   [llength $late_nets] $lateness [llength $branches] $stages]
 
-set register_gap { expr { [quadrant_flops slow] - [mean_clock_arrival clk slow] } }
-set trunk_gap { expr { [mean_clock_arrival clk slow] - [quadrant_flops slow] } }
-set axi_gap { expr { [mean_clock_arrival clk slow] - [mean_clock_arrival axi_aclk slow] } }
-set register_delays [delay_ahead_of $register_root $register_gap]
-set trunk_delays [delay_ahead_of [[$block findInst clk_trunk_root] findITerm A] $trunk_gap]
-set axi_delays [delay_ahead_of $axi_root $axi_gap]
-
-foreach corner { slow fast } {
-  utl::info FLW 936 [format "%s: quadrant pins %.1f ps, quadrant flops %.1f ps, registers %.1f ps (clk),\
-    %.1f ps (axi_aclk)" $corner [quadrant_arrival $corner] [quadrant_flops $corner] \
-    [mean_clock_arrival clk $corner] [mean_clock_arrival axi_aclk $corner]]
-}
+set register_delays [delay_ahead_of $register_root $::register_gap]
+set trunk_delays [delay_ahead_of [[$block findInst clk_trunk_root] findITerm A] $::trunk_gap]
+set axi_delays [delay_ahead_of $axi_root $::axi_gap]
+report_clock_balance
 utl::info FLW 937 "delay buffers: $register_delays ahead of the register tree, $trunk_delays ahead of\
   the trunk, $axi_delays ahead of axi_aclk"
 

@@ -42,6 +42,43 @@ global_route -start_incremental
 # routed top of run top_17_routed.
 source $scripts/top_spare_clocks.tcl
 chain_spare_clocks BUFx12f_ASAP7_75t_L 60.0 90.0
+source $scripts/top_clock_sinks.tcl
+repair_clock_sinks 50.0 20.0 BUFx12f_ASAP7_75t_L
+
+# Clock balance on the routed top
+# Balanced at the tree, the quadrants' flops came 45 to 64 ps after the top's registers in
+# the flat timing of run top_18_make_signoff: the trunk's routed wires gave 18 to 38 ps of
+# it. Delay buffers ahead of the register and axi_aclk roots take the gap back with the
+# extracted wires, and the port budgets then follow the new mean.
+proc port_root { port skip } {
+  set loads {}
+  foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
+    if { [$iterm isInputSignal] && [[$iterm getInst] getName] ne $skip } {
+      lappend loads $iterm
+    }
+  }
+  if { [llength $loads] != 1 } {
+    utl::error FLW 958 "$port drives [llength $loads] tree roots besides $skip, not one"
+  }
+  return [lindex $loads 0]
+}
+
+source $scripts/top_clock_balance.tcl
+set ::balance_update {}
+report_clock_balance
+set register_delays 0
+set trunk_delays 0
+if { [uplevel #0 $::register_gap] > 0 } {
+  set register_delays [delay_ahead_of [port_root clk clk_trunk_root] $::register_gap eco_]
+} else {
+  set trunk_delays [delay_ahead_of [[$block findInst clk_trunk_root] findITerm A] $::trunk_gap eco_]
+}
+set axi_delays [delay_ahead_of [port_root axi_aclk ""] $::axi_gap eco_]
+report_clock_balance
+utl::info FLW 957 "delay buffers: $register_delays ahead of the register tree, $trunk_delays ahead of\
+  the trunk, $axi_delays ahead of axi_aclk"
+source $::env(TOP_FUNC_SDC)
+set_propagated_clock [all_clocks]
 
 # Data slew, setup, hold
 # Repair works on the extracted parasitics, and nets that the edits change are
