@@ -105,7 +105,11 @@ quadrant or the top testbench, and runs of the flow by their names in the run ta
        arrival lies -7.8 to +19.5 ps from the top's ``clk`` registers across both corners (limit 30 ps). Setup
        across the hierarchy misses by 59.8 ps at SS and hold by 23.3 ps at FF (before the top's ECO). In the
        ``make signoff`` run (``top_18_make_signoff``, quadrant of ``quad_12_signoff``) the quadrants' flops come 36
-       to 64 ps after the top's registers, over the limit; the cause has not been looked at.
+       to 64 ps after the top's registers, over the limit. The causes were the middle of the view's insertion
+       (13.5 ps short of the flops' mean) and the routed trunk (18 to 38 ps later than estimated). With the mean
+       written beside the views and a second balance in the top's ECO (``top_20_eco_clocks``) they lie -27.0 to
+       +10.4 ps from the top's registers, within the limit; flat setup still misses by 62.1 ps at SS (a late top
+       register into ``u_quad3/evt_in_valid``) and hold by 4.0 ps at FF.
      - open
    * - R10
      - Bank channel centres repeat at 45.44 um. A 25 um spare grid therefore misses at least one channel and leaves a
