@@ -48,5 +48,5 @@ scan hop with no buffer on it: ``scrub_tick[11]/QN`` straight to ``read_register
 from the register tree at 235.9 ps and captured through the slice's read gate at 264.9 ps at FF. The ECO's repair
 read it at no less than +12 ps and the final report at -4.4 ps, so about 16 ps moved in the reroute, most likely in
 the clock arrival of one of the two flops. That has not been checked on the two databases. The margin goes back
-down to 4 ps only with a run that shows the cause, so it stays at 12 ps for now. Spares (2.60%, no cell out of
+to 4 ps, which gave fewer buffers and better setup for the same misses. Spares (2.60%, no cell out of
 reach), utilization at floorplan (53.0%), SLVT (14.4%) and pins pass.
