@@ -90,3 +90,39 @@ proc eco_destroy_all_wires {} {
   }
   return $destroyed
 }
+
+# A buffer halfway between the driver and the data pins that are over the slew limit
+# less the margin (percent), driving those pins
+proc eco_data_slew_buffers { margin } {
+  set micron [expr { double([[ord::get_db_block] getDbUnitsPerMicron]) }]
+  set limit 320.0
+  set slew_nets [dict create]
+  foreach pin [get_pins -of_objects [get_cells *] -filter "direction == input"] {
+    if {[get_property $pin is_clock]} continue
+    if {[get_property $pin slew_max] <= $limit * (1.0 - $margin / 100.0)} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    # Clock buffer inputs are not register clock pins, so the net's own type decides.
+    if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
+    dict lappend slew_nets [get_full_name $net] $pin
+  }
+  dict for {net_name pins} $slew_nets {
+    set driver [lindex [get_pins -of_objects [get_nets $net_name] -filter "direction == output"] 0]
+    if {$driver eq ""} continue
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+      set x [expr {$x + $pin_x / $micron / [llength $pins]}]
+      set y [expr {$y + $pin_y / $micron / [llength $pins]}]
+    }
+    set x [expr {($x + $driver_x / $micron) / 2.0}]
+    set y [expr {($y + $driver_y / $micron) / 2.0}]
+    utl::info FLW 934 [format "data slew on %s: %d pins, buffer at (%.2f, %.2f) um" \
+      $net_name [llength $pins] $x $y]
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net $net_name \
+      -load_pins [lmap pin $pins {get_full_name $pin}] -location [list $x $y] \
+      -buffer_name data_slew -net_name data_slew_net
+  }
+}

@@ -88,37 +88,7 @@ repair_design -slew_margin $::env(QUAD_ECO_SLEW_MARGIN) -cap_margin 10 -verbose
 # pin that the extraction still shows over its limit (place5638/A, 364 ps, at the
 # end of a long net behind an INVx3, in run quad_08_eco) gets a buffer halfway
 # along its net, which drives the pins over the limit.
-set slew_buffer BUFx6f_ASAP7_75t_L
-set slew_nets [dict create]
-foreach pin [get_pins -of_objects [get_cells *] -filter "direction == input"] {
-  if {[get_property $pin is_clock]} continue
-  set limit 320.0
-  if {[get_property $pin slew_max] <= $limit * (1.0 - $::env(QUAD_ECO_SLEW_MARGIN) / 100.0)} continue
-  set net [get_nets -quiet -of_objects $pin]
-  if {$net eq ""} continue
-  # Clock buffer inputs are not register clock pins, so the net's own type decides.
-  if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
-  dict lappend slew_nets [get_full_name $net] $pin
-}
-dict for {net_name pins} $slew_nets {
-  set driver [lindex [get_pins -of_objects [get_nets $net_name] -filter "direction == output"] 0]
-  if {$driver eq ""} continue
-  lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
-  set x 0.0
-  set y 0.0
-  foreach pin $pins {
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
-    set x [expr {$x + $pin_x / $micron / [llength $pins]}]
-    set y [expr {$y + $pin_y / $micron / [llength $pins]}]
-  }
-  set x [expr {($x + $driver_x / $micron) / 2.0}]
-  set y [expr {($y + $driver_y / $micron) / 2.0}]
-  utl::info FLW 934 [format "data slew on %s: %d pins, buffer at (%.2f, %.2f) um" \
-    $net_name [llength $pins] $x $y]
-  insert_buffer -buffer_cell $slew_buffer -net $net_name \
-    -load_pins [lmap pin $pins {get_full_name $pin}] -location [list $x $y] \
-    -buffer_name data_slew -net_name data_slew_net
-}
+eco_data_slew_buffers $::env(QUAD_ECO_SLEW_MARGIN)
 
 if {$feed_moved} {
   set_false_path -setup -from [get_ports evt_out_ready]

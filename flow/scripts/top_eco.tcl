@@ -84,6 +84,10 @@ set_propagated_clock [all_clocks]
 # Repair works on the extracted parasitics, and nets that the edits change are
 # timed without wire until routed. Repair aims below the limits by the margins.
 repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -cap_margin 10 -verbose
+
+# Long routed data nets that repair_design cannot see (EST-0027), as in the quadrant's
+# ECO: the scan enable kept 18 pins at up to 395 ps in run top_21_make_signoff.
+eco_data_slew_buffers $::env(TOP_ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -skip_buffering -max_passes 20 -verbose
 repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -verbose
 eco_report_stage "after repair"
