@@ -201,9 +201,8 @@ Results
 -------
 
 The benches, coverage and mutants were run at both levels on the frozen RTL, with the default draw of mutants.
-The quadrant's project checks ran in the clean ``make signoff`` run on its ECO variant (run ``quad_12_signoff``);
-the top's ran by hand on the routed top of run ``top_17_routed`` (before its ECO, with the quadrant of
-``quad_10_signoff``).
+The project checks of both levels ran in the clean ``make signoff`` run at f9b6a2d on the ECO variants (runs
+``quad_13_make_signoff`` and ``top_21_make_signoff``).
 
 .. list-table::
    :header-rows: 1
@@ -216,7 +215,7 @@ the top's ran by hand on the routed top of run ``top_17_routed`` (before its ECO
      - all eleven runs pass. ``events_per_kcycle`` 1,000, ``single_bank_events_per_kcycle`` 500,
        ``event_latency_cycles`` 6
    * - quadrant coverage and mutants
-     - ``signoff run signoff/aff_quad.toml`` (full run of ``quad_12_signoff``)
+     - ``signoff run signoff/aff_quad.toml`` (full run of ``quad_13_make_signoff``)
      - lines 99.5%, branches 98.1%; mutants 29 of 30 (the other proved equivalent) and 20 of 20
    * - quadrant on its netlists
      - the same run (gatesim)
@@ -234,21 +233,23 @@ the top's ran by hand on the routed top of run ``top_17_routed`` (before its ECO
      - no error in either model, every variant gives a counterexample
    * - scan shift
      - ``make scan-shift-quad``, ``make scan-shift-top``
-     - no wrong bit in the 4 chains of the quadrant (6,597 flops) or the 20 of the top (31,300 flops)
+     - no wrong bit in the 4 chains of the quadrant (6,597 flops) or the 20 of the top (31,334 flops), runs
+       ``quad_13_make_signoff`` and ``top_21_make_signoff``
    * - four-state reset
      - ``make xcheck-quad``, ``make xcheck-top``
      - 7 control outputs of the quadrant and 39 of the top known from the end of reset to cycle 400
    * - targets, top
-     - ``targets.py top`` on ``top_17_routed``
-     - spare reach fails: 27 cells beside the ends of the SRAM column up to 24.6 um from a full set; outline
-       1.6158:1, channels 11.98 um, pins, SLVT 13.9% and spare share 3.04% pass
+     - ``make targets-top`` in ``top_21_make_signoff``
+     - all pass: outline 1.6158:1, channels 11.98 um, pins, SLVT 13.5%, spare share 3.23% and spare reach (no cell
+       out of reach)
    * - targets, quadrant
-     - ``make targets-quad``
-     - all pass: utilization 53.0%, pins, SLVT 14.9%, spare share 2.65% and spare reach (no cell out of reach)
+     - ``make targets-quad`` in ``quad_13_make_signoff``
+     - all pass: utilization 53.0%, pins, SLVT 14.4%, spare share 2.60% and spare reach (no cell out of reach)
    * - flat timing
-     - the steps of ``make flat-timing`` on ``top_17_routed`` with ``quad_10_signoff``
-     - fails: setup -59.8 ps at SS and hold -23.3 ps at FF in func (hold -8.4 ps at SS), and hold -20.3 ps at FF in shift; every
-       quadrant's mean flop arrival within 30 ps of the top's registers (-7.8 to +19.5 ps)
+     - ``make flat-timing`` in ``top_21_make_signoff``
+     - fails: setup -57.0 ps at SS and hold -6.7 ps at FF in func (hold -1.5 ps at SS), hold -2.2 ps at FF in shift;
+       quadrant flops 44.2 to 64.3 ps after the top's registers. With the ECO's balance on ``top_18_make_signoff``'s
+       base (``top_20_eco_clocks``): flops -27.0 to +10.4 ps (pass), setup -62.1 ps, hold -4.0 ps
 
 Mutants of the top
 ~~~~~~~~~~~~~~~~~~

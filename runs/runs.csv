@@ -32,3 +32,4 @@ top_18_make_signoff,aff_top,6_final (ECO),9.8,0.0,0.2,0,0,132667,37739,make sign
 top_19_ir_strap,aff_top,6_final (trial),,,,,,,,one M5 strap pair at the west quadrant column's edge copied onto top_18's routed grid: static drop VSS 2.60% to 1.09% and VDD 1.93% to 0.96% (analyze_power_grid at TT); added to top_pdn.tcl; no full build yet
 top_20_eco_clocks,aff_top,6_final (ECO),-17.6,-27.9,-3.1,0,0,132648,37466,ECO on top_18's base with clock-pin slew repair and a balance on the extracted wires: clock slew 217.4 to 62.2 ps (1 pin) and port skew 53.6 to 32.2 ps; flat quadrant flops -27.0 to +10.4 ps (pass); setup -17.6 ps and hold -3.1 ps after reroute; flat setup -62.1 ps; IR unchanged (old grid)
 quad_13_make_signoff,aff_quad,6_final (ECO),-2.0,-5.7,-4.4,0,0,17020,41194,make signoff from a clean clone at f9b6a2d; ECO hold margin 12 ps put in 1337 hold buffers; SIGNOFF OPEN on slack (setup -2.0 ps at 3 endpoints; hold -4.4 ps FF at 2 endpoints, a scan hop with no buffer that lost about 16 ps in the reroute) and record; scan shift xcheck targets pass
+top_21_make_signoff,aff_top,6_final (ECO),-2.1,-3.4,-16.5,0,0,132669,37656,make signoff from a clean clone at f9b6a2d; SIGNOFF FAIL on slack (output setup -2.1 ps; hold -16.5 ps FF at 2 endpoints) and data slew (18 scan-enable pins up to 395 ps); open clock slew (188 ps 38 pins) and port skew (59.3 ps FF); IR 1.43% DRC LVS routing pass; scan shift xcheck targets (spare reach included) pass; flat timing fails (quadrant flops 44-64 ps late; setup -57.0 ps)
