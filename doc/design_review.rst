@@ -117,11 +117,11 @@ quadrant or the top testbench, and runs of the flow by their names in the run ta
      - serious
      - Clusters first in each channel and along each strip, then on a grid of at most 14 um. The distance is
        measured on the final placement.
-     - ``make targets-quad`` on ``quad_12_signoff`` (clean ``make signoff``): 2.65%, every cell within reach
-       since the clusters are spread evenly at most 20 um apart. ``targets.py top`` on ``top_17_routed``: 3.04%,
-       27 cells beside the ends of the SRAM column up to 24.6 um away; the west strip's finer pass at HEAD has not
-       run yet.
-     - open
+     - ``make targets-quad`` and ``make targets-top`` in the clean ``make signoff`` runs ``quad_13_make_signoff``
+       and ``top_21_make_signoff``: 2.60% and 3.23%, every cell within reach at both levels. The top needed the
+       6 um lattice pass beside the ends of the SRAM column, where ``top_17_routed`` left 27 cells up to 24.6 um
+       from a full set.
+     - covered
    * - R11
      - The SRAM inputs need 50 ps of hold at all corners and a slice flop gives about 25 to 30 ps from clock
        to output at FF. That means up to five buffers on each of about 4,766 SRAM inputs, about 24,000 cells.
