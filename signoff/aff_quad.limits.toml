@@ -42,3 +42,8 @@ min = 500
 [[goal]]
 figure = "bench_event_latency_cycles"
 max = 7
+
+# outline at RTL freeze: 215.73 x 143.64 um, the core sized at 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 31000

@@ -90,3 +90,8 @@ max = 7
 figure = "bench_passthrough_latency_cycles"
 min = 2
 max = 2
+
+# outline at RTL freeze: 509.544 x 315.36 um (1.6:1) around the four quadrant outlines
+[[goal]]
+figure = "die_area_um2"
+max = 160700
