@@ -75,6 +75,7 @@ module aff_quad #(
   logic         d_access;
   logic         d_misroute;
   logic [2:0]   d_bank;
+  logic [7:0]   d_bank_access;
   logic [7:0]   d_address;
   logic [2:0]   d_slot;
   logic [5:0]   d_region;
@@ -236,6 +237,7 @@ module aff_quad #(
     d_access <= head_access;
     d_misroute <= head_misroute;
     d_bank <= head_bank;
+    d_bank_access <= head_access ? 8'(1 << head_bank) : 8'd0;
     d_address <= head_address;
     d_slot <= head_slot;
     d_region <= head_region;
@@ -275,18 +277,16 @@ module aff_quad #(
   // that no event read can overtake it. A free visit waits until no event of its bank is in D or in the input
   // buffer, which gives its word time to reach the bank before the next event of the bank needs the room.
   assign bank_open = ~bank_full & ~(scrub_forced & ~scrub_started);
-  assign bank_near = waiting_bank | ((d_valid & d_access) ? 8'(1 << d_bank) : 8'd0);
+  assign bank_near = waiting_bank | (d_valid ? d_bank_access : 8'd0);
   assign scrub_allowed = scrub_request & (scrub_forced | ~bank_near);
 
   // Issue into A
   assign d_issue = d_valid & credit_ok & (~d_access | bank_open[d_bank]);
   assign event_issue = d_issue & d_access;
 
-  always_comb begin
-    for (int b = 0; b < 8; b++) begin
-      read_issue[b] = event_issue & (d_bank == 3'(b));
-    end
-  end
+  // The bank's read request comes from its own bit of the one-hot copy of d_bank, so that it does not wait for
+  // the bank_open select. Bit b is set exactly when d_access is set and d_bank is b.
+  assign read_issue = {8{d_valid & credit_ok}} & d_bank_access & bank_open;
 
   aff_quad_scrub u_scrub (
     .clk      (clk),

@@ -91,7 +91,7 @@ module aff_top #(
   logic             broadcast_reset;
   logic             registers_reset;
   logic             axi_reset;
-  logic             input_open;
+  logic [3:0]       input_open;
   logic [3:0]       quad_in_valid;
   logic [3:0]       quad_in_ready;
 
@@ -241,23 +241,31 @@ module aff_top #(
     .reset        (axi_reset)
   );
 
-  // Event inputs are closed while the ready reset is active
-  always_ff @(posedge clk) begin
-    if (clk_ready_reset) begin
-      input_open <= 1'b0;
-    end else begin
-      input_open <= 1'b1;
+  // Event inputs are closed while the ready reset is active. Each quadrant's input has its own copy of the
+  // flag, placed by its south-edge ports, since one register for all four spans the die. The keep stops
+  // synthesis from merging the equal copies.
+  for (genvar q = 0; q < 4; q++) begin : g_input_open
+    (* keep *) logic open_flag;
+
+    always_ff @(posedge clk) begin
+      if (clk_ready_reset) begin
+        open_flag <= 1'b0;
+      end else begin
+        open_flag <= 1'b1;
+      end
     end
+
+    assign input_open[q] = open_flag;
   end
 
-  assign quad_in_valid[0] = evt_in_q0_valid & input_open;
-  assign quad_in_valid[1] = evt_in_q1_valid & input_open;
-  assign quad_in_valid[2] = evt_in_q2_valid & input_open;
-  assign quad_in_valid[3] = evt_in_q3_valid & input_open;
-  assign evt_in_q0_ready = quad_in_ready[0] & input_open;
-  assign evt_in_q1_ready = quad_in_ready[1] & input_open;
-  assign evt_in_q2_ready = quad_in_ready[2] & input_open;
-  assign evt_in_q3_ready = quad_in_ready[3] & input_open;
+  assign quad_in_valid[0] = evt_in_q0_valid & input_open[0];
+  assign quad_in_valid[1] = evt_in_q1_valid & input_open[1];
+  assign quad_in_valid[2] = evt_in_q2_valid & input_open[2];
+  assign quad_in_valid[3] = evt_in_q3_valid & input_open[3];
+  assign evt_in_q0_ready = quad_in_ready[0] & input_open[0];
+  assign evt_in_q1_ready = quad_in_ready[1] & input_open[1];
+  assign evt_in_q2_ready = quad_in_ready[2] & input_open[2];
+  assign evt_in_q3_ready = quad_in_ready[3] & input_open[3];
 
   // Quadrant 0 (SW)
   aff_quad u_quad0 (
