@@ -354,6 +354,11 @@ foreach {bank_pin old_net} $::bank_clock_pins {
 }
 estimate_parasitics -placement
 
+# Scan chains against the built tree
+source [file join [file dirname [info script]] scan_order.tcl]
+order_scan_chains 4
+estimate_parasitics -placement
+
 # Constraints against the built tree
 # Port delays now count from the mean clock arrival at the registers.
 set ::clock_tree_built 1
