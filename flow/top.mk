@@ -153,28 +153,40 @@ top-image: $(TOP_PLACED_ODB)
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/aff_top/eco
 TOP_ECO_ROUTED_ODB := $(TOP_ECO_RESULTS)/5_route.odb
 TOP_ECO_GDS := $(TOP_ECO_RESULTS)/6_final.gds
+TOP_ECO_LOGS := $(TOP_WORK)/logs/asap7/aff_top/eco
+TOP_ECO_REPORTS := $(TOP_WORK)/reports/asap7/aff_top/eco
 TOP_ECO_SLEW_MARGIN ?= 15
-# The rerouted top lost 23.6 ps of setup and 7.2 ps of hold against the repair's estimate in
-# run top_20_eco_clocks (+6.0 to -17.6 ps, +4.1 to -3.1 ps), so repair aims that much higher
-# (not run yet at 30 and 12).
-TOP_ECO_SETUP_MARGIN ?= 30
-TOP_ECO_HOLD_MARGIN ?= 12
+# Each round repairs on the extraction of the routed database that it starts from, and
+# the second round repairs what the first one's reroute left, so the margins only cover
+# the difference between the ECO's timing and sign-off's.
+TOP_ECO_SETUP_MARGIN ?= 5
+TOP_ECO_HOLD_MARGIN ?= 4
 TOP_SRAM_LIBS := $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram_256x128.lib fakeram_256x64.lib)
+TOP_ECO_TYPICAL_LIBS = $(TOP_SRAM_LIBS) $(abspath $(TOP_QUAD_ROUTED_VIEWS)/aff_quad_typical.lib)
 
 ORFS_TOP_ECO = $(ORFS_TOP_LATE) FLOW_VARIANT=eco
+TOP_ECO_HOOKS := $(addprefix flow/scripts/,top_eco.tcl eco_common.tcl eco_route.tcl eco_timing.tcl \
+	top_spare_clocks.tcl top_crossing_guides.tcl top_quadrants.tcl top_clock_balance.tcl \
+	top_clock_sinks.tcl top_test_paths.tcl supply_connect.tcl)
 
 .PHONY: top-eco
 
-$(TOP_ECO_ROUTED_ODB): $(TOP_FINAL_ODB) flow/scripts/top_eco.tcl flow/scripts/eco_common.tcl \
-		flow/scripts/top_spare_clocks.tcl flow/scripts/top_crossing_guides.tcl flow/scripts/top_quadrants.tcl $(TOP_SDC) \
-		flow/scripts/top_clock_balance.tcl flow/scripts/top_clock_sinks.tcl $(TOP_QUAD_ROUTED_VIEWS)/aff_quad_typical.lib $(LATE_INSERTION)
-	$(ORFS_TOP_ECO) run RUN_SCRIPT=flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_eco \
-	  TOP_ECO_SOURCE=$(abspath $(TOP_FINAL_ODB)) TOP_ECO_SPEF=$(abspath $(TOP_RESULTS)/6_final.spef) \
-	  TOP_ECO_SRAM_LIBS='$(TOP_SRAM_LIBS)' \
-	  TOP_ECO_QUAD_LIB_TYPICAL=$(abspath $(TOP_QUAD_ROUTED_VIEWS)/aff_quad_typical.lib) \
-	  TOP_ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
-	  TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)
-	test -f $(TOP_ECO_RESULTS)/5_route.sdc
+# Two rounds as in the quadrant's ECO; the clock steps run in the first one only.
+$(TOP_ECO_ROUTED_ODB): $(TOP_FINAL_ODB) $(TOP_ECO_HOOKS) $(TOP_SDC) \
+		$(TOP_QUAD_ROUTED_VIEWS)/aff_quad_typical.lib $(LATE_INSERTION)
+	source=$(abspath $(TOP_FINAL_ODB)); \
+	for round in 1 2; do \
+	  $(ORFS_TOP_ECO) run RUN_SCRIPT=flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_eco_$$round \
+	    ECO_ROUND=$$round TOP_ECO_SOURCE=$$source TOP_ECO_SRAM_LIBS='$(TOP_SRAM_LIBS)' \
+	    TOP_ECO_QUAD_LIB_TYPICAL=$(abspath $(TOP_QUAD_ROUTED_VIEWS)/aff_quad_typical.lib) \
+	    TOP_ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
+	    TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) || exit 1; \
+	  $(call eco_route,$(ORFS_TOP_ECO),$(TOP_ECO_RESULTS),$${round},$(TOP_ECO_LOGS)) || exit 1; \
+	  $(call eco_timing,$(ORFS_TOP_ECO) ECO_TIMING_TYPICAL_LIBS='$(TOP_ECO_TYPICAL_LIBS)',$(TOP_ECO_RESULTS),$${round},$(TOP_SDC),$(TOP_ECO_REPORTS)) || exit 1; \
+	  source=$(abspath $(TOP_ECO_RESULTS))/5_eco_$${round}_route.odb; \
+	done
+	cp $(TOP_ECO_RESULTS)/5_eco_2_route.odb $(TOP_ECO_RESULTS)/5_route.odb
+	cp $(TOP_ECO_RESULTS)/5_eco_2.sdc $(TOP_ECO_RESULTS)/5_route.sdc
 
 $(TOP_ECO_GDS): $(TOP_ECO_ROUTED_ODB) flow/scripts/top_final_report.tcl
 	$(ORFS_TOP_ECO) do-finish

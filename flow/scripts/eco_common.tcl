@@ -72,12 +72,8 @@ proc eco_destroy_touched_wires {nets_before} {
 }
 
 # Every data wire is removed, and the router rebuilds the whole block from the
-# guides, the incremental ones for the nets that the edits changed. With only the
-# touched nets' wires removed, the router stopped with DRT-1231 (a pin without
-# access point) on pins 11 to 16 um from any changed cell (run quad_08_eco).
-# Clock wires stay unless the edits touched the net. In run quad_11_eco they were
-# rebuilt as well, and hold on a few scan inputs moved by up to 40 ps, most likely
-# through the clock arrivals; that cause has not been checked path by path.
+# guides. This is the last resort of an ECO round's routing, after the router
+# found pins without access twice (DRT-1231, run quad_09_eco).
 proc eco_destroy_all_wires {} {
   set destroyed 0
   foreach net [[ord::get_db_block] getNets] {
@@ -88,6 +84,44 @@ proc eco_destroy_all_wires {} {
       incr destroyed
     }
   }
+  return $destroyed
+}
+
+# Parasitics of the routed database, extracted in this session with the flow's
+# rules and read for every loaded corner
+proc eco_extract {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Wires of the nets on pins that an earlier try of the router found without
+# access (DRT-1231 lines of its log)
+proc eco_destroy_pin_nets {log} {
+  set block [ord::get_db_block]
+  set destroyed 0
+  set channel [open $log]
+  foreach line [split [read $channel] "\n"] {
+    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} continue
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      utl::error FLW 973 "router log names pin $pin, which is not in the database"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+      }
+    }
+  }
+  close $channel
   return $destroyed
 }
 

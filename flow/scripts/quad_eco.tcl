@@ -14,12 +14,13 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
+set round $::env(ECO_ROUND)
 
 # Parasitics and constraints
-# The functional mode is timed as sign-off times it, with both test inputs held low.
-foreach corner {slow fast typical} {
-  read_spef -corner $corner $::env(QUAD_ECO_SPEF_[string toupper $corner])
-}
+# Each round times the routed database that it starts from on its own
+# extraction. The functional mode is timed as sign-off times it, with both test
+# inputs held low.
+eco_extract $::env(RESULTS_DIR)/5_eco_${round}_source.spef
 unset -nocomplain ::env(AFF_FLOW)
 set ::clock_tree_built 1
 source $::env(QUAD_FLOW_SDC)
@@ -36,18 +37,21 @@ set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 
-# Event output ready feed (quad_feed.tcl)
-source $scripts/quad_feed.tcl
-set feed_moved [straighten_feed]
+# Event output ready feed (quad_feed.tcl), first round only
+set feed_moved 0
+if {$round == 1} {
+  source $scripts/quad_feed.tcl
+  set feed_moved [straighten_feed]
+}
 
-# Clock slew
+# Clock slew, first round only, so that the last round leaves the tree as timed
 # Register clock pins over 55 ps at the typical corner (the limit is 60) get a
 # stronger driver, or a buffer of their own at the centre of the loads when the
 # driver is already the largest.
 set clock_buffer [lindex $::env(CTS_BUF_LIST) 0]
 set slow_clock_pins [dict create]
 foreach pin [get_pins -of_objects [all_registers] -filter is_clock] {
-  if {[get_property $pin slew_max] > 55.0} {
+  if {$round == 1 && [get_property $pin slew_max] > 55.0} {
     dict lappend slow_clock_pins [get_full_name [get_nets -of_objects $pin]] $pin
   }
 }
@@ -100,24 +104,18 @@ if {$feed_moved} {
 repair_timing -hold -hold_margin $::env(QUAD_ECO_HOLD_MARGIN) -verbose
 eco_report_stage "after repair"
 
-# Legalization and routing
+# Legalization and global routing
 set changed [eco_legalize $cells_before]
 source $scripts/supply_connect.tcl
 utl::info FLW 932 "$changed cells new, resized or moved"
-write_db $::env(RESULTS_DIR)/5_eco_1_place.odb
 
 set touched [eco_destroy_touched_wires $nets_before]
 utl::info FLW 933 "$touched nets changed"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_eco_congestion.rpt
-utl::info FLW 935 "[eco_destroy_all_wires] nets to route again from their guides"
-write_db $::env(RESULTS_DIR)/5_eco_2_grt.odb
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_route_drc.rpt -verbose 1
-write_db $::env(RESULTS_DIR)/5_eco_3_route.odb
-
-# Fill and supplies
-filler_placement $::env(FILL_CELLS)
-check_placement
-source $scripts/supply_connect.tcl
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_eco_${round}_congestion.rpt
+write_db $::env(RESULTS_DIR)/5_eco_${round}_grt.odb
+set count [open $::env(RESULTS_DIR)/5_eco_${round}_touched w]
+puts $count $touched
+close $count
 
 # Constraints are read again so that port delays follow the changed tree. The
 # written SDC leaves the test inputs free, as the flow's own stages do, because
@@ -126,5 +124,4 @@ set ::env(AFF_FLOW) 1
 unset_case_analysis [get_ports {scan_en scan_mode}]
 source $::env(QUAD_FLOW_SDC)
 set_propagated_clock [all_clocks]
-write_db $::env(RESULTS_DIR)/5_route.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_eco_${round}.sdc

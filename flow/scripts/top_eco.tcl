@@ -16,11 +16,11 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
+set round $::env(ECO_ROUND)
 
-# Parasitics and constraints, with the test inputs held low as sign-off times func
-foreach corner {slow fast typical} {
-  read_spef -corner $corner $::env(TOP_ECO_SPEF)
-}
+# Parasitics and constraints, with the test inputs held low as sign-off times func.
+# Each round times the routed database that it starts from on its own extraction.
+eco_extract $::env(RESULTS_DIR)/5_eco_${round}_source.spef
 unset -nocomplain ::env(AFF_FLOW)
 set ::clock_tree_built 1
 source $::env(TOP_FUNC_SDC)
@@ -40,10 +40,14 @@ global_route -start_incremental
 # hook's chain buffers stand up to 60 um apart before legalization, so only pins more than
 # 90 um from their driver count as far; at 60 um, 54 pins got 108 more buffers on the
 # routed top of run top_17_routed.
-source $scripts/top_spare_clocks.tcl
-chain_spare_clocks BUFx12f_ASAP7_75t_L 60.0 90.0
-source $scripts/top_clock_sinks.tcl
-repair_clock_sinks 50.0 20.0 BUFx12f_ASAP7_75t_L
+# The clock steps run in the first round only, so that the last round leaves the tree
+# as timed.
+if {$round == 1} {
+  source $scripts/top_spare_clocks.tcl
+  chain_spare_clocks BUFx12f_ASAP7_75t_L 60.0 90.0
+  source $scripts/top_clock_sinks.tcl
+  repair_clock_sinks 50.0 20.0 BUFx12f_ASAP7_75t_L
+}
 
 # Clock balance on the routed top
 # Balanced at the tree, the quadrants' flops came 45 to 64 ps after the top's registers in
@@ -66,19 +70,21 @@ proc port_root { port skip } {
 source $scripts/top_clock_balance.tcl
 set ::balance_update {}
 report_clock_balance
-set register_delays 0
-set trunk_delays 0
-if { [uplevel #0 $::register_gap] > 0 } {
-  set register_delays [delay_ahead_of [port_root clk clk_trunk_root] $::register_gap eco_]
-} else {
-  set trunk_delays [delay_ahead_of [[$block findInst clk_trunk_root] findITerm A] $::trunk_gap eco_]
+if {$round == 1} {
+  set register_delays 0
+  set trunk_delays 0
+  if { [uplevel #0 $::register_gap] > 0 } {
+    set register_delays [delay_ahead_of [port_root clk clk_trunk_root] $::register_gap eco_]
+  } else {
+    set trunk_delays [delay_ahead_of [[$block findInst clk_trunk_root] findITerm A] $::trunk_gap eco_]
+  }
+  set axi_delays [delay_ahead_of [port_root axi_aclk ""] $::axi_gap eco_]
+  report_clock_balance
+  utl::info FLW 957 "delay buffers: $register_delays ahead of the register tree, $trunk_delays ahead of\
+    the trunk, $axi_delays ahead of axi_aclk"
+  source $::env(TOP_FUNC_SDC)
+  set_propagated_clock [all_clocks]
 }
-set axi_delays [delay_ahead_of [port_root axi_aclk ""] $::axi_gap eco_]
-report_clock_balance
-utl::info FLW 957 "delay buffers: $register_delays ahead of the register tree, $trunk_delays ahead of\
-  the trunk, $axi_delays ahead of axi_aclk"
-source $::env(TOP_FUNC_SDC)
-set_propagated_clock [all_clocks]
 
 # Data slew, setup, hold
 # Repair works on the extracted parasitics, and nets that the edits change are
@@ -92,27 +98,21 @@ repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -skip_buffering 
 repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -verbose
 eco_report_stage "after repair"
 
-# Legalization and routing
+# Legalization and global routing
 set changed [eco_legalize $cells_before]
 source $scripts/supply_connect.tcl
 utl::info FLW 951 "$changed cells new, resized or moved"
-write_db $::env(RESULTS_DIR)/5_eco_1_place.odb
 
 set touched [eco_destroy_touched_wires $nets_before]
 utl::info FLW 952 "$touched nets changed"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_eco_${round}_congestion.rpt
 # The incremental route gives the nets it touched the global router's own guides, which
 # take crossing nets round the quadrants: the crossing guides are written again.
 source $scripts/top_crossing_guides.tcl
-utl::info FLW 953 "[eco_destroy_all_wires] nets to route again from their guides"
-write_db $::env(RESULTS_DIR)/5_eco_2_grt.odb
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_route_drc.rpt -verbose 1
-write_db $::env(RESULTS_DIR)/5_eco_3_route.odb
-
-# Fill and supplies
-filler_placement $::env(FILL_CELLS)
-check_placement
-source $scripts/supply_connect.tcl
+write_db $::env(RESULTS_DIR)/5_eco_${round}_grt.odb
+set count [open $::env(RESULTS_DIR)/5_eco_${round}_touched w]
+puts $count $touched
+close $count
 
 # The written SDC leaves the test inputs free, as the flow's own stages do, with their
 # ten-cycle setup. Without the test paths, the final report of the ECO variant timed
@@ -122,5 +122,4 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 source $::env(TOP_FUNC_SDC)
 source $scripts/top_test_paths.tcl
 set_propagated_clock [all_clocks]
-write_db $::env(RESULTS_DIR)/5_route.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_eco_${round}.sdc
