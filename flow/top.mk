@@ -17,7 +17,7 @@ TOP_SDC := constraints/aff_top.func.sdc
 TOP_FLOORPLAN_HOOKS := $(addprefix flow/scripts/,top_geometry.tcl top_outline.tcl top_macros.tcl \
 	top_pins.tcl top_pdn.tcl top_scan.tcl top_scan_swap.tcl top_test_paths.tcl)
 TOP_PLACE_HOOKS := $(addprefix flow/scripts/,top_geometry.tcl top_keepouts.tcl top_passthrough.tcl \
-	top_spares.tcl top_scan.tcl top_post_global_place.tcl top_repair.tcl top_quadrants.tcl top_detour_buffers.tcl top_crossing_buffers.tcl \
+	top_spares.tcl top_scan.tcl top_post_global_place.tcl top_repair.tcl top_scan_enable.tcl top_quadrants.tcl top_detour_buffers.tcl top_crossing_buffers.tcl \
 	supply_connect.tcl)
 TOP_CTS_ODB := $(TOP_RESULTS)/4_cts.odb
 TOP_GRT_ODB := $(TOP_RESULTS)/5_1_grt.odb

@@ -8,3 +8,6 @@ set_max_transition 320 [current_design]
 # that cross one sideways, and strong buffers at the quadrant outputs that cross the other row
 source [file join [file dirname [info script]] top_detour_buffers.tcl]
 source [file join [file dirname [info script]] top_crossing_buffers.tcl]
+
+# Scan enable tree from the placement, ahead of repair_design
+source [file join [file dirname [info script]] top_scan_enable.tcl]
