@@ -242,11 +242,12 @@ table.append(line(header))
 table.append(rule)
 for label, key in rows:
     table.append(row(label, [key]))
-table.append(rule)
+table.append(rule.replace("=", "-"))
 table.append(row("placed cells", counted))
 for kind in NOT_COUNTED:
     table.append(row(f"{kind} (not counted)", [kind]))
 table.append(rule)
+table.append("")
 
 text = "\n".join(table) + "\n"
 if args.output:
