@@ -7,7 +7,7 @@ and each edge of such a light makes the pixels that see it fire a burst of event
 passes all other words unchanged and in order.
 
 The design is four identical quadrant partitions (``aff_quad``) under one top (``aff_top``), in ASAP7 at 1.0 GHz. It
-has about 112,000 placed cells and 35 SRAM macros, which are eight ``fakeram_256x128`` in each quadrant and two
+has 202,432 placed cells (see Size) and 35 SRAM macros, which are eight ``fakeram_256x128`` in each quadrant and two
 ``fakeram_256x128`` and one ``fakeram_256x64`` at the top. What the ports and registers show is specified in the
 Interface chapter, and this chapter does not repeat it.
 
@@ -121,7 +121,8 @@ where ``REGIONS`` moves the cell count, and 16 to 48 are accepted with the throu
 of the quadrant (run record "REGIONS sweep of the quadrant") mapped 23,223 cells at 16, 26,398 at 32 and 29,366 at
 48, about 190 cells a region, so ``REGIONS`` is set to 16, the value nearest the 24,000-cell estimate. The flow's own synthesis counts more
 (30,025 standard cells at 16, run ``quad_05_regions16``), because it keeps the hierarchy and maps without ABC's
-area script. Nothing was added or removed to move the count towards the estimate.
+area script. Nothing was added or removed to move the count towards the estimate. The Size section gives the
+count of every level by unit and by kind.
 
 Top
 ~~~
@@ -210,6 +211,66 @@ the quadrants and the top clear their memories in 256 cycles with the event and 
 minimum reset length, the edge at which each ready falls and rises, and what a reset of one domain alone does are
 given in the Interface chapter (Clocks and resets).
 
+Size
+----
+
+We count as placed cells every standard cell of a routed database except the fill, tap and row end cells. The
+macros (banks, the top's SRAMs and, at the top, the quadrants) are not cells. On that count a quadrant holds 41,194
+placed cells and the top 37,656, after the timing ECO of runs ``quad_13_make_signoff`` and ``top_21_make_signoff``.
+The design therefore holds 4 x 41,194 + 37,656 = 202,432 placed cells, and this is its planned size. Besides these,
+a quadrant has 5,048 tap and row end cells and the top 6,061.
+
+The requirements give roughly 112,000 placed cells, which is the sum of the estimates, 4 x 24,000 for the quadrants
+and 16,000 for the top. Counted as above, the design holds 1.81 times that. The estimates are nearer to the logic
+alone. Synthesis gives 4 x 30,025 + 29,341 = 149,441 cells, and global placement removes the 15,694 buffers that
+synthesis put in (4 x 3,121 + 3,210), after which repair buffers the nets again. That leaves 133,747 cells of logic,
+1.19 times the sum of the estimates. The other 68,664 placed cells are added by the flow and our hooks, and 38,065
+of those are hold buffers.
+
+The tables below are written by ``flow/scripts/cell_census.py`` from the databases of those two runs: synthesis
+(``1_synth.odb``), floorplan, the routed base (``base/6_final.odb``) and the ECO (``eco/6_final.odb``). A cell
+whose name is in the synthesized netlist counts as logic of the unit in whose hierarchy it lies, and a clock gate,
+SRAM or synchronizer wrapper counts with its parent. A cell that the flow added is sorted by the name that the tool
+or hook gave it (``hold``, ``clkbuf``, ``clkload``, ``place``, ``wire``, ``spare_`` and so on), and a name of no
+known kind stops the script. Flops are counted at the area of the ``DFFHQN`` that synthesis mapped, and the scan
+swap row holds what the ``SDFH`` scan flops add. A hold buffer counts as scan when every load at the end of its
+chain is a scan input (SI).
+
+Quadrant
+~~~~~~~~
+
+.. include:: cell_census_quad.inc
+
+The eight bank slices take two thirds of the quadrant's logic, about 2,230 cells each. A slice has a 128-bit read
+register, a write buffer of two 128-bit words, the word-wide selects of the forwarding and a scrub that cleans a
+whole word. The region table follows with 3,784 cells at ``REGIONS`` = 16. Hold buffers are the largest kind that
+the flow adds, and 6,026 of the 8,204 drive nothing but scan inputs. The ECO added 1,337 of them.
+
+Top
+~~~
+
+.. include:: cell_census_top.inc
+
+The top's own logic is 29,341 cells after synthesis against the estimate of 16,000, and 26,131 without the 3,210
+synthesis buffers. The estimate came without a split by unit, so we can only show where the cells are. Eight RTL
+modules hold 24,844 of them:
+
+* The register file (4,310 cells) holds 19 statistics counters of 32 bits with their incrementers, next to the
+  registers, the read select and the memory windows.
+* The estimate update is built twice (5,578 cells), because a sample updates its region's word and the global
+  estimate in the same pass. Each copy has three pipeline stages, with two tolerance products and the
+  differences of the phase and period tests in the first.
+* Each of the two histogram banks (5,450 cells together) reads, increments and writes back a 128-bit word of bins
+  with forwarding, and halves or clears a region in free cycles.
+* The sample arbiter (2,752 cells) holds a registered input and a two-entry FIFO for each quadrant, the
+  estimator's pending sample of each quadrant and two round robins.
+* The estimator's own pipeline, with forwarding of its 64-bit state words, takes 2,306 cells, the broadcast 1,855
+  and the peak search 1,299. The pass-through takes 1,294, most of them its 512 data flops and the reset gate in
+  front of each.
+
+Nothing was added to the RTL or removed from it to move these counts. The flow adds 11,504 placed cells at the
+top, among them 5,249 hold buffers and 334 buffers that carry the clock to the spare flops.
+
 Floorplan
 ---------
 
@@ -229,45 +290,71 @@ channel nearest the middle, right under the ``evt_out`` pins, which keeps the pa
 quadrant and the port path short.
 
 The outline follows from the cell area. The core is sized at 53% utilization with the banks counted, from the
-standard-cell area of the flow's synthesis plus what scan insertion and the tap cells add. The current outline
-comes from the synthesis of run ``quad_04_outline`` (35,160 cells, 7,645 of them flip-flops):
+area that the floorplan database holds. The outline that is built comes from the synthesis at ``REGIONS`` = 16,
+and the areas below are the floorplan column of the quadrant's census (run ``quad_13_make_signoff``):
 
 .. code-block:: text
 
-   cells 4,798 + scan swap 557 + taps 153 + banks 8 x 16.72 x 84 = 16,744 um²
-   core  16,744 / 0.53 = 31,593 um²
+   synthesized cells, flops at DFFHQN area     4,163.4 um²
+   scan swap of 6,477 flops                      472.2 um²
+   tap and row end cells                         147.2 um²
+   banks, 8 x 16.72 x 84                      11,235.8 um²
+   total                                      16,018.6 um²
+   core at 53%          16,018.6 / 0.53    =  30,224 um²
 
-At an aspect of about 1.45 that is 548 rows by 3,955 sites, a core of 213.57 x 147.96 um and an outline of
-215.73 x 150.12 um, on which the floorplan database reads 53.0%. The strips beside the bank row are then about
-14.6 um wide. The estimate of 24,000 cells gave 200 x 138 um, and the first synthesis (28,806 cells, run
-``quad_01_first_place``) gave 211.302 x 146.88 um. A synthesis that moves the utilization outside 53 +- 2% needs
-a new outline by the same formula.
+The ASAP7 row is 0.27 um high and its site 0.054 um wide, and the banks sit on the 0.048 um track pitch of M4 and
+M5. The core width is 3,955 sites (213.57 um). It was set at an aspect of about 1.45 when ``REGIONS`` was 32 (run
+``quad_04_outline``) and kept at 16, because the bank row takes 181.984 um of it (each channel rounds up to 12.032
+um on the track pitch), and the strips beside the row, 15.91 um on the west and 15.67 um on the east, carry the
+spare clusters and the ``clk`` and ``rst_n`` pins at mid height. The height then follows:
+
+.. code-block:: text
+
+   rows     30,224 / 213.57 / 0.27 = 524.1, so 524 rows (141.48 um)
+   core     213.57 x 141.48 = 30,216 um², 53.0% in the floorplan database
+   outline  a ring of 1.08 um (four rows, 20 sites) for the pins: 215.73 x 143.64 um, 30,987 um²
+
+The banks' tops lie on the core's top edge at 142.56 um and their bottoms at 58.56 um, so the logic band below the
+bank keep-outs is 56.4 um high. The quadrant has moved with its RTL: the estimate of 24,000 cells gave 200 x 138
+um, the first synthesis (28,806 cells, run ``quad_01_first_place``) 211.302 x 146.88 um, and the last synthesis at
+``REGIONS`` = 32 (35,160 cells, run ``quad_04_outline``) 215.73 x 150.12 um. A synthesis that moves the
+utilization outside 53 +- 2% needs a new outline by the same formula.
 
 Die
 ~~~
 
-The die height is two quadrant heights, the 12 um channel between them and the two strips of about 8 um, and the
-width is 1.6 times the height. On the current quadrant outline:
+The die height is two quadrant heights, the channel between them and a strip of about 8 um at the south and north
+edges. The width is 1.6 times the height unless the west strip would then be narrower than the 66 um that the
+flow's setting ``TOP_WEST_MIN`` asks for. ``flow/scripts/top_geometry.tcl`` reads the quadrant outline from its
+abstract and rounds every origin to the 0.048 um track, so that each quadrant pin lies on a top track, and the die
+to whole rows and sites. On the 215.73 x 143.64 um quadrant:
 
 .. code-block:: text
 
-   height     = 8 + 150.12 + 12 + 150.12 + 8 = 328.24 um
-   width      = 1.6 x 328.24 = about 525 um
-   west strip = 525 - (215.73 + 12 + 215.73) = about 82 um
+   south strip       8 rounded up to the track                     8.016 um
+   channel           up to the last track within 12 um            11.976 um
+   height            8.016 + 2 x 143.64 + 11.976 + 8, up to a row  315.36 um (1,168 rows)
+   north strip       315.36 - 163.632 - 143.64                     8.088 um
+   width at 1.6:1    1.6 x 315.36                                 504.576 um, a west strip of only 61.1 um
+   width             66 + 0.048 + 2 x 215.73 + 12, up to a site   509.544 um (9,436 sites)
+   east column       509.544 - 215.73, down to the track          293.808 um
+   west column       293.808 - 215.73 - 12, up to the track        66.096 um
+   vertical channel  293.808 - 66.096 - 215.73                     11.982 um
+   aspect            509.544 / 315.36                               1.616
 
-The top's runs so far (``top_01_first_place`` to ``top_05_quad_pin_slew``) were built on the earlier 211.302 x
-146.88 um quadrant, which gave a die of 514.944 x 321.84 um with an 80.3 um west strip. The top has not been
-rebuilt on the current outline. Its scripts read the outline from the quadrant's abstract, so the rebuild needs no
-edits.
+The north quadrants start at 163.632 um. The east quadrants end 6 nm inside the east edge, and the core is two rows
+(0.54 um) inside the die on the west, south and north edges. The die is 160,690 um². The specification limits the
+die area to 31,000 um² for the quadrant and 160,700 um² for the top, just above the two outlines.
 
-The quadrants form a 2 x 2 block against the east edge with 12 um channels between them, and all four are placed
-unrotated (R0). The west strip holds the top's logic and its three SRAMs, next to the edge where AXI, clocks, reset
+The quadrants form a 2 x 2 block against the east edge with the two channels above between them, and all four
+are placed unrotated (R0). The west strip holds the top's logic and its three SRAMs, next to the edge where AXI, clocks, reset
 and scan enter. The SRAMs stand in a column on the west edge, mirrored so that their pins face the logic, with
 histogram bank 0 at the south, the estimator state above it and histogram bank 1 at the north. The middle of the
-west edge stays free for the port pins and the clock. The strip is wider than the top's logic needs (30,080 cells
-took about 24 um beside the SRAM column in ``top_05_quad_pin_slew``), and the rest is left for the hold buffers on
-the SRAM inputs, the clock tree and scan. Each pass-through register is placed next to its own pin, stage one in
-the rows along the south edge and stage two along the north edge. The channels carry soft placement blockages, so
+west edge stays free for the port pins and the clock. The strip is wider than the top's cells need. Its core is
+65.56 x 314.28 = 20,603 um², of which the SRAM column takes 3,511 um². The top's 37,656 placed cells take 5,208
+um², or 9,469 um² at the placement density of 0.55, which would fill about 55% of the rest even if every one of them
+stood in the strip. Each pass-through register is placed next to its own pin, stage one in the rows along the south
+edge and stage two along the north edge. The channels carry soft placement blockages, so
 the top's logic stays in the west strip while port, repair and clock buffers can still go into the channels.
 
 Pins
@@ -321,7 +408,7 @@ therefore at most one quadrant height.
 
 Over each quadrant column M7 has 215.73 / 0.064 = 3,370 tracks, and the two event buses that cross it take 132 of
 them (4%). The rest is shared with the top's power straps. The pass-through's 258 wires run through the west strip,
-whose 80 um give about 1,670 tracks on M5 and 1,250 on M7. Broadcast, samples, configuration and scan for the east
+whose 66.096 um give 1,377 tracks on M5 and 1,032 on M7. Broadcast, samples, configuration and scan for the east
 quadrants run along the middle channel and up or down the vertical channel to their west edges. That is about 210
 wires on M4 and M6 in the middle channel, which has 250 + 187 tracks, about half of them. Quadrants 0 and 2 take the
 same signals straight from the west strip. A global route of ``top_05_quad_pin_slew`` outside the flow finished with
@@ -366,10 +453,10 @@ Clock distribution
 ------------------
 
 ``clk`` enters on the west edge at the height of the middle channel. Each quadrant's clock pin is on its west edge
-at mid height, 150.12 / 2 + 12 / 2 = 81.06 um above or below the channel's centre line. The two columns of pins are
+at mid height, 143.64 / 2 + 11.976 / 2 = 77.81 um above or below the channel's centre line. The two columns of pins are
 one quadrant width and the vertical channel apart (about 228 um). The top's trunk runs east along the middle channel
 to the point midway between the two columns and splits there into two arms of about 114 um. Each arm turns north
-and south for the last 81.06 um, the west arm along the edge of the west strip and the east arm in the vertical
+and south for the last 77.81 um, the west arm along the edge of the west strip and the east arm in the vertical
 channel. All four pins are then reached over equal wire and the same number of buffers.
 
 The top's registers are balanced to the mean arrival at the quadrants' flip-flops, which is the trunk delay plus the
