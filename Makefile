@@ -47,6 +47,7 @@ signoff:
 	bash flow/scripts/signoff_steps.sh
 
 include model/Makefile.inc
+include flow/stages.mk
 include flow/Makefile.inc
 include flow/top.mk
 include flow/checks.mk

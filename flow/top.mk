@@ -6,6 +6,7 @@ FLOW_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 TOP_WORK := build/aff_top
 TOP_RESULTS := $(TOP_WORK)/results/asap7/aff_top/base
 TOP_LOGS := $(TOP_WORK)/logs/asap7/aff_top/base
+TOP_STAMPS := $(TOP_WORK)/stamps
 TOP_CONFIG := flow/aff_top/config.mk
 # The top is built alone once the quadrant is done (make signoff): 14 of the 15 cores.
 TOP_CORES ?= 14
@@ -26,6 +27,9 @@ TOP_FINAL_ODB := $(TOP_RESULTS)/6_final.odb
 TOP_GDS := $(TOP_RESULTS)/6_final.gds
 TOP_CTS_HOOKS := $(addprefix flow/scripts/,top_geometry.tcl top_cts_pre.tcl top_clock_trunk.tcl top_spare_clocks.tcl \
 	top_clock_balance.tcl top_cts_post.tcl top_test_paths.tcl supply_connect.tcl)
+TOP_GRT_HOOKS := flow/scripts/top_crossing_guides.tcl flow/scripts/top_quadrants.tcl
+TOP_ROUTE_HOOKS :=
+TOP_FINAL_HOOKS := flow/scripts/top_final_report.tcl
 
 # Quadrant views
 # Until the quadrant is routed, its abstract comes from its newest placed or floorplanned
@@ -35,9 +39,10 @@ TOP_QUAD_LEF := $(TOP_QUAD_VIEWS)/aff_quad.lef
 TOP_QUAD_LIB_SLOW := $(TOP_QUAD_VIEWS)/aff_quad_slow.lib
 TOP_QUAD_LIB_FAST := $(TOP_QUAD_VIEWS)/aff_quad_fast.lib
 TOP_QUAD_STAGE ?= 3_place
-# The quadrant is built by its own flow. Its results are named by absolute path, which no
-# rule of the quadrant flow matches, so a top target never rebuilds the quadrant.
+# The quadrant is built by its own flow. Its results and done files are named by absolute
+# path, which no rule of the quadrant flow matches, so a top target never rebuilds the quadrant.
 TOP_QUAD_SOURCE := $(abspath build/aff_quad/results/asap7/aff_quad/base)
+TOP_QUAD_STAMPS := $(abspath build/aff_quad/stamps)
 TOP_QUAD_ABSTRACT := $(TOP_WORK)/quad_abstract
 TOP_QUAD_ABSTRACT_RESULTS := $(TOP_QUAD_ABSTRACT)/results/asap7/aff_quad/base
 
@@ -73,13 +78,17 @@ TOP_ORFS_QUAD_ABSTRACT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: top-quad-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-gds \
 	top-timing top-image
 
-top-quad-views: $(TOP_QUAD_LEF) $(TOP_QUAD_LIB_SLOW) $(TOP_QUAD_LIB_FAST)
+top-quad-views: $(TOP_STAMPS)/quad_views.done
 
 # write_timing_model would count the driving cell of the clock port into every arc,
 # so the views are written from the stage's SDC without set_driving_cell. Both views
 # come out as library aff_quad, and OpenSTA then mixes them up between the corners,
 # so each is renamed after its corner.
-$(TOP_QUAD_LEF) $(TOP_QUAD_LIB_SLOW) $(TOP_QUAD_LIB_FAST) &: $(TOP_QUAD_SOURCE)/$(TOP_QUAD_STAGE).odb
+$(TOP_STAMPS)/quad_views.key: STAGE_INPUTS = flow/aff_quad/config.mk
+$(TOP_STAMPS)/quad_views.key: STAGE_SETTINGS = TOP_QUAD_STAGE=$(TOP_QUAD_STAGE)
+
+$(TOP_STAMPS)/quad_views.done: $(FLOW_KEY) $(TOP_QUAD_STAMPS)/$(TOP_QUAD_STAGE).done $(TOP_STAMPS)/quad_views.key
+	$(stage_begin)
 	mkdir -p $(TOP_QUAD_ABSTRACT_RESULTS) $(TOP_QUAD_VIEWS)
 	cp $(TOP_QUAD_SOURCE)/$(TOP_QUAD_STAGE).odb $(TOP_QUAD_ABSTRACT_RESULTS)/
 	grep -v '^set_driving_cell' $(TOP_QUAD_SOURCE)/$(TOP_QUAD_STAGE).sdc > $(TOP_QUAD_ABSTRACT_RESULTS)/$(TOP_QUAD_STAGE).sdc
@@ -90,6 +99,7 @@ $(TOP_QUAD_LEF) $(TOP_QUAD_LIB_SLOW) $(TOP_QUAD_LIB_FAST) &: $(TOP_QUAD_SOURCE)/
 	  sed '1s/^library (aff_quad)/library (aff_quad_'$$corner')/' \
 	    $(TOP_QUAD_ABSTRACT_RESULTS)/aff_quad_$$corner.lib > $(TOP_QUAD_VIEWS)/aff_quad_$$corner.lib; \
 	done
+	$(stage_end)
 
 $(TOP_QUAD_ROUTED_VIEWS)/aff_quad_%.lib: $(TOP_QUAD_ROUTED_SOURCE)/aff_quad_%.lib
 	mkdir -p $(@D)
@@ -99,52 +109,93 @@ $(TOP_QUAD_ROUTED_VIEWS)/aff_quad_%.insertion: $(TOP_QUAD_ROUTED_SOURCE)/aff_qua
 	mkdir -p $(@D)
 	cp $< $@
 
-top-synth: $(TOP_SYNTH_V)
-top-floorplan: $(TOP_FLOORPLAN_ODB)
-top-place: $(TOP_PLACED_ODB)
+top-synth: $(TOP_STAMPS)/1_synth.done
+top-floorplan: $(TOP_STAMPS)/2_floorplan.done
+top-place: $(TOP_STAMPS)/3_place.done
 
-$(TOP_SYNTH_V): $(TOP_RTL) $(TOP_CONFIG) $(TOP_SDC) $(TOP_QUAD_LEF) $(TOP_QUAD_LIB_SLOW) $(TOP_QUAD_LIB_FAST)
+$(TOP_STAMPS)/1_synth.key: STAGE_INPUTS = $(TOP_RTL) $(TOP_CONFIG) $(TOP_SDC)
+$(TOP_STAMPS)/1_synth.key: STAGE_SETTINGS = 'DONT_USE_CELLS=$(FLOW_DONT_USE)'
+
+$(TOP_STAMPS)/1_synth.done: $(TOP_STAMPS)/quad_views.done $(TOP_STAMPS)/1_synth.key
+	$(stage_begin)
 	$(ORFS_TOP) clean_synth
 	$(ORFS_TOP) synth
+	$(stage_end)
 
 # Each stage starts from the saved database of the one before, with the SDC copied in afresh
-$(TOP_FLOORPLAN_ODB): $(TOP_SYNTH_V) $(TOP_SDC) $(TOP_FLOORPLAN_HOOKS) $(TOP_CONFIG)
+$(TOP_STAMPS)/2_floorplan.key: STAGE_INPUTS = $(TOP_SDC) $(TOP_FLOORPLAN_HOOKS) $(TOP_CONFIG)
+
+$(TOP_STAMPS)/2_floorplan.done: $(TOP_STAMPS)/1_synth.done $(TOP_STAMPS)/2_floorplan.key
+	$(stage_begin)
 	cp $(TOP_SDC) $(TOP_RESULTS)/1_synth.sdc
 	$(ORFS_TOP) do-floorplan
+	$(stage_end)
 
-$(TOP_PLACED_ODB): $(TOP_FLOORPLAN_ODB) $(TOP_PLACE_HOOKS) $(TOP_CONFIG)
+$(TOP_STAMPS)/3_place.key: STAGE_INPUTS = $(TOP_PLACE_HOOKS) $(TOP_CONFIG)
+
+$(TOP_STAMPS)/3_place.done: $(TOP_STAMPS)/2_floorplan.done $(TOP_STAMPS)/3_place.key
+	$(stage_begin)
 	$(ORFS_TOP) do-place
+	$(stage_end)
 
 # From the tree on, the quadrant views should be those of the routed quadrant
-top-cts: $(TOP_CTS_ODB)
-top-grt: $(TOP_GRT_ODB)
-top-route: $(TOP_ROUTED_ODB)
-top-final: $(TOP_FINAL_ODB)
-top-gds: $(TOP_GDS)
+top-cts: $(TOP_STAMPS)/4_cts.done
+top-grt: $(TOP_STAMPS)/5_1_grt.done
+top-route: $(TOP_STAMPS)/5_route.done
+top-final: $(TOP_STAMPS)/6_final.done
+top-gds: $(TOP_STAMPS)/6_gds.done
 
-$(TOP_CTS_ODB): $(TOP_PLACED_ODB) $(TOP_CTS_HOOKS) $(TOP_SDC) $(LATE_LIB_SLOW) $(LATE_LIB_FAST) $(LATE_INSERTION)
+# The quadrant's views are copies in the top's own tree, so they enter by date. The
+# choice between routed and abstract views is a setting.
+TOP_LATE_SETTINGS = QUAD_LIB_SLOW=$(LATE_LIB_SLOW) QUAD_LIB_FAST=$(LATE_LIB_FAST)
+
+$(TOP_STAMPS)/4_cts.key: STAGE_INPUTS = $(TOP_CTS_HOOKS) $(TOP_SDC)
+$(TOP_STAMPS)/4_cts.key: STAGE_SETTINGS = $(TOP_LATE_SETTINGS)
+
+$(TOP_STAMPS)/4_cts.done: $(TOP_STAMPS)/3_place.done $(TOP_STAMPS)/4_cts.key \
+		$(LATE_LIB_SLOW) $(LATE_LIB_FAST) $(LATE_INSERTION)
+	$(stage_begin)
 	$(ORFS_TOP_LATE) do-cts
+	$(stage_end)
 
 # Detailed routing starts only from a global route with no overflow, which the
 # global router itself enforces, and with setup close to met, which is read by hand.
-$(TOP_GRT_ODB): $(TOP_CTS_ODB) flow/scripts/top_crossing_guides.tcl flow/scripts/top_quadrants.tcl
+$(TOP_STAMPS)/5_1_grt.key: STAGE_INPUTS = $(TOP_GRT_HOOKS)
+
+$(TOP_STAMPS)/5_1_grt.done: $(TOP_STAMPS)/4_cts.done $(TOP_STAMPS)/5_1_grt.key
+	$(stage_begin)
 	$(ORFS_TOP_LATE) do-grt
+	$(stage_end)
 
-$(TOP_ROUTED_ODB): $(TOP_GRT_ODB)
+$(TOP_STAMPS)/5_route.key: STAGE_INPUTS = $(TOP_ROUTE_HOOKS)
+
+$(TOP_STAMPS)/5_route.done: $(TOP_STAMPS)/5_1_grt.done $(TOP_STAMPS)/5_route.key
+	$(stage_begin)
 	$(ORFS_TOP_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(stage_end)
 
-$(TOP_FINAL_ODB): $(TOP_ROUTED_ODB) flow/scripts/top_final_report.tcl
+$(TOP_STAMPS)/6_final.key: STAGE_INPUTS = $(TOP_FINAL_HOOKS)
+
+$(TOP_STAMPS)/6_final.done: $(TOP_STAMPS)/5_route.done $(TOP_STAMPS)/6_final.key
+	$(stage_begin)
 	$(ORFS_TOP_LATE) do-finish
+	$(stage_end)
 
-$(TOP_GDS): $(TOP_FINAL_ODB)
+# The GDS takes in the quadrant's, that of its ECO.
+$(TOP_STAMPS)/6_gds.key: STAGE_INPUTS =
+
+$(TOP_STAMPS)/6_gds.done: $(TOP_STAMPS)/6_final.done $(TOP_STAMPS)/6_gds.key \
+		$(TOP_QUAD_STAMPS)/eco_6_final.done
+	$(stage_begin)
 	$(ORFS_TOP_LATE) do-gds
+	$(stage_end)
 
-top-timing: $(TOP_PLACED_ODB)
+top-timing: $(TOP_STAMPS)/3_place.done
 	$(ORFS_TOP) run RUN_SCRIPT=flow/scripts/top_timing.tcl RUN_LOG_NAME_STEM=3_timing
 
 TOP_PICTURE ?= runs/top_place.png
 
-top-image: $(TOP_PLACED_ODB)
+top-image: $(TOP_STAMPS)/3_place.done
 	openroad -python -exit flow/scripts/layout_picture.py --odb $(TOP_PLACED_ODB) \
 	  --png $(TOP_PICTURE) --scale 1.5
 
@@ -160,14 +211,21 @@ TOP_ECO_SLEW_MARGIN ?= 15
 TOP_ECO_SETUP_MARGIN ?= 30
 TOP_ECO_HOLD_MARGIN ?= 12
 TOP_SRAM_LIBS := $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram_256x128.lib fakeram_256x64.lib)
+TOP_ECO_HOOKS := $(addprefix flow/scripts/,top_eco.tcl eco_common.tcl top_spare_clocks.tcl top_clock_sinks.tcl \
+	top_clock_balance.tcl top_crossing_guides.tcl top_quadrants.tcl top_test_paths.tcl supply_connect.tcl)
 
 ORFS_TOP_ECO = $(ORFS_TOP_LATE) FLOW_VARIANT=eco
 
 .PHONY: top-eco
 
-$(TOP_ECO_ROUTED_ODB): $(TOP_FINAL_ODB) flow/scripts/top_eco.tcl flow/scripts/eco_common.tcl \
-		flow/scripts/top_spare_clocks.tcl flow/scripts/top_crossing_guides.tcl flow/scripts/top_quadrants.tcl $(TOP_SDC) \
-		flow/scripts/top_clock_balance.tcl flow/scripts/top_clock_sinks.tcl $(TOP_QUAD_ROUTED_VIEWS)/aff_quad_typical.lib $(LATE_INSERTION)
+$(TOP_STAMPS)/eco_5_route.key: STAGE_INPUTS = $(TOP_ECO_HOOKS) $(TOP_SDC) $(TOP_SRAM_LIBS)
+$(TOP_STAMPS)/eco_5_route.key: STAGE_SETTINGS = $(TOP_LATE_SETTINGS) \
+	TOP_ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
+	TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)
+
+$(TOP_STAMPS)/eco_5_route.done: $(TOP_STAMPS)/6_final.done $(TOP_STAMPS)/eco_5_route.key \
+		$(TOP_QUAD_ROUTED_VIEWS)/aff_quad_typical.lib $(LATE_INSERTION)
+	$(stage_begin)
 	$(ORFS_TOP_ECO) run RUN_SCRIPT=flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_eco \
 	  TOP_ECO_SOURCE=$(abspath $(TOP_FINAL_ODB)) TOP_ECO_SPEF=$(abspath $(TOP_RESULTS)/6_final.spef) \
 	  TOP_ECO_SRAM_LIBS='$(TOP_SRAM_LIBS)' \
@@ -175,9 +233,26 @@ $(TOP_ECO_ROUTED_ODB): $(TOP_FINAL_ODB) flow/scripts/top_eco.tcl flow/scripts/ec
 	  TOP_ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
 	  TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)
 	test -f $(TOP_ECO_RESULTS)/5_route.sdc
+	$(stage_end)
 
-$(TOP_ECO_GDS): $(TOP_ECO_ROUTED_ODB) flow/scripts/top_final_report.tcl
+$(TOP_STAMPS)/eco_6_final.key: STAGE_INPUTS = $(TOP_FINAL_HOOKS)
+
+$(TOP_STAMPS)/eco_6_final.done: $(TOP_STAMPS)/eco_5_route.done $(TOP_STAMPS)/eco_6_final.key \
+		$(TOP_QUAD_STAMPS)/eco_6_final.done
+	$(stage_begin)
 	$(ORFS_TOP_ECO) do-finish
 	$(ORFS_TOP_ECO) do-gds
+	$(stage_end)
 
-top-eco: $(TOP_ECO_GDS)
+top-eco: $(TOP_STAMPS)/eco_6_final.done
+
+# Stage results
+# Other rules may name a result in place of its stage, and stamps-adopt takes a stage
+# as built when its result is there.
+TOP_STAGE_RESULTS := quad_views:$(TOP_QUAD_LEF) 1_synth:$(TOP_SYNTH_V) 2_floorplan:$(TOP_FLOORPLAN_ODB) \
+	3_place:$(TOP_PLACED_ODB) 4_cts:$(TOP_CTS_ODB) 5_1_grt:$(TOP_GRT_ODB) 5_route:$(TOP_ROUTED_ODB) \
+	6_final:$(TOP_FINAL_ODB) 6_gds:$(TOP_GDS) eco_5_route:$(TOP_ECO_ROUTED_ODB) eco_6_final:$(TOP_ECO_GDS)
+$(foreach pair,$(TOP_STAGE_RESULTS),$(eval $(lastword $(subst :, ,$(pair))): $(TOP_STAMPS)/$(firstword $(subst :, ,$(pair))).done ;))
+$(TOP_QUAD_LIB_SLOW) $(TOP_QUAD_LIB_FAST): $(TOP_STAMPS)/quad_views.done ;
+
+STAGE_RESULTS += $(addprefix $(TOP_STAMPS)/,$(TOP_STAGE_RESULTS))
