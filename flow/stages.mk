@@ -24,7 +24,8 @@ stage_end = mv $@.part $@
 # Installation
 # The first stage of each level depends on it. The kit's cell libraries and GDS are
 # left out for their size. They change only with a new installation, which shows in
-# the tools' versions and the flow's scripts.
+# the tools' versions and the flow's scripts. KLayout's version is a setting of the
+# GDS stages alone, since nothing before them needs KLayout.
 FLOW_KEY := build/flow.key
 SIGNOFF_SDC := /opt/signoff/sdc.tcl
 
@@ -32,7 +33,7 @@ $(FLOW_KEY): STAGE_INPUTS = $(FLOW_HOME)/Makefile $(FLOW_HOME)/scripts $(FLOW_HO
 	$(filter-out %/lib %/gds,$(wildcard $(FLOW_HOME)/platforms/asap7/*)) \
 	$(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram_256x128.lib fakeram_256x64.lib) \
 	$(SIGNOFF_SDC)
-$(FLOW_KEY): STAGE_COMMANDS = '$(OPENROAD) -version' 'yosys -V' 'klayout -v'
+$(FLOW_KEY): STAGE_COMMANDS = '$(OPENROAD) -version' 'yosys -V'
 
 # Stamps for a tree that was built before stages had keys. Every stage whose result
 # exists and that has no done file is taken as built from this checkout's inputs, so

@@ -183,6 +183,7 @@ $(TOP_STAMPS)/6_final.done: $(TOP_STAMPS)/5_route.done $(TOP_STAMPS)/6_final.key
 
 # The GDS takes in the quadrant's, that of its ECO.
 $(TOP_STAMPS)/6_gds.key: STAGE_INPUTS =
+$(TOP_STAMPS)/6_gds.key: STAGE_COMMANDS = 'klayout -v'
 
 $(TOP_STAMPS)/6_gds.done: $(TOP_STAMPS)/6_final.done $(TOP_STAMPS)/6_gds.key \
 		$(TOP_QUAD_STAMPS)/eco_6_final.done
@@ -236,6 +237,7 @@ $(TOP_STAMPS)/eco_5_route.done: $(TOP_STAMPS)/6_final.done $(TOP_STAMPS)/eco_5_r
 	$(stage_end)
 
 $(TOP_STAMPS)/eco_6_final.key: STAGE_INPUTS = $(TOP_FINAL_HOOKS)
+$(TOP_STAMPS)/eco_6_final.key: STAGE_COMMANDS = 'klayout -v'
 
 $(TOP_STAMPS)/eco_6_final.done: $(TOP_STAMPS)/eco_5_route.done $(TOP_STAMPS)/eco_6_final.key \
 		$(TOP_QUAD_STAMPS)/eco_6_final.done
