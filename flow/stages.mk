@@ -41,7 +41,7 @@ $(FLOW_KEY): STAGE_COMMANDS = '$(OPENROAD) -version' 'yosys -V'
 STAGE_RESULTS :=
 
 stamps-adopt:
-	$(MAKE) --no-print-directory $(FLOW_KEY) $(foreach pair,$(STAGE_RESULTS),$(firstword $(subst :, ,$(pair))).key)
+	$(MAKE) --no-print-directory --silent $(FLOW_KEY) $(foreach pair,$(STAGE_RESULTS),$(firstword $(subst :, ,$(pair))).key)
 	@for pair in $(STAGE_RESULTS); do \
 	  stage=$${pair%%:*}; result=$${pair#*:}; \
 	  if [ -e $$result ] && [ ! -e $$stage.done ]; then cp $$stage.key $$stage.done; echo "adopted $$stage"; fi; \
