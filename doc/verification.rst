@@ -197,6 +197,34 @@ bench and coverage checks of both levels, mutants, the quadrant's placement with
 levels, with its RTL and flow groups side by side. ``make signoff`` rebuilds all levels from a clean checkout to
 GDS with their timing ECOs (B0 once it exists), and runs the sign-off command and the project checks above.
 
+A flow stage runs only when it is out of date, and we judge that by content, not by file dates. Each stage has a
+key file in ``build/aff_quad/stamps`` or ``build/aff_top/stamps`` that lists the SHA-256 of every file the stage
+reads from the checkout (RTL, SDC, hooks and the design configuration) and the make settings that change its
+result, such as the ECO margins and the quadrant stage that the top's abstract is taken from. The first stage of
+each level also depends on ``build/flow.key``, which covers ORFS (its makefile, scripts and platform files other
+than the cell libraries and GDS), ``/opt/signoff/sdc.tcl``, which the constraints source, and the versions of
+OpenROAD and Yosys. KLayout's version enters the GDS stages only. Make rewrites a key only when its content
+differs, so its date moves with content alone. A stage's done file is a copy of its key, taken as the stage starts
+and moved into place after its last command has passed. The stage is up to date while its done file is at least as
+new as its key and as the done file of the stage before it. The inputs of each stage are listed beside its rule in
+``flow/Makefile.inc`` and ``flow/top.mk``, and a new hook is added to that list.
+
+For example, a one-line edit of ``flow/scripts/quad_cts.tcl`` changes the key of the quadrant's clock tree
+(``4_cts``), so ``make quad-eco`` runs that stage and every one after it, up to the ECO's views, while synthesis,
+floorplan and placement stay as they are. The top keeps copies of the routed quadrant's views in its own tree, so
+it follows from its own clock tree on once the quadrant's views have been written again, and its GDS stages wait
+for the quadrant's ECO GDS. Every byte counts, so a whitespace edit in the RTL reruns synthesis and everything
+after it. The netlist carries the source line of each cell, and telling a harmless edit from a real one would take
+a SystemVerilog lexer.
+
+Some things do not enter a key. Core counts do not, by design. A change to a stage's make recipe alone, or a
+setting of the design configuration given on make's command line instead of in ``config.mk``, is not seen. In those
+cases we delete the stage's done file, which runs it again. Undoing an edit, so that a stage's inputs are those of
+its last good run again, reruns nothing, but a stage that failed has no done file and runs again in any case. A
+clean clone has an empty ``build/``, so its ``make signoff`` builds everything. ``make stamps-adopt`` writes the
+done files once for a tree that was built before the keys existed. It takes every stage whose result is there as
+built from the checkout's inputs, so it belongs only on a tree built from those inputs (run ``build_stamps``).
+
 Results
 -------
 

@@ -109,8 +109,8 @@ Open, each with its figure:
 * Both levels are over their cell estimates (above), within the ceilings of the specification's limits. Nothing
   was padded or cut. About 0.7 hold buffers per scan flop sit on the quadrant's scan chains.
 * R6: the whole design elaborates at `REGIONS` = 48 with the same 35 SRAMs, but the benches run at 16 only.
-* Make rebuilds by file dates, not content. A `make` target run in a tree without the quadrant's build (such as
-  `make flat-timing` there) starts the quadrant's flow from synthesis.
+* A stage's key holds its inputs and settings but not its own make recipe, so an edit of a recipe alone reruns
+  nothing until the stage's done file is deleted.
 * CI passed 8 of 8 steps from a clean clone at 1c4295d in 27 minutes, beside the top's build of a `make signoff`.
   The aim is 20 minutes.
 * B0 is not started.
@@ -134,4 +134,8 @@ Python 3. `make model` needs Debian's `rumur` package.
 | `make signoff` | both levels to GDS with their ECOs, `signoff run` on each and the project checks (hours, outside CI) |
 | `make model` | the Murphi models |
 
-`build/` is where every result goes. It is not committed.
+`build/` is where every result goes. It is not committed, and it may be a link to a folder that outlives the
+checkout. A flow stage runs again only when the content of what it reads has changed or the stage before it has
+run again, so a new checkout over a built tree rebuilds nothing, while an edit of `flow/scripts/quad_cts.tcl`
+restarts the quadrant at its clock tree. What counts as a stage's input is listed under Sign-off in the
+Verification chapter. Deleting a stage's done file (`build/aff_quad/stamps/4_cts.done`) runs the stage again.
