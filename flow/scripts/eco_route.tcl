@@ -16,6 +16,17 @@ if {$::env(ECO_ROUTE_TRY) > 2} {
   utl::info FLW 975 "try $::env(ECO_ROUTE_TRY): [eco_destroy_all_wires] data nets to route again from their guides"
 }
 
+# The router routes every net that has guides, and the untouched nets still carry
+# theirs from the base flow. Routed again over their own wires, they shorted by the
+# hundred thousand in the first pass, so a net that keeps its wires loses its guides.
+set kept 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  $net clearGuides
+  incr kept
+}
+utl::info FLW 977 "$kept nets keep their wires"
+
 if {!$::env(ECO_ROUTE_SKIP)} {
   detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_ROUTE_NAME)_drc.rpt -verbose 1
 }
