@@ -14,6 +14,7 @@ quadrant partitions under one top, in ASAP7 at 1.0 GHz.
    top
    constraints
    floorplan
+   integration
    models
    design_review
    verification
