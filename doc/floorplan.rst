@@ -143,6 +143,14 @@ serpentine of 5 um bands with an even count, so that each chain starts and ends 
 pins. The quadrant has one clock, so each chain is in one domain. A chain never ends on a synchronizer's first
 stage.
 
+Once the clock tree is built, the quadrant's chains are stitched a third time (``scan_order.tcl``), now leaf by
+leaf. A hop between two flops on the same leaf net sees almost no skew, while a hop from a free register into one
+behind a slice's gate can see 30 ps of it at FF, which hold repair then pays for with buffers. Whole leaves go to
+the chains by the height of their centres, so the four chains stay within a few flops of each other in length,
+and each chain walks its leaves as a serpentine of 20 um bands from the west edge and back. On the tree of
+``quad_13_make_signoff`` this took the hops between leaves from 5,375 to 787. The 787 that remain are not
+ordered by clock arrival.
+
 Spares
 ------
 

@@ -74,3 +74,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for its scan twin and stitches four chains after placement"
+
+# Hold inside a quadrant reads 4 to 6 ps worse in flat timing than in its own
+# sign-off, so the quadrant keeps 5 ps of hold at the fast corner.
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.005
