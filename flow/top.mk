@@ -234,15 +234,17 @@ $(TOP_STAMPS)/eco_5_route.done: $(TOP_STAMPS)/6_final.done $(TOP_STAMPS)/eco_5_r
 	$(stage_begin)
 	source=$(abspath $(TOP_FINAL_ODB)); \
 	for round in 1 2; do \
+	  $(call eco_timing,$(ORFS_TOP_ECO) ECO_TIMING_TYPICAL_LIBS='$(TOP_ECO_TYPICAL_LIBS)',$$source,5_eco_$${round}_before,$(TOP_SDC),$(TOP_ECO_REPORTS)) || exit 1; \
 	  $(ORFS_TOP_ECO) run RUN_SCRIPT=flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_eco_$$round \
 	    ECO_ROUND=$$round TOP_ECO_SOURCE=$$source TOP_ECO_SRAM_LIBS='$(TOP_SRAM_LIBS)' \
+	    ECO_SPEF=$(abspath $(TOP_ECO_RESULTS))/5_eco_$${round}_before_slow.spef \
 	    TOP_ECO_QUAD_LIB_TYPICAL=$(abspath $(TOP_QUAD_ROUTED_VIEWS)/aff_quad_typical.lib) \
 	    TOP_ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
 	    TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) || exit 1; \
 	  $(call eco_route,$(ORFS_TOP_ECO),$(TOP_ECO_RESULTS),$${round},$(TOP_ECO_LOGS)) || exit 1; \
-	  $(call eco_timing,$(ORFS_TOP_ECO) ECO_TIMING_TYPICAL_LIBS='$(TOP_ECO_TYPICAL_LIBS)',$(TOP_ECO_RESULTS),$${round},$(TOP_SDC),$(TOP_ECO_REPORTS)) || exit 1; \
 	  source=$(abspath $(TOP_ECO_RESULTS))/5_eco_$${round}_route.odb; \
-	done
+	done; \
+	$(call eco_timing,$(ORFS_TOP_ECO) ECO_TIMING_TYPICAL_LIBS='$(TOP_ECO_TYPICAL_LIBS)',$$source,5_eco_after,$(TOP_SDC),$(TOP_ECO_REPORTS))
 	cp $(TOP_ECO_RESULTS)/5_eco_2_route.odb $(TOP_ECO_RESULTS)/5_route.odb
 	cp $(TOP_ECO_RESULTS)/5_eco_2.sdc $(TOP_ECO_RESULTS)/5_route.sdc
 	$(stage_end)

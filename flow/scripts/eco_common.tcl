@@ -88,7 +88,10 @@ proc eco_destroy_all_wires {} {
 }
 
 # Parasitics of the routed database, extracted in this session with the flow's
-# rules and read for every loaded corner
+# rules and read for every loaded corner. extract_parasitics rewrites the
+# database's wires as it goes, and a database written after it came back with
+# 600,000 shorts in the router's first pass, so a session that extracts never
+# writes its database.
 proc eco_extract {spef} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)

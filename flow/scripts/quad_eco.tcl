@@ -17,10 +17,12 @@ set micron [expr {double([$block getDbUnitsPerMicron])}]
 set round $::env(ECO_ROUND)
 
 # Parasitics and constraints
-# Each round times the routed database that it starts from on its own
-# extraction. The functional mode is timed as sign-off times it, with both test
+# Each round repairs on the extraction that the timing session before it wrote
+# of the routed database that the round starts from. The functional mode is timed as sign-off times it, with both test
 # inputs held low.
-eco_extract $::env(RESULTS_DIR)/5_eco_${round}_source.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
 unset -nocomplain ::env(AFF_FLOW)
 set ::clock_tree_built 1
 source $::env(QUAD_FLOW_SDC)

@@ -19,8 +19,10 @@ set micron [expr {double([$block getDbUnitsPerMicron])}]
 set round $::env(ECO_ROUND)
 
 # Parasitics and constraints, with the test inputs held low as sign-off times func.
-# Each round times the routed database that it starts from on its own extraction.
-eco_extract $::env(RESULTS_DIR)/5_eco_${round}_source.spef
+# Each round repairs on the extraction that the timing session before it wrote.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
 unset -nocomplain ::env(AFF_FLOW)
 set ::clock_tree_built 1
 source $::env(TOP_FUNC_SDC)
