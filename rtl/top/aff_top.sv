@@ -245,8 +245,9 @@ module aff_top #(
   // flag, placed by its south-edge ports, since one register for all four spans the die. The keep stops
   // synthesis from merging the equal copies.
   for (genvar q = 0; q < 4; q++) begin : g_input_open
-    (* keep *) logic open_flag;
+    logic open_flag;
 
+    (* keep *)
     always_ff @(posedge clk) begin
       if (clk_ready_reset) begin
         open_flag <= 1'b0;
