@@ -13,7 +13,8 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 
 # The view's SDC has no set_driving_cell, because write_timing_model would count
-# the clock port's driver into every arc.
+# the clock port's driver into every arc. It has no port delays either, so that the
+# input checks below can time every input from the clock edge.
 read_sdc $::env(QUAD_VIEW_SDC)
 read_spef $views/aff_quad_$view_corner.spef
 set_propagated_clock [all_clocks]
@@ -41,3 +42,84 @@ if {$view_corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/aff_quad.lef
   write_verilog -remove_cells [find_physical_only_masters] $views/aff_quad.v
 }
+
+# Input checks with derates and the pin's transition
+# write_timing_model times each input's setup and hold without the derates and from an
+# ideal edge, and writes one value. At the top, the check into a clock gate's enable from
+# evt_in_valid then read 45 ps better than in flat timing (run flat_view_correlation).
+# We time every check again with the derates on, once for each transition below, and
+# write a table over the pin's transition in place of each single value. The clock pin
+# keeps its ideal edge, as in the rest of the view.
+set transitions {5 10 20 40 80 160 320}
+if { [llength [all_clocks]] != 1 } {
+  utl::error FLW 985 "the input checks are timed from port slack, which needs clk as the only clock"
+}
+set period [get_property [get_clocks clk] period]
+set inputs [all_inputs -no_clocks]
+set_clock_uncertainty 0 [get_clocks clk]
+set_input_delay 0 -clock clk $inputs
+set margins [dict create]
+foreach transition $transitions {
+  set_input_transition $transition $inputs
+  foreach port $inputs {
+    foreach edge { rise fall } {
+      set setup [get_property $port slack_max_$edge]
+      set hold [get_property $port slack_min_$edge]
+      if { abs($setup) < 1e20 } {
+        dict lappend margins "[get_full_name $port] setup $edge" [format "%.5f" [expr { $period - $setup }]]
+      }
+      if { abs($hold) < 1e20 } {
+        dict lappend margins "[get_full_name $port] hold $edge" [format "%.5f" [expr { -$hold }]]
+      }
+    }
+  }
+}
+
+set liberty $views/aff_quad_$view_corner.lib
+set stream [open $liberty]
+set lines [split [read $stream] "\n"]
+close $stream
+set text {}
+set pin ""
+set check ""
+set used {}
+set templated 0
+for { set index 0 } { $index < [llength $lines] } { incr index } {
+  set line [lindex $lines $index]
+  if { [regexp {^\s*pin\("([^"]+)"\)} $line -> name] } {
+    set pin $name
+  }
+  if { [regexp {^\s*timing_type : (\w+);} $line -> type] } {
+    set check $type
+  }
+  if { !$templated && [regexp {^  (type|cell) ?\(} $line] } {
+    set templated 1
+    lappend text "  lu_table_template(check_transition) {" "    variable_1 : constrained_pin_transition;" \
+      "    index_1(\"[join $transitions ", "]\");" "  }"
+  }
+  if { ![regexp {^(\s*)(rise|fall)_constraint\(scalar\) \{$} $line -> indent edge] } {
+    lappend text $line
+    continue
+  }
+
+  # A margin from port slack holds only for a check on the rising edge of clk.
+  if { ![regexp {^(setup|hold)_rising$} $check -> side] } {
+    utl::error FLW 981 "$pin has a $check check, which the transition tables do not cover"
+  }
+  set key "$pin $side $edge"
+  if { ![dict exists $margins $key] || ![regexp {^\s*values\(} [lindex $lines [expr { $index + 1 }]]] } {
+    utl::error FLW 982 "no timed $side margin for the $edge edge of $pin"
+  }
+  lappend text "$indent${edge}_constraint(check_transition) \{" \
+    "$indent  index_1(\"[join $transitions ", "]\");" "$indent  values(\"[join [dict get $margins $key] ", "]\");"
+  lappend used $key
+  incr index
+}
+set unused [dict size [dict remove $margins {*}$used]]
+if { $unused > 0 || [llength $used] == 0 } {
+  utl::error FLW 983 "$unused timed checks have no arc in $liberty, [llength $used] have one"
+}
+set stream [open $liberty w]
+puts -nonewline $stream [join $text "\n"]
+close $stream
+utl::info FLW 984 "[llength $used] input checks of $liberty written as tables over [llength $transitions] transitions"
