@@ -33,3 +33,4 @@ top_19_ir_strap,aff_top,6_final (trial),,,,,,,,one M5 strap pair at the west qua
 top_20_eco_clocks,aff_top,6_final (ECO),-17.6,-27.9,-3.1,0,0,132648,37466,ECO on top_18's base with clock-pin slew repair and a balance on the extracted wires: clock slew 217.4 to 62.2 ps (1 pin) and port skew 53.6 to 32.2 ps; flat quadrant flops -27.0 to +10.4 ps (pass); setup -17.6 ps and hold -3.1 ps after reroute; flat setup -62.1 ps; IR unchanged (old grid)
 quad_13_make_signoff,aff_quad,6_final (ECO),-2.0,-5.7,-4.4,0,0,17020,41194,make signoff from a clean clone at f9b6a2d; ECO hold margin 12 ps put in 1337 hold buffers; SIGNOFF OPEN on slack (setup -2.0 ps at 3 endpoints; hold -4.4 ps FF at 2 endpoints, a scan hop with no buffer that lost about 16 ps in the reroute) and record; scan shift xcheck targets pass
 top_21_make_signoff,aff_top,6_final (ECO),-2.1,-3.4,-16.5,0,0,132669,37656,make signoff from a clean clone at f9b6a2d; SIGNOFF FAIL on slack (output setup -2.1 ps; hold -16.5 ps FF at 2 endpoints) and data slew (18 scan-enable pins up to 395 ps); open clock slew (188 ps 38 pins) and port skew (59.3 ps FF); IR 1.43% DRC LVS routing pass; scan shift xcheck targets (spare reach included) pass; flat timing fails (quadrant flops 44-64 ps late; setup -57.0 ps)
+flat_view_correlation,aff_top,6_final (re-timed),-28.9,-47.3,-16.5,not run,not run,,,"top_21 and quad_13 databases re-timed: view-based and flat timing differed by 44.4 ps on u_quad3/evt_in_valid (view arcs without derates, from an ideal edge); views with derated check tables over the pin transition agree with flat within 1.5 ps on inputs, 3.1/7.3 ps on outputs; flat port budgets use a quadrant flop as reference (47-50 ps SS); no build or signoff with the new views"
