@@ -101,8 +101,8 @@ def group_at(bank, word, slot):
     return (index % 20) * 8 + bank, index // 20
 
 
-def region_of(gx, gy, regions=REGIONS):
-    columns, rows = REGION_GRID[regions]
+def region_of(gx, gy, regions=None):
+    columns, rows = REGION_GRID[regions or REGIONS]
     return (gy * rows // GROUP_ROWS) * columns + gx * columns // GROUP_COLUMNS
 
 
@@ -181,9 +181,9 @@ class Outcome:
 class Quadrant:
     """One quadrant's filter decisions, taken in arrival order."""
 
-    def __init__(self, quad, regions=REGIONS, scrub_reliant=False):
+    def __init__(self, quad, regions=None, scrub_reliant=False):
         self.quad = quad
-        self.regions = regions
+        self.regions = regions or REGIONS
         self.scrub_reliant = scrub_reliant
         self.enable = ENABLE_RESET
         self.burst = BURST_RESET
@@ -284,8 +284,9 @@ def histogram_bin(interval, bins=16):
     return 2 * (leading - 3) + below if bins == 16 else leading - 3
 
 
-def histogram_place(quad, region, polarity, bin_number, regions=REGIONS):
+def histogram_place(quad, region, polarity, bin_number, regions=None):
     """Bank, word and lane of a histogram bin."""
+    regions = regions or REGIONS
     base = 128 * (quad % 2)
     if regions <= 32:
         return quad // 2, base + 4 * region + 2 * (1 - polarity) + bin_number // 8, bin_number % 8
@@ -361,9 +362,9 @@ class EstimatorWord:
 class Top:
     """The top's sample handling at transaction level: each call is one operation taking effect."""
 
-    def __init__(self, regions=REGIONS, lock=LOCK_RESET, phase_tol=PHASE_TOL_RESET):
-        self.regions = regions
-        self.bins = 16 if regions <= 32 else 8
+    def __init__(self, regions=None, lock=LOCK_RESET, phase_tol=PHASE_TOL_RESET):
+        self.regions = regions or REGIONS
+        self.bins = 16 if self.regions <= 32 else 8
         self.lock_register = lock
         self.phase_tol = phase_tol
         self.words = [EstimatorWord() for _ in range(256)]
@@ -830,13 +831,14 @@ def static_estimate(on_low, on_high, off_low, off_high, on_edge=0, off_edge=0, l
     return Estimate(lock, on_low, on_high, off_low, off_high, wrap12(on_edge), wrap12(off_edge)).pack()
 
 
-def region_groups(region, regions=REGIONS):
+def region_groups(region, regions=None):
     return [(gx, gy) for gy in range(GROUP_ROWS) for gx in range(GROUP_COLUMNS)
             if region_of(gx, gy, regions) == region]
 
 
-def table_updates(lights, start, stop, global_light=None, regions=REGIONS):
+def table_updates(lights, start, stop, global_light=None, regions=None):
     """(tick, index, data) for every change of the table entries that the lights need."""
+    regions = regions or REGIONS
     updates = []
     for light in lights + ([global_light] if global_light else []):
         index = regions if light is global_light else light.region
@@ -1989,12 +1991,19 @@ def describe(case, quad):
 
 
 def main():
+    global REGIONS
     parser = argparse.ArgumentParser(description="Write the quadrant testbench's cases from the reference model.")
     parser.add_argument("names", nargs="*", help="cases to write (default: all)")
     parser.add_argument("--folder", default="tests/cases", help="where the hex files go")
     parser.add_argument("--list", action="store_true", help="print the named cases' records instead")
+    parser.add_argument("--regions", type=int, choices=sorted(REGION_GRID), default=REGIONS,
+                        help="region count of the quadrant under test")
     arguments = parser.parse_args()
     folder = Path(arguments.folder)
+    command = "python3 model/aff_model.py"
+    if arguments.regions != REGIONS:
+        command += f" --regions {arguments.regions}"
+        REGIONS = arguments.regions
     for build in CASES:
         case = build()
         if arguments.names and case.name not in arguments.names:
@@ -2004,7 +2013,7 @@ def main():
             describe(case, case.records[0].payload)
             continue
         folder.mkdir(parents=True, exist_ok=True)
-        lines = write_case(case, folder, "python3 model/aff_model.py")
+        lines = write_case(case, folder, command)
         print(f"{case.name}: {lines} lines")
     return 0
 
