@@ -91,6 +91,7 @@ def build(level, design, files, out, jobs):
     object_dir = os.path.join(out, "obj")
     command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
                "-Wno-style", "--x-initial", "unique", "--x-assign", "unique", "-j", str(jobs),
+               "--output-split-cfuncs", "1000", "-MAKEFLAGS", "OPT_FAST=-O1 OPT_GLOBAL=-O1",
                "--top-module", design["bench"]["top"], "--Mdir", object_dir, "-o", "bench"] + files
     started = time.time()
     with open(os.path.join(out, "build.log"), "w") as log:
