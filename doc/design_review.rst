@@ -72,10 +72,14 @@ quadrant or the top testbench, and runs of the flow by their names in the run ta
        ``fakeram_256x128``.
      - serious
      - 128 words per quadrant, which is 32 bins per region up to ``REGIONS`` = 32 and 16 bins above.
-     - ``flow/scripts/regions48_elaborate.sh`` elaborates the whole design at ``REGIONS`` = 48 with Yosys: 34
-       ``fakeram_256x128`` and one ``fakeram_256x64``, as at 16, with two histogram words (16 bins) per region.
-       The benches run at 16 only, because a bench may not override a parameter, so the 16-bin histogram has not
-       been simulated.
+     - run record "Benches at REGIONS = 48" (``make bench-regions48``, on copies of ``aff_quad`` and ``aff_top``
+       with both defaults at 48): 34 ``fakeram_256x128`` and one ``fakeram_256x64``, as at 16. All 11 quadrant
+       runs and 7 of 10 top runs pass, among them ``test=histogram`` with 16 bins a region, and the throughput is
+       that at 16. Top ``test=filter``, ``test=flicker`` and ``test=axi`` fail. The first two run a tick of 5 or 6
+       cycles, and half a lamp period can then be shorter than a round of the edge sweep at 48 (1,544 cycles or
+       more). ``test=axi`` uses state word 40 as a free word, which at 48 is a region. One count mismatch in
+       ``test=filter`` is not explained.
+       ``flow/scripts/regions48_elaborate.sh`` sets ``REGIONS`` on ``aff_top`` alone, so its quadrants stay at 16.
      - open
    * - R7
      - ``rst_n`` falls just after an edge while ``evt_in_q0_valid`` is high. The ready flop resets a cycle or two
