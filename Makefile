@@ -53,3 +53,4 @@ include flow/top.mk
 include flow/checks.mk
 include flow/targets.mk
 include flow/handoff.mk
+include flow/regions.mk
