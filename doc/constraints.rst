@@ -237,18 +237,32 @@ Timing ECOs
 -----------
 
 The last misses of each routed level are repaired by a scripted ECO on its final database (``make quad-eco``,
-``make top-eco``), in the flow variant ``eco``, which ``make signoff`` runs after each level's build. Both read the
-level's own extraction at every corner and time the functional mode as sign-off does, with both test inputs held
-low. They repair slew, setup without new buffers and hold with a margin in hand (12 ps at the quadrant, 4 ps at the
-top), legalize only the new and resized cells, and route again. The quadrant's ECO first moves the repeaters of the
-``evt_out_ready`` feed onto a straight line under its pin and gives register clock pins over 55 ps a driver of
-their own. The spare flops' clock chains are built in the top's clock-tree step (a BUFx12f 2 um from the leaf and
-then one every 60 um along a way round the macros); the top's ECO adds a chain only to a spare clock pin more than
-90 um from its driver, and writes the crossing guides again after its incremental global route.
+``make top-eco``), in the flow variant ``eco``, which ``make signoff`` runs after each level's build. The ECO runs in
+two rounds. Each round starts from a routed database: the level's final one, then the first round's result.
 
-Routing only the touched nets stopped the detailed router on pins of untouched nets (DRT-1231), so every data net
-is routed again from its guides, which takes about 80 minutes at the quadrant. The new wires move a few slacks
-after the repair has judged them, by up to 40 ps on scan inputs in run ``quad_11_eco``, where the clock nets were
-rerouted as well. The ECO now keeps the wires of untouched clock nets, and in run ``quad_12_signoff`` hold moved by
-8.1 ps (from +4.0 ps aimed at to -4.1 ps signed off at two endpoints), hence the quadrant's 12 ps margin, which has
-not run yet.
+1. The database is timed at each corner in an OpenROAD session of its own (``eco_timing.tcl``), on its own
+   extraction, in functional mode with both test inputs held low, with on-chip variation, clock gating checks and
+   recovery and removal checks, as sign-off times it. On the database of ``quad_13_make_signoff`` these sessions
+   gave sign-off's figures exactly (setup -2.0 ps at SS, hold -1.7, -2.5 and -4.4 ps at SS, TT and FF).
+2. The repair session reads that extraction for every corner and repairs slew, setup without new buffers and hold,
+   with margins that only cover the difference between the ECO's timing and sign-off's (setup 5 ps at both levels,
+   hold 7 ps at the quadrant and 4 ps at the top).
+3. Only new and resized cells are legalized, the nets whose pins changed lose their wires and get incremental
+   guides, and every other net keeps its wires and loses its guides, so that the detailed router routes only the
+   changed nets.
+
+After the second round the result is timed once more in the same way, and those figures stand in the run record
+beside sign-off's. The clock steps run in the first round only, so the second round leaves the tree as it was
+timed. The quadrant's first round moves the repeaters of the ``evt_out_ready`` feed onto a straight line under its
+pin and gives register clock pins over 55 ps a driver of their own. The spare flops' clock chains are built in the
+top's clock-tree step (a BUFx12f 2 um from the leaf and then one every 60 um along a way round the macros), and the
+top's first round adds a chain only to a spare clock pin more than 90 um from its driver, balances the trees again
+on the extracted wires and writes the crossing guides again after its incremental global route.
+
+Two traps shaped this. extract_parasitics rewrites the wires of the database in its session, and a database written
+after it came back with about 600,000 shorts in the router's first pass, so the sessions that extract never write
+their database, and the repair reads the SPEF that the timing session wrote. And the router routes every net that
+has guides. The untouched nets still carry theirs from the base flow, and routed again over their own wires they
+shorted by the hundred thousand, hence the guides are cleared. Where the router stops on a pin without access
+(DRT-1231), the make recipe tries again with the wires of the nets on the pins that it named removed as well, and
+then with every data wire removed.
