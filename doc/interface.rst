@@ -297,6 +297,16 @@ spacing. With ``t`` the low 12 bits of the event's tick, ``age = (t - time) mod 
    suppressed if the count is at least 1 and ``cfg_enable`` is 1, and leaves the entry unchanged.
 4. A later event of the stored polarity passes and leaves the entry unchanged.
 
+B0 changes rules 2 to 4, so that a match must repeat on two consecutive transitions before it is suppressed. The
+count is then the number of matches in a row. The Specification chapter (B0) works through an example.
+
+2. A match increments the count (saturating at 3) and is suppressed if the new count is at least 2 and
+   ``cfg_enable`` is 1. Any other transition clears the count and passes. Either way the entry takes the new
+   polarity and time ``t``, and the transition is a sample candidate with interval ``age``.
+3. An event of the stored polarity with ``age`` of at most ``cfg_burst_ticks`` is suppressed if the count is at
+   least 2 and ``cfg_enable`` is 1, and leaves the entry unchanged.
+4. A later event of the stored polarity passes and clears the count. Valid, polarity and time stay as they are.
+
 The ageing scrub clears the valid bit of entries whose age against the current tick is 3,072 or more, and
 visits every word at least once in 1,000 ticks as long as every tick lasts at least 32 cycles. Because of rule
 1 its timing never changes a decision.
@@ -347,9 +357,10 @@ takes effect for the whole lane). An address that hits nothing reads 0 and ignor
      - bit 0 filter enable (``cfg_enable``), bit 1 estimator enable
    * - 0x0008
      - ``STATUS``
-     - RO
+     - RO, in B0 bit 1 W1C
      - 0
-     - bit 0 memory clear in progress, bit 1 lock lost (reserved, reads 0), bit 2 global estimate locked
+     - bit 0 memory clear in progress, bit 1 lock lost (B0, reserved and read as 0 in A0), bit 2 global
+       estimate locked
    * - 0x000C
      - ``BURST``
      - RW
@@ -436,6 +447,12 @@ time-out of 4,032 ticks or more turns this off. The time-out also runs while the
 To keep an estimate frozen, for example, write ``CTRL`` with bit 1 at 0 and ``LOCK`` with a time-out of 4,032 or
 more.
 
+In B0, ``STATUS`` bit 1 is set at the edge at which ``LOCK_LOSSES`` counts a lock loss, of a region of any quadrant
+or of the global estimate, and stays set. A write to ``STATUS`` with bit 1 at 1 and ``wstrb[0]`` high clears it.
+A write with bit 1 at 0 or ``wstrb[0]`` low, and every read, leave it as it is, and the other bits of ``STATUS``
+ignore writes. ``rst_n`` clears the bit and ``axi_aresetn`` does not. A write through the estimator state window
+that clears a lock bit is no lock loss and sets nothing.
+
 Requests that meet
 ------------------
 
@@ -472,6 +489,11 @@ Requests that meet
    * - An AXI write and read of one register
      - Served one at a time in arrival order. If both arrive on one ``axi_aclk`` edge, the write is served first
        and the read returns the new value.
+   * - A lock loss and a write of 1 to ``STATUS`` bit 1 (B0)
+     - A loss counted at the ``clk`` edge at which the write is served leaves the bit set. A register write whose
+       address and data are taken on one ``axi_aclk`` edge is served at the same ``clk`` edge as a register read
+       taken on that edge would be, so the write clears exactly the losses that a read of ``LOCK_LOSSES`` in its
+       place would count.
    * - A reset during a transfer between ``axi_aclk`` and ``clk``
      - See the reset section: SLVERR for a transfer cut by ``rst_n``, no response for one cut by
        ``axi_aresetn``.

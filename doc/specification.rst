@@ -503,30 +503,110 @@ B0
 --
 
 B0 is a metal-only respin from the A0 routed database. Placement, the clock tree and all layers below M1 stay as
-they are, and only spare cells are used. It carries two changes.
+they are, and only spare cells are used. It carries one change in the quadrant and one at the top. Each is a patch
+in ``eco/b0`` (RTL, reference model, benches and cases) that ``make b0-rtl`` applies to a copy of the frozen sources
+under ``build/b0``, so the A0 sources still build A0.
 
-In the quadrant a match must repeat on two consecutive transitions before it is suppressed, and a repeated polarity
-clears the count. Suppression still needs ``cfg_enable`` at 1, and the rules for a pixel event in range with a
-non-empty entry become:
+Second match in the quadrant
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* A transition that matches increments the count (saturating at 3) and is suppressed only if the new count is at
-  least 2. A transition that does not match clears the count. Either way the entry takes the new polarity and
-  time, as in A0.
-* A repeat of the stored polarity within the burst window is suppressed only if the count is at least 2, and leaves
-  the entry unchanged. A0 keeps the threshold at 1 for this case.
-* A later repeat of the stored polarity passes and clears the count. Valid, polarity and time stay as they are.
+In A0 one matching transition is enough for suppression. A pedestrian's or a car's edge that happens to fall into a
+lamp's window and phase is lost with it. In B0 a group must match on two consecutive transitions before it is
+suppressed, and the entry's two-bit count becomes the number of matches in a row. A transition that matches counts up
+(saturating at 3) and is suppressed from a new count of 2. A transition that does not match clears the count, as in
+A0. A repeat of the stored polarity inside the burst window is suppressed only from a count of 2. With A0's threshold
+of 1 the other 15 pixels of the first matched edge would be suppressed while the edge's own transition passes
+(design review C4). A repeat after the burst window clears the count. The Interface chapter (Filtering) gives the
+exact rules.
 
-Each pixel event already writes its entry back in A0, and the change needs no new write enable. It is about 20 gates
-in X and uses the 100 ps reserve of the X loop. It is held out of A0 until the customer approves its traffic-light
-results.
+Take the lamp of the example above, with windows of 490 to 510 ticks for both polarities, ON edges predicted at
+1,250, 2,250 and 3,250, OFF edges at 1,750, 2,750 and 3,750, a phase tolerance of 20 ticks and a burst window of 8.
+One group under the lamp sees these events:
 
-At the top, bit 1 of ``STATUS`` becomes a sticky lock-lost bit. The estimator's lock-loss pulse, which already
-drives the ``LOCK_LOSSES`` counter in A0, sets it for any region or the global estimate. Writing 1 to bit 1 clears
-it, and a pulse in the same cycle as the clearing write leaves it set. ``rst_n`` clears it. This is about 8 gates
-and one flop.
+.. list-table::
+   :header-rows: 1
 
-The patched RTL is a patch in ``eco/`` that make applies to a copy of the A0 sources. The ECO script reads the A0
-routed database, maps the changed logic onto spare cells, and reroutes only the nets it touches. The B0 netlist is
-proved equivalent to the patched RTL, a layer comparison of the A0 and B0 GDS shows no change below M1, and both
-levels pass sign-off under their B0 configurations (``aff_quad_b0`` and ``aff_top_b0``), which hold the A0 limits
-and the frozen layers.
+   * - Tick
+     - Event
+     - Decision
+     - Entry after (polarity, count, time)
+     - Outcome
+   * - 752
+     - OFF
+     - empty entry
+     - OFF, 0, 752
+     - passes
+   * - 1,252
+     - ON, interval 500, 2 ticks from the edge
+     - first match
+     - ON, 1, 1,252
+     - passes (A0 suppresses it)
+   * - 1,253 to 1,260
+     - the other 15 pixels, ON
+     - repeats in the burst window with a count of 1
+     - unchanged
+     - pass (A0 suppresses them)
+   * - 1,751
+     - OFF, interval 499
+     - second match
+     - OFF, 2, 1,751
+     - suppressed
+   * - 1,755 and 1,756
+     - three more pixels, OFF
+     - repeats in the burst window with a count of 2
+     - unchanged
+     - suppressed
+   * - 2,250
+     - ON, interval 499
+     - third match
+     - ON, 3, 2,250
+     - suppressed
+   * - 2,300
+     - ON, 50 ticks after the last change
+     - repeat after the burst window
+     - ON, 0, 2,250
+     - passes
+   * - 2,752
+     - OFF, interval 502
+     - match after a cleared count
+     - OFF, 1, 2,752
+     - passes
+   * - 3,251
+     - ON, interval 499
+     - second match
+     - ON, 2, 3,251
+     - suppressed
+   * - 3,600
+     - OFF, interval 349, 150 ticks before the edge
+     - no match
+     - OFF, 0, 3,600
+     - passes
+
+On a steady lamp B0 therefore lets through each group's first matched edge, and from then on suppresses as A0
+does. The change sits in X's decision (``aff_quad_decide``): the suppress term and the count field of the updated
+entry. It adds no state, because the count is the entry's own two bits and every pixel event already writes its
+entry back. The updated entry reaches the next event of the same word through the repeat select into X's entry
+register, so the change lies on the X loop and uses its 100 ps reserve. Mapped onto generic gates by Yosys
+(``synth`` and ``abc -g`` on the module alone, outside the flow), the B0 module has 16 gates more than A0's. The
+change is held out of A0 until the customer approves its traffic-light results.
+
+Lock-lost bit at the top
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A0 reserves bit 1 of ``STATUS`` and reads it as 0. In B0 it is a sticky lock-lost bit, so that software sees a lost
+lock without keeping the last value of ``LOCK_LOSSES``. The register file sets it from the same registered pulse
+that counts ``LOCK_LOSSES``, which the estimator's sweep gives when a locked region of any quadrant, or the global
+estimate, times out. The bit and the counter therefore change at the same edge. Writing 1 to the bit clears it, and
+reads and writes of 0 leave it. When a loss is counted at the very edge at which a clearing write is served, the set
+wins and the bit stays 1, so a loss that came after software last looked is never cleared unseen. ``rst_n`` clears
+the bit. It is one flop on the ungated ``clk`` and, by the same Yosys mapping, 9 gates. The Interface chapter
+(Registers, and Requests that meet) gives the rules at the port.
+
+Building and signing off B0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The B0 reference model is the A0 model with both patches, and it writes the B0 cases of the quadrant testbench. The
+ECO script reads the A0 routed database, maps the changed logic onto spare cells and reroutes only the nets it
+touches. The B0 netlist is proved equivalent to the patched RTL, a layer comparison of the A0 and B0 GDS must show
+no change below M1, and both levels are signed off under their own B0 configurations (``aff_quad_b0`` and
+``aff_top_b0``), which include the A0 limits.
