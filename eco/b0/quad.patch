@@ -212,7 +212,7 @@ index de4a931..9f097c9 100644
        stimulus[i] = '0;
        expectation[i] = '0;
 diff --git a/tb/aff_top_tb.sv b/tb/aff_top_tb.sv
-index d6623b9..2043a02 100644
+index d6623b9..153ef91 100644
 --- a/tb/aff_top_tb.sv
 +++ b/tb/aff_top_tb.sv
 @@ -247,10 +247,11 @@ module aff_top_tb;
@@ -337,7 +337,26 @@ index d6623b9..2043a02 100644
        end
      end
    endfunction
-@@ -1711,18 +1718,21 @@ module aff_top_tb;
+@@ -1563,8 +1570,17 @@ module aff_top_tb;
+     check_counters("single bank");
+   endtask
+ 
+-  // Directed decisions against region entries written through the state window, with the estimator off
++  // Directed decisions against region entries written through the state window, with the estimator off. Only a
++  // second match in a row is suppressed, so a pair starts with a lead event one window duration before its first
++  // transition. Where the table puts that transition on its edge it matches, and the pair's second event then
++  // shows its own match.
+   task automatic plan_pair(int q, int group, bit polarity, int at_tick, int interval);
++    int r;
++    int lead;
++    r = region_of(group % 160, group / 160);
++    if (table_lock[q][r]) lead = polarity ? table_off[q][r] : table_on[q][r];
++    else lead = polarity ? global_off : global_on;
++    if (lead > 0 && at_tick - interval - lead > tick) plan_pixel(q, at_tick - interval - lead, group, 10, polarity);
+     plan_pixel(q, at_tick - interval, group, 0, !polarity);
+     plan_pixel(q, at_tick, group, 5, polarity);
+     group_reserved[q][group] = 1'b1;
+@@ -1711,18 +1727,21 @@ module aff_top_tb;
      drain();
      check_counters("filter");
  
@@ -363,7 +382,7 @@ index d6623b9..2043a02 100644
      end
      ticks(10);
      drain();
-@@ -1867,11 +1877,13 @@ module aff_top_tb;
+@@ -1867,11 +1886,13 @@ module aff_top_tb;
      for (int i = 0; i < 4; i++) load_table(i, lamp_region[lamp[i]]);
      load_global();
      exact_mode = 1'b1;
@@ -378,7 +397,7 @@ index d6623b9..2043a02 100644
      end
      noise = NOISE_SAFE;
      for (int step = 0; step < 18; step++) begin
-@@ -2622,7 +2634,7 @@ module aff_top_tb;
+@@ -2622,7 +2643,7 @@ module aff_top_tb;
      int group;
      bit kept_valid [4][8];
      bit kept_polarity [4][8];
