@@ -66,10 +66,18 @@ index 6e32ff4..da281cf 100644
          6'h04: register_read = {20'd0, phase_tolerance};
          6'h05: register_read = {4'd0, timeout, tolerance, lock_count};
 diff --git a/tb/aff_top_tb.sv b/tb/aff_top_tb.sv
-index 2043a02..d5559e1 100644
+index 153ef91..c1e0f94 100644
 --- a/tb/aff_top_tb.sv
 +++ b/tb/aff_top_tb.sv
-@@ -2053,7 +2053,7 @@ module aff_top_tb;
+@@ -2006,6 +2006,7 @@ module aff_top_tb;
+     int r;
+     int deadline;
+     int losses;
++    int sample_tick;
+     logic [63:0] value;
+     logic [31:0] data;
+     power_on();
+@@ -2062,7 +2063,7 @@ module aff_top_tb;
      read_state(r, value);
      if (value !== 64'd0) fail($sformatf("state after lock loss %h", value));
      expect_register(ADDR_GLOBAL_HI, 32'h0, '1, "GLOBAL_HI after lock loss");
@@ -78,10 +86,45 @@ index 2043a02..d5559e1 100644
  
      // a new period in the cleared region
      lamp = add_lamp(0, r, 360, 120, tick + 20, 8, 16, 2);
-@@ -2073,6 +2073,133 @@ module aff_top_tb;
+@@ -2080,6 +2081,166 @@ module aff_top_tb;
+     stop_traffic();
+     check_histogram_region(0, r, "new period");
      check_counters("histogram");
-   endtask
- 
++
++    // A peak needs LOCK's count of samples (4 here) in the peak bin of each polarity. With 3 the search stores
++    // the peak bins without the found bit, with 4 it sets it.
++    write_register(ADDR_LOCK, 32'h0FFF_0404);
++    for (int count = 3; count <= 4; count++) begin
++      write_register(histogram_address(0, histogram_word(1, 9, 1'b1, 5), 2), 32'(count) << 16);
++      write_register(histogram_address(0, histogram_word(1, 9, 1'b0, 9), 0), 32'(count) << 16);
++      deadline = tick + 2000;
++      do begin
++        cycles(500);
++        read_register(state_address(64 + 9, 0), data);
++      end while ((data[8:1] !== {4'd5, 4'd9} || data[0] !== 1'(count == 4)) && tick < deadline);
++      if (data[8:0] !== {4'd5, 4'd9, 1'(count == 4)})
++        fail($sformatf("peak result %h of q1 region 9 with %0d samples in each peak bin", data[8:0], count));
++    end
++
++    // With PHASE_TOL at 2,048 every sample of a locked region is in phase. One 150 ticks before the predicted ON
++    // edge must still move the word's last sample tick.
++    write_register(ADDR_PHASE_TOL, 32'h0000_0800);
++    write_register(ADDR_LOCK, 32'h0FFF_0408);
++    value = locked_state(250, 250, tick & 4095, (tick + 250) & 4095, tick & 4095);
++    write_state(64 * 2 + 5, value);
++    table_from_state(2, 5, value);
++    sample_tick = tick + 1350;
++    group_reserved[2][region_group(5, 6, 6)] = 1'b1;
++    plan_pixel(2, sample_tick - 250, region_group(5, 6, 6), 0, 1'b0);
++    plan_pixel(2, sample_tick, region_group(5, 6, 6), 1, 1'b1);
++    wait_until_tick(sample_tick + 20);
++    drain();
++    cycles(100);
++    read_register(state_address(64 * 2 + 5, 0), data);
++    if (data[16:5] !== 12'(sample_tick))
++      fail($sformatf("last sample tick %0d, expected %0d", data[16:5], sample_tick & 4095));
++  endtask
++
 +  // Sticky lock lost in STATUS bit 1. A locked region word whose last consistent sample lies 2,100 ticks back
 +  // times out at its next sweep visit, once a time-base word has given the top its tick.
 +  task automatic lose_lock(int word);
@@ -142,9 +185,9 @@ index 2043a02..d5559e1 100644
 +      lock_loss_trial(reset_edges, wait_edges, 1'b1, cleared);
 +      if (counted != (wait_edges >= late)) fail($sformatf("read after %0d edges not repeatable", wait_edges));
 +      if (cleared && !counted)
-+        fail($sformatf("write of 1 after %0d edges, at or before the loss's edge, left STATUS bit 1 clear", wait_edges));
++        fail($sformatf("write of 1 after %0d edges, at or before the loss, left STATUS bit 1 clear", wait_edges));
 +      if (!cleared && counted)
-+        fail($sformatf("write of 1 after %0d edges, after the loss was counted, left STATUS bit 1 set", wait_edges));
++        fail($sformatf("write of 1 after %0d edges, after the loss, left STATUS bit 1 set", wait_edges));
 +    end
 +  endtask
 +
@@ -207,12 +250,10 @@ index 2043a02..d5559e1 100644
 +
 +    // a loss and a clearing write on one edge
 +    for (int reset_edges = 4; reset_edges <= 5; reset_edges++) lock_loss_meeting(reset_edges);
-+  endtask
-+
+   endtask
+ 
    // Register file, memory windows and requests that meet
-   function automatic logic [31:0] register_mask(int index);
-     case (index)
-@@ -2766,6 +2893,7 @@ module aff_top_tb;
+@@ -2775,6 +2936,7 @@ module aff_top_tb;
        "resets": test_resets();
        "reset_transfer": test_reset_transfer();
        "random_start": test_random_start();
