@@ -38,9 +38,9 @@ quadrant or the top testbench, and runs of the flow by their names in the run ta
      - Burst window. An event of the stored polarity within the configured number of ticks after the entry time is
        suppressed if the count is at least one and leaves the entry unchanged. Only later repeats are a repeated
        polarity.
-     - quadrant ``test=flicker`` and ``test=config``, top ``test=filter`` and ``test=flicker``. The B0 case is
-       not built.
-     - covered in A0
+     - quadrant ``test=flicker`` and ``test=config``, top ``test=filter`` and ``test=flicker``. In B0 the
+       quadrant's ``test=second_match`` on the patched copy (``make b0-bench-quad``)
+     - covered
    * - R3
      - The match tested only the interval. A region locked at 1,000 ticks with ON edges at tick 250 modulo 1,000
        suppresses a pedestrian's ON at 3,000 and OFF at 3,505, whose interval lies in the window although the
@@ -177,8 +177,9 @@ quadrant or the top testbench, and runs of the flow by their names in the run ta
      - serious
      - In B0 a repeat of the stored polarity within the burst window is suppressed only if the count is at least
        2. A0 keeps the threshold at 1.
-     - the B0 patch and its bench case, neither built yet
-     - not built
+     - the quadrant patch in ``eco/b0`` and the quadrant's ``test=second_match`` on the patched copy (``make
+       b0-bench-quad``), which plays the other 15 pixels of the first matched edge
+     - covered in B0
    * - C5
      - The output depended on when the scrub visited a word. An ON entry from tick 0 and an OFF at tick 2,100 make
        an empty entry and no sample if the scrub cleared the word after tick 2,048, but a transition with an
