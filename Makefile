@@ -54,3 +54,4 @@ include flow/checks.mk
 include flow/targets.mk
 include flow/handoff.mk
 include flow/regions.mk
+include flow/b0.mk
