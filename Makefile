@@ -51,3 +51,4 @@ include flow/Makefile.inc
 include flow/top.mk
 include flow/checks.mk
 include flow/targets.mk
+include flow/proofs.mk
