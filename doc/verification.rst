@@ -228,6 +228,10 @@ The project checks of both levels ran in the clean ``make signoff`` run at f9b6a
      - ``make bench-top`` and ``signoff run signoff/aff_top.toml --only mutants``
      - lines 99.7%, branches 98.5%; mutants 30 of 30 (26 needed, one of them caught as a hang) and 17 of 20
        (14 needed), see below
+   * - top mutant proofs
+     - ``make prove-mutants``
+     - mutants 90 and 109 equal the RTL at their modules' ports in functional mode (6 s and 59 s). Mutant 101
+       is not answered, see below
    * - Murphi models
      - ``make model``
      - no error in either model, every variant gives a counterexample
@@ -275,13 +279,13 @@ sign-off report does.
      - caught by ``test=filter`` (last sample tick read back)
    * - 90
      - histogram bank 0 writes back the word of every operation, reads included
-     - survives, equivalent by the argument below
+     - survives the bench, proved equal at the ports of ``aff_histogram`` (``make prove-mutant-90``)
    * - 101
      - ``scrub_started`` of bank 6 in quadrant 3 without ``scrub_x``
-     - survives, argument below
+     - survives, not answered (see below)
    * - 109
      - ``port_address`` of bank 2 in quadrant 0 loaded from write buffer entry 0 in idle cycles
-     - survives, equivalent by the argument below
+     - survives the bench, proved equal at the ports of ``aff_bank_slice`` (``make prove-mutant-109``)
 
 Mutant 10 differs only while ``scan_mode`` is high. The specification holds every bank's chip enable low in scan
 test mode, and the Interface chapter defines the response once ``scan_mode`` has been steady for ten cycles, so the
@@ -303,20 +307,61 @@ The sweep of a locked region moves its predicted edges and nothing else. ``test=
 tick with its low nine bits set and reads it back after the sweeps. Mutant 34 has cleared bit 3 of the tick by then (3,583
 reads as 3,575).
 
-Mutant 90 writes back the word of every histogram operation, AXI and peak-search reads included. The word it writes
-is the one the read returned, which forwarding from the operation one slot ahead has already brought up to date.
-No other write can reach the bank between that read and this write, because the bank starts an operation every
-other cycle and writes in the order the operations start. The bank therefore holds the same words in every cycle.
-Mutant 109 changes ``port_address`` only in cycles without a bank access. The chip enable is low then, and every
-other use of the address (the forwarding compares, the visit address and the event's own address copies) counts
-only when an access is at the bank inputs. We take both as equivalent by this argument, which is not a proof.
+Mutants 90 and 109 change state that never reaches a port, so no test can catch them, and each is answered by a
+sequential proof instead. ``flow/scripts/prove_mutant.sh`` applies the mutant's patch from the test cases folder to
+a copy of its module and runs SymbiYosys on a harness in ``tb/`` that drives the original and the mutant with the
+same inputs and asserts that their outputs are equal in every cycle after a reset. A proof that is not completed,
+times out or finds a counterexample fails the target. Each harness also has cover statements that must reach the
+mutant's difference, to show that the assumptions leave it room. The same script fails on a variant of each mutant
+that does change the outputs, kept beside it in the test cases folder.
 
-Mutant 101 drops ``scrub_x`` from ``scrub_started`` in one slice, so for one cycle, while the cleaned word is in X,
-the slice sees no visit in progress. A forced visit then holds the bank's events for one more cycle, and if no
-event read is at the bank inputs in that cycle the visit is issued a second time. The second visit reads the same
-word through forwarding and writes the same cleaned word, so decisions, order and counters do not change. The
-extra hold stays within the five cycles that the specification allows. A second visit needs a cycle that the
-bank's own events left free, and it delays the next event of that bank by a cycle, which the specification's
-approximate single-bank rate cannot show. With the mutant in bank 0 of quadrant 0, where ``test=single_bank`` keeps
-the bank busy, the counts stayed at 240. We found no difference at the ports, and the mutant has not been shown
-equivalent.
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Engine
+     - Result
+   * - ``mutant_90.patch``
+     - k-induction, depth 12, ``smtbmc z3``
+     - proved in 6 s. Both covers (the write-back of a read and its forwarding) reached at step 8
+   * - ``mutant_90_lane_bit.patch`` (a read writes its word back with bit 0 cleared)
+     - the same
+     - counterexample at step 8, the mutant's written-back word differs from the watched word
+   * - ``mutant_109.patch``
+     - ``abc pdr``
+     - proved in 59 s. Covers reached at steps 2 and 3 (the address differs, then the bank is accessed)
+   * - ``mutant_109_scrub_address.patch`` (a scrub visit takes its address from entry 0)
+     - the same
+     - counterexample at step 3, ``scrub_started`` differs
+
+Mutant 90 writes back the word of every histogram operation, AXI and peak-search reads included. The word that a
+read writes back is the one it read, brought up to date by forwarding, and no other write can reach the bank in
+between, because the bank starts an operation every other cycle and writes in the order the operations start. The
+proof holds ``scan_en`` and ``scan_mode`` low and runs the memory clear after each reset, which may end at any
+cycle and write any words. Each copy's memory is a model that keeps one watched word, chosen freely and then held,
+and returns a free value for a read of any other word. The two copies' free values are tied together by two facts
+that the harness asserts for the watched word: a word is equal in both memories, and a read in stage C of the
+mutant holds the word's current value. Since the watched word can be any word, each fact holds for every word, and
+it is used for the other words only one cycle after it was shown. The induction also needs the two pipelines to
+agree and reads and writes to alternate, which the harness asserts as well. Outside functional mode the mutant is
+not equal. A read taken while ``scan_mode`` is high gets no data from the bank, and if ``scan_mode`` falls before
+the write-back, the mutant writes what it got into the word. The Interface chapter defines the response only ten cycles
+after ``scan_mode`` changes, and the proof does not cover that case.
+
+Mutant 109 changes ``port_address`` only in cycles without a bank access. The proof compares the two slices' outputs
+and their bank pins, every pin while the chip enable is high and the enable alone while it is low, and gives both
+banks the same read data. Equal accesses keep both memories equal, so the read data of one memory serves both.
+``scan_en`` is held low because a high ``scan_en`` opens every clock gate, and ``scan_mode`` is free.
+
+Mutant 101 drops ``scrub_x`` from ``scrub_started`` in one slice. For one cycle, while the visit's word is in X,
+the slice sees no visit in progress, so a forced visit holds its bank's events for one more cycle, and a visit can
+be issued a second time. The second visit reads the same word through forwarding and writes the same cleaned word,
+so decisions, order and counters do not change. The mutant is not equivalent, and its only effect at the ports is
+timing. We built the top bench with the change in all 32 slices and compared the word handshakes of every
+quadrant with those of the original RTL. In ``test=filter`` one word of quadrant 2 left 8 cycles after it was
+taken instead of 7, and the workload, single-bank, flicker, round-robin and histogram runs gave the same trace.
+With only the drawn slice changed, the nine runs compared (all but ``test=random_start``) gave the same trace as
+the original. The extra cycle comes while a forced visit is still pending, which the Interface chapter allows to
+hold the bank for up to five cycles, so a test written from the specification cannot tell it from a longer
+hold. No test was added and no proof is possible, so 101 stays a survivor. The control draw still passes with 17 of
+20.

@@ -55,9 +55,9 @@ $root/$harness
 EOF
 
 # The covers show that the mutant's difference is reached under the proof's assumptions. They run only
-# after the proof, since SymbiYosys cover mode takes the assertions as given and searches at length when
-# one fails. SymbiYosys's own time-out left it hanging, so coreutils timeout stops it instead. An unknown
-# or timed-out proof and an unreached cover fail the run, as a counterexample does.
+# after a passing proof: on a mutant that failed it, the cover task reached neither cover and ran to its
+# time-out. SymbiYosys's own time-out option then left it hanging, so coreutils timeout stops it instead.
+# An unknown or timed-out proof and an unreached cover fail the run, as a counterexample does.
 cd "$out"
 for task in prove cover; do
   if ! timeout --kill-after=30 900 sby -f proof.sby "$task" > "$task.log" 2>&1; then
