@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Runs the CI steps in two groups side by side and prints one tally line.
+# Runs the CI steps in three groups side by side and prints one tally line.
 set -u
 cd "$(dirname "$0")/../.."
 mkdir -p build/check
@@ -17,18 +17,33 @@ step() {
   fi
 }
 
-# The checks on RTL and the flow share nothing, so the two groups run side by side.
-# A group stops at its first failure, since its later steps build on the earlier ones.
-rtl_steps=(bench_quad bench_top mutants_quad mutants_top)
+# The flow group, with the quadrant's placement on QUAD_CORES (8) threads, is the longest. The RTL checks
+# share the cores beyond the first eight, so that the mutant runs cannot slow the placement down, and each
+# signoff run takes as many jobs as it has cores. On ten cores or fewer every group shares all of them.
+cpus=$(python3 -c 'import os; print(",".join(map(str, sorted(os.sched_getaffinity(0))[8:])))')
+if [ "$(nproc)" -gt 10 ] && [ -n "$cpus" ]; then
+  rtl=(taskset -c "$cpus")
+else
+  rtl=()
+fi
+
+# The top's mutants take the longest of the RTL checks, so they start at once in a group of their own, and
+# the other RTL steps run one after another beside them, each whatever the others give. The flow group
+# stops at its first failure, since its later steps build on the earlier ones.
+rtl_steps=(bench_quad bench_top mutants_quad prove_mutants mutants_top)
 flow_steps=(quad_place quad_floorplan_targets quad_early top_early)
 rm -f build/check/*.status
 (
-  step bench_quad make bench-quad
-  step bench_top make bench-top
-  step mutants_quad make mutants-quad
-  step mutants_top make mutants-top
+  step mutants_top "${rtl[@]}" make mutants-top
 ) &
-rtl_group=$!
+mutants_group=$!
+(
+  step bench_quad "${rtl[@]}" make bench-quad
+  step bench_top "${rtl[@]}" make bench-top
+  step mutants_quad "${rtl[@]}" make mutants-quad
+  step prove_mutants "${rtl[@]}" make prove-mutants
+) &
+bench_group=$!
 (
   step quad_place make quad-place &&
   step quad_floorplan_targets make quad-check-floorplan &&
@@ -36,7 +51,7 @@ rtl_group=$!
   step top_early make early-top
 ) &
 flow_group=$!
-wait $rtl_group $flow_group || true
+wait $mutants_group $bench_group $flow_group || true
 
 passed=0
 failed=0
