@@ -307,9 +307,9 @@ The sweep of a locked region moves its predicted edges and nothing else. ``test=
 tick with its low nine bits set and reads it back after the sweeps. Mutant 34 has cleared bit 3 of the tick by then (3,583
 reads as 3,575).
 
-Mutants 90 and 109 change state that never reaches a port, so no test can catch them, and each is answered by a
-sequential proof instead. ``flow/scripts/prove_mutant.sh`` applies the mutant's patch from the test cases folder to
-a copy of its module and runs SymbiYosys on a harness in ``tb/`` that drives the original and the mutant with the
+Mutants 90 and 109 change nothing at the ports in functional use, so no test can catch them, and each is answered by
+a sequential proof instead. ``flow/scripts/prove_mutant.sh`` applies the mutant's patch from the test cases folder
+to a copy of its module and runs SymbiYosys on a harness in ``tb/`` that drives the original and the mutant with the
 same inputs and asserts that their outputs are equal in every cycle after a reset. A proof that is not completed,
 times out or finds a counterexample fails the target. Each harness also has cover statements that must reach the
 mutant's difference, to show that the assumptions leave it room. The same script fails on a variant of each mutant
@@ -337,31 +337,31 @@ that does change the outputs, kept beside it in the test cases folder.
 Mutant 90 writes back the word of every histogram operation, AXI and peak-search reads included. The word that a
 read writes back is the one it read, brought up to date by forwarding, and no other write can reach the bank in
 between, because the bank starts an operation every other cycle and writes in the order the operations start. The
-proof holds ``scan_en`` and ``scan_mode`` low and runs the memory clear after each reset, which may end at any
-cycle and write any words. Each copy's memory is a model that keeps one watched word, chosen freely and then held,
-and returns a free value for a read of any other word. The two copies' free values are tied together by two facts
-that the harness asserts for the watched word: a word is equal in both memories, and a read in stage C of the
-mutant holds the word's current value. Since the watched word can be any word, each fact holds for every word, and
-it is used for the other words only one cycle after it was shown. The induction also needs the two pipelines to
+proof holds ``scan_en`` and ``scan_mode`` low and runs the memory clear after each reset, which may end at any cycle
+and write any words. Each copy's memory is a model that keeps one watched word, chosen freely and then held, and
+returns a free value for a read of any other word. The two copies' free values are tied together by two facts that
+the harness asserts for the watched word: the word is equal in both memories, and an operation in stage C of either
+copy holds the word as its memory has it. Since the watched word can be any word, each fact holds for every word,
+and it is used for the other words only one cycle after it was shown. The induction also needs the two pipelines to
 agree and reads and writes to alternate, which the harness asserts as well. Outside functional mode the mutant is
 not equal. A read taken while ``scan_mode`` is high gets no data from the bank, and if ``scan_mode`` falls before
-the write-back, the mutant writes what it got into the word. The Interface chapter defines the response only ten cycles
-after ``scan_mode`` changes, and the proof does not cover that case.
+the write-back, the mutant writes what it got into the word. The Interface chapter defines the response only ten
+cycles after ``scan_mode`` changes, and the proof does not cover that case.
 
 Mutant 109 changes ``port_address`` only in cycles without a bank access. The proof compares the two slices' outputs
 and their bank pins, every pin while the chip enable is high and the enable alone while it is low, and gives both
 banks the same read data. Equal accesses keep both memories equal, so the read data of one memory serves both.
 ``scan_en`` is held low because a high ``scan_en`` opens every clock gate, and ``scan_mode`` is free.
 
-Mutant 101 drops ``scrub_x`` from ``scrub_started`` in one slice. For one cycle, while the visit's word is in X,
-the slice sees no visit in progress, so a forced visit holds its bank's events for one more cycle, and a visit can
-be issued a second time. The second visit reads the same word through forwarding and writes the same cleaned word,
-so decisions, order and counters do not change. The mutant is not equivalent, and its only effect at the ports is
-timing. We built the top bench with the change in all 32 slices and compared the word handshakes of every
-quadrant with those of the original RTL. In ``test=filter`` one word of quadrant 2 left 8 cycles after it was
-taken instead of 7, and the workload, single-bank, flicker, round-robin and histogram runs gave the same trace.
-With only the drawn slice changed, the nine runs compared (all but ``test=random_start``) gave the same trace as
-the original. The extra cycle comes while a forced visit is still pending, which the Interface chapter allows to
-hold the bank for up to five cycles, so a test written from the specification cannot tell it from a longer
-hold. No test was added and no proof is possible, so 101 stays a survivor. The control draw still passes with 17 of
-20.
+Mutant 101 drops ``scrub_x`` from ``scrub_started`` in one slice. For one cycle, while the visit's word is in X, the
+slice sees no visit in progress, so a forced visit holds its bank's events for one more cycle, and a visit can be
+issued a second time. The second visit reads the same word through forwarding and writes the same cleaned word, so
+decisions, order and counters do not change. The mutant is not equivalent, and the only effect at the ports that we
+found is timing. We built the top bench with the change in all 32 slices and compared the word handshakes of every
+quadrant with those of the original RTL. In ``test=filter`` one word of quadrant 2 left 8 cycles after it was taken
+instead of 7, and the workload, single-bank, flicker, round-robin and histogram runs gave the same trace. With only
+the drawn slice changed, the nine runs compared (all but ``test=random_start``) gave the same trace as the original.
+The extra cycle comes while a forced visit is still pending, which the Interface chapter allows to hold the bank for
+up to five cycles, so a test written from the specification cannot tell it from a longer hold. No test was added,
+and no proof is possible because the mutant is not equivalent, so 101 stays a survivor. The control draw still
+passes with 17 of 20 (14 needed).
