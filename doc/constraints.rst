@@ -247,9 +247,9 @@ two rounds. Each round starts from a routed database: the level's final one, the
 2. The repair session reads that extraction for every corner and repairs slew, setup without new buffers and hold,
    with margins that only cover the difference between the ECO's timing and sign-off's (setup 5 ps at both levels,
    hold 7 ps at the quadrant and 4 ps at the top).
-3. Only new and resized cells are legalized, the nets whose pins changed lose their wires and get incremental
-   guides, and every other net keeps its wires and loses its guides, so that the detailed router routes only the
-   changed nets.
+3. Only new and resized cells are legalized, and every data net is routed again from its guides, the incremental
+   ones for the nets that the edits changed. The clock nets keep their wires and lose their guides, so the router
+   leaves them as they are. A round that changed no net is not routed.
 
 After the second round the result is timed once more in the same way, and those figures stand in the run record
 beside sign-off's. The clock steps run in the first round only, so the second round leaves the tree as it was
@@ -259,10 +259,13 @@ top's clock-tree step (a BUFx12f 2 um from the leaf and then one every 60 um alo
 top's first round adds a chain only to a spare clock pin more than 90 um from its driver, balances the trees again
 on the extracted wires and writes the crossing guides again after its incremental global route.
 
-Two traps shaped this. extract_parasitics rewrites the wires of the database in its session, and a database written
-after it came back with about 600,000 shorts in the router's first pass, so the sessions that extract never write
-their database, and the repair reads the SPEF that the timing session wrote. And the router routes every net that
-has guides. The untouched nets still carry theirs from the base flow, and routed again over their own wires they
-shorted by the hundred thousand, hence the guides are cleared. Where the router stops on a pin without access
-(DRT-1231), the make recipe tries again with the wires of the nets on the pins that it named removed as well, and
-then with every data wire removed.
+Three findings shaped this (run ``quad_14_eco_rounds``). extract_parasitics rewrites the wires of the database in
+its session, and a database written after it came back with about 600,000 shorts in the router's first pass, so the
+sessions that extract never write their database, and the repair reads the SPEF that the timing session wrote.
+The router routes every net that has guides, whether or not it has wires. And routing only the changed nets (22 of
+them, with all other nets keeping their wires) left 327 violations after the router's first pass and 262 after its
+second, at about 20 minutes a pass on 6 threads, and with the other nets' guides kept, 345 after the first. A full
+reroute of the data nets went from 15,479 violations after its first pass to none (run ``quad_09_eco``), so each
+round still routes every data net. Before
+that, routing only the touched nets had also stopped on pins of untouched nets without access (DRT-1231, run
+``quad_09_eco``).

@@ -241,7 +241,7 @@ $(TOP_STAMPS)/eco_5_route.done: $(TOP_STAMPS)/6_final.done $(TOP_STAMPS)/eco_5_r
 	    TOP_ECO_QUAD_LIB_TYPICAL=$(abspath $(TOP_QUAD_ROUTED_VIEWS)/aff_quad_typical.lib) \
 	    TOP_ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
 	    TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) || exit 1; \
-	  $(call eco_route,$(ORFS_TOP_ECO),$(TOP_ECO_RESULTS),$${round},$(TOP_ECO_LOGS)) || exit 1; \
+	  $(call eco_route,$(ORFS_TOP_ECO),$(TOP_ECO_RESULTS),$${round}) || exit 1; \
 	  source=$(abspath $(TOP_ECO_RESULTS))/5_eco_$${round}_route.odb; \
 	done; \
 	$(call eco_timing,$(ORFS_TOP_ECO) ECO_TIMING_TYPICAL_LIBS='$(TOP_ECO_TYPICAL_LIBS)',$$source,5_eco_after,$(TOP_SDC),$(TOP_ECO_REPORTS))

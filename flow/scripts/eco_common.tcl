@@ -72,8 +72,8 @@ proc eco_destroy_touched_wires {nets_before} {
 }
 
 # Every data wire is removed, and the router rebuilds the whole block from the
-# guides. This is the last resort of an ECO round's routing, after the router
-# found pins without access twice (DRT-1231, run quad_09_eco).
+# guides. With only the touched nets' wires removed, the router stopped on pins of
+# untouched nets without access (DRT-1231, run quad_09_eco).
 proc eco_destroy_all_wires {} {
   set destroyed 0
   foreach net [[ord::get_db_block] getNets] {
@@ -99,33 +99,6 @@ proc eco_extract {spef} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
-}
-
-# Wires of the nets on pins that an earlier try of the router found without
-# access (DRT-1231 lines of its log)
-proc eco_destroy_pin_nets {log} {
-  set block [ord::get_db_block]
-  set destroyed 0
-  set channel [open $log]
-  foreach line [split [read $channel] "\n"] {
-    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} continue
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      utl::error FLW 973 "router log names pin $pin, which is not in the database"
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr destroyed
-      }
-    }
-  }
-  close $channel
-  return $destroyed
 }
 
 # A buffer halfway between the driver and the data pins that are over the slew limit
