@@ -263,7 +263,7 @@ Three findings shaped this (run ``quad_14_eco_rounds``). extract_parasitics rewr
 its session, and a database written after it came back with about 600,000 shorts in the router's first pass, so the
 sessions that extract never write their database, and the repair reads the SPEF that the timing session wrote.
 The router routes every net that has guides, whether or not it has wires. And routing only the changed nets (22 of
-them, with all other nets keeping their wires) left 327 violations after the router's first pass and 262 after its
+them, with all other nets keeping their wires) left 357 violations after the router's first pass and 262 after its
 second, at about 20 minutes a pass on 6 threads, and with the other nets' guides kept, 345 after the first. A full
 reroute of the data nets went from 15,479 violations after its first pass to none (run ``quad_09_eco``), so each
 round still routes every data net. Before

@@ -7,7 +7,7 @@ FLOW_HOME ?= /opt/orfs/flow
 # Every stage has a key file, the hashes of its inputs' content. The key is rewritten only
 # when a hash changes, so its date moves with content and never with a checkout. The stage
 # itself is a done file that depends on its key and on the done file of the stage before.
-# The helper runs while make expands the recipe, so that make -n runs it too and prints nothing.
+# The key script runs while make expands the recipe, so that make -n runs it too and prints nothing.
 .PHONY: FORCE stamps-adopt
 FORCE:
 
