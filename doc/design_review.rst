@@ -113,7 +113,11 @@ quadrant or the top testbench, and runs of the flow by their names in the run ta
        (13.5 ps short of the flops' mean) and the routed trunk (18 to 38 ps later than estimated). With the mean
        written beside the views and a second balance in the top's ECO (``top_20_eco_clocks``) they lie -27.0 to
        +10.4 ps from the top's registers, within the limit; flat setup still misses by 62.1 ps at SS (a late top
-       register into ``u_quad3/evt_in_valid``) and hold by 4.0 ps at FF.
+       register into ``u_quad3/evt_in_valid``) and hold by 4.0 ps at FF. The view and flat timing differed by 44.4
+       ps on that pin because the view's check arcs carried no derates and assumed an ideal input edge
+       (``flat_view_correlation``); the views now carry derated check tables over the pin's slew and agree with
+       flat timing within 1.5 ps on the quadrant inputs, and ``input_open`` has one copy for each quadrant. Neither
+       has been through a build of the top yet.
      - open
    * - R10
      - Bank channel centres repeat at 45.44 um. A 25 um spare grid therefore misses at least one channel and leaves a
