@@ -60,10 +60,13 @@ module aff_quad_output (
     end
   end
 
+  // The entry at the write pointer takes every passing word, also one that goes straight to the port register.
+  // The queue is empty then, so that slot is free and the next push writes it again. This keeps evt_out_ready,
+  // which arrives late in the cycle, out of the entry gates' enables.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     aff_clock_gate u_gate (
       .clk         (clk),
-      .enable      (push & (write_pointer == 3'(i))),
+      .enable      (word_valid & word_pass & (write_pointer == 3'(i))),
       .test_enable (scan_en),
       .gated_clk   (entry_clock[i])
     );
