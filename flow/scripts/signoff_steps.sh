@@ -1,57 +1,99 @@
 #!/usr/bin/env bash
-# Builds both levels to GDS with their timing ECOs, runs sign-off on each and the project's own checks.
+# Builds both levels to GDS with their timing ECOs, runs sign-off on each and the project's own checks,
+# then builds B0 at both levels, signs it off and compares its layers with A0.
 # Keeps going after a failure and prints one tally line; the failures are the next work.
 set -u
 cd "$(dirname "$0")/../.."
 mkdir -p build/check
-passed=0
-failed=0
-failures=()
+steps=()
 
+# Each step writes build/check/signoff_NAME.log and, once done, build/check/signoff_NAME.status.
 step() {
   local name=$1
   shift
+  steps+=("$name")
   echo "=== $name: $*"
   local started=$SECONDS
   if "$@" > "build/check/signoff_$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "--- $name passed in $((SECONDS - started)) s"
+    echo "passed $((SECONDS - started))" > "build/check/signoff_$name.status"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "--- $name FAILED in $((SECONDS - started)) s; last lines of build/check/signoff_$name.log:"
+    echo "FAILED $((SECONDS - started))" > "build/check/signoff_$name.status"
   fi
-  tail -n 8 "build/check/signoff_$name.log"
+  echo "--- $name $(cat "build/check/signoff_$name.status") s"
 }
 
-# Thread counts are fixed, so that a run repeats exactly. The top's synthesis, floorplan
-# and placement need only the placed quadrant, so they run beside the quadrant's clock
-# tree and routing (8 + 6 threads); every later stage runs alone on 14 of the 15 cores.
+# Steps that run beside the main line are listed first and run in a subshell.
+beside() {
+  steps+=("$@")
+}
+
+rm -f build/check/signoff_*.status
+
+# Thread counts are fixed, so that a run repeats exactly. The top's synthesis, floorplan and
+# placement need only the placed quadrant, so they run beside the quadrant's clock tree and
+# routing (8 + 6 threads). The quadrant's sign-off and checks run beside the top's build, which
+# then takes 12 threads. Only one detailed router runs at a time, since each takes 17 to 24 GB.
 ALONE=14
+BESIDE=12
 
 # Quadrant, with the top's first stages beside it once the quadrant is placed
 step quad_place make quad-place QUAD_CORES=8
-make top-place TOP_CORES=6 > build/check/signoff_top_place_background.log 2>&1 &
+beside top_place
+(step top_place make top-place TOP_CORES=6 > /dev/null) &
 top_place_pid=$!
 step quad_build make quad-final quad-views QUAD_CORES=8
 step quad_eco make quad-eco QUAD_CORES=$ALONE
-step quad_signoff signoff run signoff/aff_quad.toml
-step quad_scan_shift make scan-shift-quad
-step quad_xcheck make xcheck-quad
-step quad_targets make targets-quad
 
-# Top, with the quadrant's routed views
-step top_place wait $top_place_pid
-tail -n 8 build/check/signoff_top_place_background.log
-step top_build make top-gds TOP_CORES=$ALONE
-step top_eco make top-eco TOP_CORES=$ALONE
-step top_signoff signoff run signoff/aff_top.toml
-step top_scan_shift make scan-shift-top
-step top_xcheck make xcheck-top
-step top_targets make targets-top
-step flat_timing make flat-timing
+# Quadrant sign-off and checks beside the top's build
+beside quad_signoff quad_scan_shift quad_xcheck quad_targets
+(
+  step quad_signoff signoff run signoff/aff_quad.toml
+  step quad_scan_shift make scan-shift-quad
+  step quad_xcheck make xcheck-quad
+  step quad_targets make targets-quad
+) > build/check/signoff_quad_checks.out 2>&1 &
+quad_checks_pid=$!
 
+wait $top_place_pid
+step top_build make top-gds TOP_CORES=$BESIDE
+step top_eco make top-eco TOP_CORES=$BESIDE
+wait $quad_checks_pid
+cat build/check/signoff_quad_checks.out
+
+# Top sign-off and checks beside the quadrant's B0
+beside top_signoff top_scan_shift top_xcheck top_targets flat_timing
+(
+  step top_signoff signoff run signoff/aff_top.toml
+  step top_scan_shift make scan-shift-top
+  step top_xcheck make xcheck-top
+  step top_targets make targets-top
+  step flat_timing make flat-timing
+) > build/check/signoff_top_checks.out 2>&1 &
+top_checks_pid=$!
+
+step b0_quad make b0-quad QUAD_CORES=$BESIDE
+step b0_quad_signoff signoff run signoff/aff_quad_b0.toml
+wait $top_checks_pid
+cat build/check/signoff_top_checks.out
+
+# The top's B0 alone, since its router and the top's sign-off together would not fit
+step b0_top make b0-top TOP_CORES=$ALONE
+step b0_top_signoff signoff run signoff/aff_top_b0.toml
+step layer_compare make layer-compare
+
+# Tally
+passed=0
+failures=()
+for name in "${steps[@]}"; do
+  if [ -f "build/check/signoff_$name.status" ] && grep -q '^passed' "build/check/signoff_$name.status"; then
+    passed=$((passed + 1))
+  else
+    failures+=("$name")
+    echo "--- $name failed or did not run; last lines of build/check/signoff_$name.log:"
+    tail -n 8 "build/check/signoff_$name.log" 2>/dev/null
+  fi
+done
 echo
 [ ${#failures[@]} -gt 0 ] && echo "failed steps: ${failures[*]}"
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+echo "$passed passed, ${#failures[@]} failed"
+[ ${#failures[@]} -eq 0 ]
