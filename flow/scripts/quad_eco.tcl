@@ -80,6 +80,32 @@ dict for {net_name pins} $slow_clock_pins {
   [sta::sta_to_db_net [get_nets -of_objects [lindex $pins 0]]] setSigType CLOCK
 }
 
+# Clock buffer inputs
+# A leaf buffer that the tree step moved to its registers can sit at the end of a
+# long wire from its driver. On the routed quadrant of run quad_14 one such wire
+# gave 223.6 ps at FF ahead of clkbuf_leaf_32_clk_regs, whose registers then missed
+# hold by 47 ps, while no register clock pin was over the slew limit. The same run
+# had 108 clock buffer inputs over 55 ps at SS, up to 532 ps behind the branch
+# balance's pad buffers. A clock buffer input over 100 ps gets a buffer halfway
+# along its wire, unless a port drives it.
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ BUF*"] -filter "direction == input"] {
+  if {$round != 1} break
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq "" || [[sta::sta_to_db_net $net] getSigType] ne "CLOCK"} continue
+  if {[get_property $pin slew_max] <= 100.0} continue
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} continue
+  lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+  set x [expr {($driver_x + $pin_x) / 2.0 / $micron}]
+  set y [expr {($driver_y + $pin_y) / 2.0 / $micron}]
+  utl::info FLW 978 [format "clock buffer input %s at %.1f ps, buffer at (%.2f, %.2f) um" \
+    [get_full_name $pin] [get_property $pin slew_max] $x $y]
+  insert_buffer -buffer_cell $clock_buffer -net [get_full_name $net] -load_pins [get_full_name $pin] \
+    -location [list $x $y] -buffer_name clock_wire -net_name clock_wire_net
+  [sta::sta_to_db_net [get_nets -of_objects $pin]] setSigType CLOCK
+}
+
 # Data slew, setup, hold
 # Repair works on the extracted parasitics. Placement estimates of the clock
 # nets read leaf slews of 420 ps and hold misses of 70 ps that the extraction
