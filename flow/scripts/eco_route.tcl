@@ -7,8 +7,9 @@ read_db $::env(ECO_ROUTE_SOURCE)
 # Every data net is routed again from its guides, and the clock nets keep their
 # wires. Routing only the 22 changed nets of a round left 357 violations after
 # the router's first pass and 262 after its second, at about 20 minutes a pass
-# (run quad_14_eco_rounds), where a full reroute of the data nets converges. The router routes every net that has guides, so a net that keeps its
-# wires loses its guides.
+# (run quad_14_eco_rounds), where a full reroute of the data nets converges. The
+# router routes every net that has guides, so a net that keeps its wires loses
+# its guides.
 if {!$::env(ECO_ROUTE_SKIP)} {
   utl::info FLW 975 "[eco_destroy_all_wires] data nets to route again from their guides"
 }

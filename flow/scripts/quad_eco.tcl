@@ -82,7 +82,7 @@ dict for {net_name pins} $slow_clock_pins {
 
 # Clock buffer inputs
 # A leaf buffer that the tree step moved to its registers can sit at the end of a
-# long wire from its driver. On the routed quadrant of run quad_14 one such wire
+# long wire from its driver. On the routed quadrant of run quad_15_scan_order one such wire
 # gave 223.6 ps at FF ahead of clkbuf_leaf_32_clk_regs, whose registers then missed
 # hold by 47 ps, while no register clock pin was over the slew limit. The same run
 # had 108 clock buffer inputs over 55 ps at SS, up to 532 ps behind the branch

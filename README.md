@@ -132,7 +132,13 @@ Python 3. `make model` needs Debian's `rumur` package.
 | `make quad-final quad-views`, `make top-gds` | clock tree, routing, GDS and the quadrant's hand-off views |
 | `make quad-eco`, `make top-eco` | the timing ECO on a routed level, in the flow variant `eco`, with its GDS (and the quadrant's views) |
 | `make scan-shift-quad`, `xcheck-quad`, `targets-quad` and the `-top` ones, `make flat-timing` | the project's own checks on the final layouts |
-| `make signoff` | both levels to GDS with their ECOs, `signoff run` on each and the project checks (hours, outside CI) |
+| `make signoff` | both levels to GDS with their ECOs, `signoff run` on each and the project checks, then B0 at both levels with its sign-off and the layer comparison (hours, outside CI) |
+| `make b0-rtl`, `make b0-bench`, `make b0-mutants-quad`, `b0-mutants-top` | the B0 copy of the sources under `build/b0` (the frozen sources with the patches of `eco/b0`) and its bench and mutant checks |
+| `make b0-eco` (`b0-quad`, `b0-top`) | the B0 metal-only ECO of each level on its A0 routed database, in the flow variant `b0` |
+| `make layer-compare` | A0 against B0 GDS of each level, layer by layer; fails on any change below M1 |
+| `make handoff` | the hand-off views of each level (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC for each mode) under `build/handoff` |
+| `make prove-mutants` | the equivalence proofs of the top's mutants 90 and 109 (SymbiYosys) |
+| `make bench-regions48` | both benches at `REGIONS` = 48 on copies of the sources (design review R6, outside sign-off and CI) |
 | `make model` | the Murphi models |
 
 `build/` is where every result goes. It is not committed, and it may be a link to a folder that outlives the
