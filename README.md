@@ -84,37 +84,61 @@ Closed:
 * The cause of the quadrants' late flops in flat timing (the middle of the view's insertion and the routed trunk),
   and its fix in the view flow and the top's ECO, shown on the routed top of `top_18_make_signoff`
   (`top_20_eco_clocks`).
+* The cause of the 45 ps gap between the top's own timing and flat timing on the quadrant inputs: the views now
+  carry derated check tables over the input slew and agree with flat timing within 1.5 ps on those pins
+  (`flat_view_correlation`).
+* The ECO's timing is that of sign-off: each round is timed at each corner in a session of its own, and on the
+  ECO database of `quad_13_make_signoff` these sessions gave sign-off's setup and hold figures to the tenth of a ps
+  (`quad_14_eco_rounds`).
+* The quadrant's scan chains are stitched again after the clock tree, leaf by leaf (`quad_15_scan_order`).
+* A flow stage reruns only when the content of its inputs changes (`build_stamps`).
+* The specification's planned size by level, unit and kind, and the derivation of the built outlines.
+* The hand-off views (`make handoff`), the integration notes (Integration chapter) and the layer comparison of A0
+  against B0 (`make layer-compare`, seen to fail on a GDS with one cell moved).
 
 Open, each with its figure:
 
-* The commits after f9b6a2d (the top grid's added strap, the view flow's mean insertion, the ECO's clock-pin slew
-  repair, clock balance, data slew buffers and margins, the quadrant ECO's hold margin back at 4 ps) have run only
-  in the scratch runs `top_19_ir_strap` and `top_20_eco_clocks` and in trials that stop before routing, not in a
-  `make signoff`.
-* Quadrant (`quad_13_make_signoff`): setup -2.0 ps at SS at three endpoints, hold -4.4 ps at FF at two. The worst
-  hold is a scan hop with no buffer whose slack fell by about 16 ps in the ECO's reroute; why has not been found.
+* The commits after f9b6a2d have not been through a `make signoff`. They ran in scratch builds only: the quadrant
+  from synthesis to its ECO (`quad_15_scan_order`), the top to global routing (`top_23_new_views`), trials of the
+  ECO rounds (`quad_14_eco_rounds`) and of the tree step (`top_23_spare_sinks`). Among them are two RTL changes with
+  reports as their reason (a one-hot copy of `d_bank` for each bank's read request, one `input_open` copy for each
+  quadrant) and a third made after the quadrant's build (the output queue's entry gates no longer wait for
+  `evt_out_ready`), which has run in the benches and mutants only.
+* Quadrant (`quad_13_make_signoff`): setup -2.0 ps at SS at three endpoints, hold -4.4 ps at FF at two. See
+  `quad_15_scan_order` for the scratch build with the scan order after the tree and the ECO in rounds.
+* The quadrant's tree step leaves some leaf buffers at the end of long wires from their drivers (it moves them to
+  their registers): on the routed base of `quad_15_scan_order` 108 clock buffer inputs were over 55 ps at SS, up
+  to 533 ps, and one leaf came 223.6 ps late at FF. The ECO's first round now buffers the worst of those wires;
+  the tree step itself has not been changed.
 * Top (`top_21_make_signoff`): output setup -2.1 ps, hold -16.5 ps at FF into `u_tick`, data slew 395 ps on 18
-  scan-enable pins, clock slew 188.4 ps at TT (38 pins), port skew 59.3 ps at FF. With the ECO's clock steps
-  (`top_20_eco_clocks`, on the older base) clock slew is down to one pin at 62.2 ps and port skew passes, but setup
-  is -17.6 ps and hold -3.1 ps after the reroute; the ECO's margins are raised for it and have not run.
-* Flat timing: setup misses by 57 to 62 ps at SS on paths from the top's late `input_open` register into a
-  quadrant's input clock gates, where the quadrant's view lets the top see only -2 to -18 ps. The view and flat
-  timing differ by about 45 ps on that pin, which has not been explained.
-* The static drop at the top passes at 1.43%, but the column beside the west quadrant column is still fed from one
-  side in that run; the added strap (`top_19_ir_strap`) has not been through a full build and DRC.
-* The spare flops' clocks arrive up to 229 ps after the registers' mean at TT, which a B0 change that uses a far
-  spare flop has to allow for.
-* Three top mutants of the control draw survive (30 of 30 and 17 of 20 caught). Mutants 90 and 109 change no
-  stored word or output, by the argument in the Verification chapter, and mutant 101 adds a hold cycle or a second
-  scrub visit that we found no way to see at the ports. None of the three is proved equivalent.
-* Both levels are over their cell estimates (above), within the ceilings of the specification's limits. Nothing
-  was padded or cut. About 0.7 hold buffers per scan flop sit on the quadrant's scan chains.
-* R6: the whole design elaborates at `REGIONS` = 48 with the same 35 SRAMs, but the benches run at 16 only.
+  scan-enable pins, clock slew 188.4 ps at TT (38 pins), port skew 59.3 ps at FF. The scan enable now has a planned
+  tree and the registers' copies of `input_open` sit by their quadrants, but no routed top has shown the effect.
+  With the quadrant views that carry derated check tables, the top's tree step reads setup -104.5 ps at
+  `u_quad1/evt_out_ready` (`top_23_new_views`), on a quadrant built before the output queue change.
+* Flat timing (`top_21_make_signoff`): setup -57 to -62 ps at SS. Its 45 ps gap against the top's own timing is
+  explained (the views had no derates and an ideal input edge, `flat_view_correlation`) and the views now carry
+  both, but flat timing still counts the top's port budgets from a quadrant flop, which the top's own sign-off
+  does not (47 to 50 ps at SS on paths from top inputs).
+* The top's added M5 strap has not been through a full build, DRC and LVS.
+* The spare flops' clocks at the top arrive up to 283 ps after the registers' mean by estimate. Hung on the tree as
+  ordinary sinks they came no closer and spread the registers from about 60 to 110 ps (`top_23_spare_sinks`), so
+  they stay off the tree; B0's lock-lost flop is a spare flop picked by its arrival.
+* Each ECO round routes every data net again. Routing only a round's changed nets did not converge
+  (`quad_14_eco_rounds`), so two rounds cost two full reroutes, and `make signoff` with B0 is estimated at about six
+  hours, which has not been measured.
+* Top mutant 101 survives: it is not equivalent and adds a cycle of bank hold that the specification allows, so no
+  test from the specification can see it. Mutants 90 and 109 are proved equal by SymbiYosys (`make prove-mutants`).
+* R6: both benches run at `REGIONS` = 48 (`make bench-regions48`, `r6_regions48_bench`): throughput and latency are
+  those at 16, and 18 of 21 runs pass. `filter`, `flicker` and `axi` of the top fail at 48 for reasons of the bench
+  (ticks shorter than a sweep round, a state word that is live at 48), and part of the `filter` miss is not
+  explained. Nothing checks that the top's `REGIONS` equals the quadrant's.
+* B0: the specification, patches, reference model, benches and sign-off configurations exist and pass their bench
+  and mutant checks on the patched copy; the metal-only ECO at both levels, its sign-off and the layer comparison
+  have not run on an A0 database of this commit.
+* CI passed 9 of 9 steps from a clean clone at 1ebdf68 in 38.5 minutes, beside the quadrant's detailed route on
+  14 threads; the regrouped steps have not been timed on a quiet machine. The aim is 20 minutes.
 * A stage's key holds its inputs and settings but not its own make recipe, so an edit of a recipe alone reruns
   nothing until the stage's done file is deleted.
-* CI passed 8 of 8 steps from a clean clone at 1c4295d in 27 minutes, beside the top's build of a `make signoff`.
-  The aim is 20 minutes.
-* B0 is not started.
 
 ## Tools
 
