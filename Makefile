@@ -47,8 +47,10 @@ signoff:
 	bash flow/scripts/signoff_steps.sh
 
 include model/Makefile.inc
+include flow/stages.mk
 include flow/Makefile.inc
 include flow/top.mk
 include flow/checks.mk
 include flow/targets.mk
 include flow/b0.mk
+include flow/handoff.mk
