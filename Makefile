@@ -53,4 +53,5 @@ include flow/top.mk
 include flow/checks.mk
 include flow/targets.mk
 include flow/b0.mk
+include flow/b0_eco.mk
 include flow/handoff.mk

@@ -1,0 +1,345 @@
+"""Finds the nets of an A0 routed database that the B0 ECO connects to, by their logic function."""
+
+import argparse
+import gzip
+import random
+import re
+import sys
+
+import odb
+
+WIDTH = 8192
+SEED = 2024
+
+
+def liberty_functions(paths):
+    functions = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        cell = pin = None
+        with opener(path, "rt") as stream:
+            for line in stream:
+                found = re.match(r'\s*cell\s*\(\s*"?(\w+)"?\s*\)', line)
+                if found:
+                    cell = re.sub(r"_ASAP7_75t_\w+$", "", found.group(1))
+                    continue
+                found = re.match(r'\s*pin\s*\(\s*"?(\w+)"?\s*\)', line)
+                if found:
+                    pin = found.group(1)
+                    continue
+                found = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
+                if found and cell:
+                    functions.setdefault(cell, {})[pin] = found.group(1)
+    return functions
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+class Simulation:
+    """Bit-parallel simulation of the combinational logic, cut at registers, macros and ports."""
+
+    def __init__(self, block, functions):
+        self.block = block
+        self.mask = (1 << WIDTH) - 1
+        self.random = random.Random(SEED)
+        self.functions = functions
+        self.compiled = {}
+        self.values = {}
+        self.registers = {}
+        for inst in block.getInsts():
+            self.registers.setdefault(plain(inst.getName()).split("$")[0], inst)
+
+    # Draws in which a bit is 1 with a probability of 1/8 (low) or 7/8 (high)
+    def draw(self, high):
+        first, second, third = (self.random.getrandbits(WIDTH) for _ in range(3))
+        return first | second | third if high else first & second & third
+
+    def driver_of(self, iterm):
+        for other in iterm.getInst().getITerms():
+            if other.isOutputSignal():
+                return other
+        return iterm
+
+    def driver(self, net):
+        for iterm in net.getITerms():
+            if iterm.isOutputSignal():
+                return iterm
+        return None
+
+    def code(self, iterm):
+        cell = re.sub(r"_ASAP7_75t_\w+$", "", iterm.getInst().getMaster().getName())
+        key = (cell, iterm.getMTerm().getName())
+        if key not in self.compiled:
+            text = self.functions.get(cell, {}).get(key[1])
+            if text is None or "IQ" in text:
+                self.compiled[key] = None
+            else:
+                text = text.replace("!", "~").replace("*", "&").replace("+", "|")
+                text = re.sub(r"\b1\b", "ONE", re.sub(r"\b0\b", "ZERO", text))
+                self.compiled[key] = compile(text.strip(), cell, "eval")
+        return self.compiled[key]
+
+    def inputs(self, iterm):
+        return [other for other in iterm.getInst().getITerms() if other.isInputSignal()]
+
+    def value(self, net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current.getName() in self.values:
+                stack.pop()
+                continue
+            iterm = self.driver(current)
+            code = self.code(iterm) if iterm is not None else None
+            if code is None:
+                self.values[current.getName()] = self.random.getrandbits(WIDTH)
+                stack.pop()
+                continue
+            missing = [pin.getNet() for pin in self.inputs(iterm)
+                       if pin.getNet() is not None and pin.getNet().getName() not in self.values]
+            if missing:
+                stack.extend(missing)
+                continue
+            pins = {pin.getMTerm().getName(): (self.values[pin.getNet().getName()] if pin.getNet() else 0)
+                    for pin in self.inputs(iterm)}
+            pins.update(ONE=self.mask, ZERO=0)
+            self.values[current.getName()] = eval(code, {}, pins) & self.mask
+            stack.pop()
+        return self.values[net.getName()]
+
+    def cone(self, net):
+        seen = {}
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            if current.getName() in seen:
+                continue
+            seen[current.getName()] = current
+            iterm = self.driver(current)
+            if iterm is None or self.code(iterm) is None:
+                continue
+            stack.extend(pin.getNet() for pin in self.inputs(iterm) if pin.getNet() is not None)
+        return seen
+
+    def output(self, name):
+        inst = self.registers.get(name)
+        if inst is None:
+            sys.exit(f"FAIL register {name} is not in the database")
+        for iterm in inst.getITerms():
+            if iterm.isOutputSignal() and iterm.getNet() is not None:
+                return iterm
+        sys.exit(f"FAIL register {name} drives no net")
+
+    def register(self, name):
+        iterm = self.output(name)
+        value = self.value(iterm.getNet())
+        return ~value & self.mask if iterm.getMTerm().getName() == "QN" else value
+
+    def preset(self, name, value):
+        iterm = self.output(name)
+        self.values[iterm.getNet().getName()] = ~value & self.mask if iterm.getMTerm().getName() == "QN" else value
+
+    def port(self, name):
+        bterm = self.block.findBTerm(name)
+        if bterm is None or bterm.getNet() is None:
+            sys.exit(f"FAIL port {name} is not in the database")
+        return self.value(bterm.getNet())
+
+
+class Finder:
+    def __init__(self, simulation, roots):
+        self.simulation = simulation
+        self.nets = {}
+        for root in roots:
+            self.nets.update(simulation.cone(root))
+        self.found = {}
+        self.cells = {}
+        self.failed = []
+
+    def hits(self, reference):
+        return [net for net in self.nets.values() if self.simulation.value(net) == reference]
+
+    # A register output that no cone reaches comes in with the nets of its first two gates
+    def add_fanout(self, register):
+        nets = [self.simulation.output(register).getNet()]
+        for _ in range(2):
+            following = []
+            for net in nets:
+                self.nets.setdefault(net.getName(), net)
+                for iterm in net.getITerms():
+                    if iterm.isInputSignal() and self.simulation.code(self.simulation.driver_of(iterm)) is not None:
+                        following.append(self.simulation.driver_of(iterm).getNet())
+            nets = [net for net in following if net is not None]
+        for net in nets:
+            self.nets.setdefault(net.getName(), net)
+
+    # The net that computes the function first: no other net of the same function lies in its fan-in cone.
+    def first(self, role, reference, single=False):
+        hits = self.hits(reference)
+        names = {net.getName() for net in hits}
+        firsts = [net for net in hits
+                  if not any(other in names for other in self.simulation.cone(net) if other != net.getName())]
+        if not firsts or (single and len(firsts) > 1):
+            self.failed.append(role)
+            print(f"FAIL {role}: {len(firsts)} first nets among {len(hits)} of its function")
+            return None
+        self.found[role] = firsts[0].getName()
+        print(f"{role}: {firsts[0].getName()} (first of {len(hits)} nets of its function)")
+        return firsts[0]
+
+    def anchor(self, what, net, reference):
+        same = self.simulation.value(net) == reference
+        print(f"{'PASS' if same else 'FAIL'} A0 {what} follows its RTL on {WIDTH} random inputs")
+        if not same:
+            self.failed.append(what)
+
+
+def bits(simulation, name, count, first=0):
+    return [simulation.register(f"{name}[{first + index}]") for index in range(count)]
+
+
+def at_most(a, b, mask):
+    # a <= b for unsigned bit lists, least significant bit first
+    result = mask
+    for bit_a, bit_b in zip(a, b):
+        result = ((~bit_a & bit_b) | (~(bit_a ^ bit_b) & result)) & mask
+    return result
+
+
+def quadrant(simulation, block):
+    mask = simulation.mask
+    simulation.preset("x_entry[15]", simulation.draw(high=True))
+    entry = bits(simulation, "x_entry", 16)
+    stamp = entry[:12]
+    tick = bits(simulation, "x_data", 12, 36)
+    polarity = simulation.register("x_data[21]")
+    phase_match = simulation.register("x_match")
+    low = bits(simulation, "x_low_limit", 13)
+    high = bits(simulation, "x_high_limit", 13)
+    burst = bits(simulation, "x_burst_limit", 13)
+    enable = simulation.port("cfg_enable")
+
+    # aff_quad_decide of A0 and B0
+    wrapped = ~at_most(stamp, tick, mask) & mask
+
+    def at_least(limit):
+        reached = at_most(stamp, limit[:12], mask)
+        return ((wrapped & (~limit[12] | reached)) | (~wrapped & ~limit[12] & reached)) & mask
+
+    empty = (~entry[15] | at_least(tick[:11] + [~tick[11] & mask] * 2)) & mask
+    same = ~(entry[14] ^ polarity) & mask
+    transition = ~empty & ~same & mask
+    match = transition & phase_match & at_least(low) & ~at_least(high) & mask
+    in_burst = ~empty & same & ~at_least(burst) & mask
+    high_bit, low_bit = entry[13], entry[12]
+    select = (empty | ~same) & mask
+    suppress = enable & (match | (in_burst & (high_bit | low_bit)))
+    updated_high = (select & match & (high_bit | low_bit)) | (~select & high_bit)
+    updated_low = (select & match & (~low_bit | high_bit)) | (~select & low_bit)
+
+    roots = [block.findNet(name) for name in ("suppress", "transition", "updated_entry\\[13\\]",
+                                              "updated_entry\\[12\\]")]
+    if None in roots:
+        sys.exit("FAIL the ports of u_decide are not among the nets")
+    finder = Finder(simulation, roots)
+    finder.anchor("suppress", roots[0], suppress)
+    finder.anchor("transition", roots[1], transition)
+    finder.anchor("updated[13]", roots[2], updated_high)
+    finder.anchor("updated[12]", roots[3], updated_low)
+
+    finder.first("suppress", suppress, single=True)
+    finder.first("updated_high", updated_high, single=True)
+    finder.first("updated_low", updated_low, single=True)
+    finder.first("transition", transition)
+    finder.first("burst_count", in_burst & (high_bit | low_bit))
+    finder.first("count_high", high_bit)
+    finder.first("enable", enable)
+    return finder
+
+
+def top(simulation, block):
+    mask = simulation.mask
+    # Most draws fall in the register space near STATUS
+    for index in range(2, 16):
+        simulation.preset(f"u_registers/request_address[{index}]", simulation.draw(high=index == 3))
+    address = {index: simulation.register(f"u_registers/request_address[{index}]") for index in range(2, 16)}
+    write = simulation.register("u_registers/memory_write")
+    strobe = simulation.register("u_registers/request_strobe[0]")
+    data = simulation.register("u_registers/memory_write_data[1]")
+    pulse = simulation.register("u_registers/count_pulse[18]")
+    state = [simulation.register(f"u_registers/state[{index}]") for index in range(4)]
+    scan_mode = simulation.port("scan_mode")
+    reset_port = simulation.port("rst_n")
+    leaf = simulation.register("g_leaf[13].u_leaf/stage")
+    reset = ((scan_mode & ~reset_port) | (~scan_mode & leaf)) & mask
+
+    register_space = mask
+    for index in range(8, 16):
+        register_space &= ~address[index]
+    upper_index = ~address[4] & ~address[5] & ~address[6] & ~address[7] & mask
+
+    gate = simulation.registers.get("u_registers/u_config_gate/u_icg")
+    ack = simulation.registers.get("u_registers/ack_data[1]")
+    if gate is None or ack is None:
+        sys.exit("FAIL the configuration clock gate or ack_data[1] is not in the database")
+    enable_net = gate.findITerm("ENA").getNet()
+    data_net = ack.findITerm("D").getNet()
+    finder = Finder(simulation, [enable_net, data_net])
+
+    # The state machine is one-hot after synthesis. EXECUTE is the state bit that opens the
+    # configuration clock gate (config_write | reset) with a register write.
+    execute = [bit for bit in state
+               if simulation.value(enable_net) == ((bit & write & register_space) | reset) & mask]
+    if len(execute) != 1:
+        sys.exit(f"FAIL {len(execute)} state bits open the configuration clock gate as EXECUTE does")
+    execute = execute[0]
+    print("PASS A0 configuration clock gate follows its RTL with one state bit as EXECUTE")
+
+    for register in ("u_registers/request_strobe[0]", "u_registers/memory_write_data[1]",
+                     "u_registers/count_pulse[18]", "u_registers/state[1]"):
+        finder.add_fanout(register)
+    finder.first("reset", reset)
+    finder.first("execute_registers", execute & register_space)
+    finder.first("upper_index_zero", upper_index)
+    finder.first("address_3", address[3])
+    finder.first("address_2_low", ~address[2] & mask)
+    finder.first("strobe_0_low", ~strobe & mask)
+    finder.first("data_1", data)
+    finder.first("write", write)
+    finder.first("write_low", ~write & mask)
+    finder.first("pulse_low", ~pulse & mask)
+    finder.first("state_1", state[1])
+    finder.found["ack_data"] = data_net.getName()
+    finder.cells["ack_data"] = ack.getName()
+    print(f"ack_data: {data_net.getName()} (at the D pin of {ack.getName()})")
+    return finder
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("level", choices=["quad", "top"])
+    parser.add_argument("--odb", required=True)
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+
+    database = odb.dbDatabase.create()
+    odb.read_db(database, arguments.odb)
+    block = database.getChip().getBlock()
+    simulation = Simulation(block, liberty_functions(arguments.liberty))
+    finder = (quadrant if arguments.level == "quad" else top)(simulation, block)
+    if finder.failed:
+        sys.exit(f"FAIL no net found for {', '.join(finder.failed)}")
+    with open(arguments.out, "w") as stream:
+        stream.write(f"# Generated by b0_nets.py from {arguments.odb}\n")
+        for role, name in finder.found.items():
+            stream.write(f"set b0_net({role}) {{{name}}}\n")
+        for role, name in finder.cells.items():
+            stream.write(f"set b0_cell({role}) {{{name}}}\n")
+    print(f"PASS {len(finder.found)} nets found")
+
+
+if __name__ == "__main__":
+    main()
