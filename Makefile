@@ -57,3 +57,4 @@ include flow/handoff.mk
 include flow/regions.mk
 include flow/b0.mk
 include flow/proofs.mk
+include flow/b0_eco.mk

@@ -7,6 +7,37 @@ synth = "build/aff_quad/results/asap7/aff_quad/b0/1_2_yosys.v"
 odb = "build/aff_quad/results/asap7/aff_quad/b0/6_final.odb"
 gds = "build/aff_quad/results/asap7/aff_quad/b0/6_final.gds"
 
+# B0 is a metal-only change of the A0 routed database. Placement, the clock tree, every
+# layer below M1, the pins and the outline stay, and only spare cells take new logic.
+[frozen]
+start = "build/aff_quad/results/asap7/aff_quad/eco/6_final.odb"
+keep = ["placement", "clock_tree", "base_layers", "pins", "outline"]
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+
+# As in A0: hold inside a quadrant reads 4 to 6 ps worse in flat timing than in its
+# own sign-off, so the quadrant keeps 5 ps of hold at the fast corner.
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.005
+
 [[macro]]
 name = "fakeram_256x128"
 

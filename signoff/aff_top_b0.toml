@@ -7,6 +7,31 @@ synth = "build/aff_top/results/asap7/aff_top/b0/1_2_yosys.v"
 odb = "build/aff_top/results/asap7/aff_top/b0/6_final.odb"
 gds = "build/aff_top/results/asap7/aff_top/b0/6_final.gds"
 
+# B0 is a metal-only change of the A0 routed database. Placement, the clock tree, every
+# layer below M1, the pins and the outline stay, and only spare cells take new logic.
+[frozen]
+start = "build/aff_top/results/asap7/aff_top/eco/6_final.odb"
+keep = ["placement", "clock_tree", "base_layers", "pins", "outline"]
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+
 [[macro]]
 name = "fakeram_256x128"
 
@@ -15,9 +40,9 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "aff_quad"
-lef = "build/aff_quad/views/aff_quad.lef"
+lef = "build/aff_quad/b0_views/aff_quad.lef"
 gds = "build/aff_quad/results/asap7/aff_quad/b0/6_final.gds"
-lib = { slow = "build/aff_quad/views/aff_quad_slow.lib", typical = "build/aff_quad/views/aff_quad_typical.lib", fast = "build/aff_quad/views/aff_quad_fast.lib" }
+lib = { slow = "build/aff_quad/b0_views/aff_quad_slow.lib", typical = "build/aff_quad/b0_views/aff_quad_typical.lib", fast = "build/aff_quad/b0_views/aff_quad_fast.lib" }
 
 [[mode]]
 name = "func"
