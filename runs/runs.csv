@@ -34,3 +34,7 @@ top_20_eco_clocks,aff_top,6_final (ECO),-17.6,-27.9,-3.1,0,0,132648,37466,ECO on
 quad_13_make_signoff,aff_quad,6_final (ECO),-2.0,-5.7,-4.4,0,0,17020,41194,make signoff from a clean clone at f9b6a2d; ECO hold margin 12 ps put in 1337 hold buffers; SIGNOFF OPEN on slack (setup -2.0 ps at 3 endpoints; hold -4.4 ps FF at 2 endpoints, a scan hop with no buffer that lost about 16 ps in the reroute) and record; scan shift xcheck targets pass
 top_21_make_signoff,aff_top,6_final (ECO),-2.1,-3.4,-16.5,0,0,132669,37656,make signoff from a clean clone at f9b6a2d; SIGNOFF FAIL on slack (output setup -2.1 ps; hold -16.5 ps FF at 2 endpoints) and data slew (18 scan-enable pins up to 395 ps); open clock slew (188 ps 38 pins) and port skew (59.3 ps FF); IR 1.43% DRC LVS routing pass; scan shift xcheck targets (spare reach included) pass; flat timing fails (quadrant flops 44-64 ps late; setup -57.0 ps)
 flat_view_correlation,aff_top,6_final (re-timed),-28.9,-47.3,-16.5,not run,not run,,,"top_21 and quad_13 databases re-timed: view-based and flat timing differed by 44.4 ps on u_quad3/evt_in_valid (view arcs without derates, from an ideal edge); views with derated check tables over the pin transition agree with flat within 1.5 ps on inputs, 3.1/7.3 ps on outputs; flat port budgets use a quadrant flop as reference (47-50 ps SS); no build or signoff with the new views"
+quad_14_eco_rounds,aff_quad,ECO trial on quad_13's ECO database,-2.0,-5.7,-4.4,not run,not run,,,per-corner ECO timing sessions equal sign-off's figures (SS setup -2.0 hold -1.7; TT hold -2.5; FF hold -4.4 ps); a database written after extract_parasitics gave 600000 router shorts; routing only 22 changed nets left 357 then 262 violations after two 20-minute passes and was stopped
+top_22_scan_enable,aff_top,4_cts (route stopped later),+1.3,0.0,+10.0,0,not run,,,four input_open copies merged into one flop by synthesis (keep on the signal only); scan enable tree 139 buffers removed 151 leaves 15 branches; detailed route stopped by the memory guard
+top_23_spare_sinks,aff_top,4_cts (trial),,,,not run,not run,,,spare flops as ordinary tree sinks: spares -58 to +272 ps of the registers' mean (against -114 to +283) and registers spread from about 60 to 110 ps; not kept
+top_23_new_views,aff_top,5_1_grt,-104.5,-208.2,+10.0,0,not run,,,quadrant views with derated check tables from quad_15_scan_order's base; four input_open flops; scan enable tree 148 removed 153 leaves 15 branches; setup -104.5 ps at u_quad1/evt_out_ready (quadrant built before the output queue change)
