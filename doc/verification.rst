@@ -191,11 +191,14 @@ swaps, removed spares, a clock-path slew limit in an SDC, a shortened delay budg
 Sign-off
 --------
 
-Each level has its own sign-off configuration (``signoff/aff_quad.toml`` and ``signoff/aff_top.toml``), and B0 will
-add ``signoff/aff_quad_b0.toml`` and ``signoff/aff_top_b0.toml`` with the same limits. CI runs the lock, design,
-bench and coverage checks of both levels, mutants, the quadrant's placement with its flow checks, and the early checks of both
-levels, with its RTL and flow groups side by side. ``make signoff`` rebuilds all levels from a clean checkout to
-GDS with their timing ECOs (B0 once it exists), and runs the sign-off command and the project checks above.
+Each level has its own sign-off configuration (``signoff/aff_quad.toml`` and ``signoff/aff_top.toml``), and B0 has
+``signoff/aff_quad_b0.toml`` and ``signoff/aff_top_b0.toml`` with the same limits. CI runs the lock, design, bench
+and coverage checks of both levels, mutants and the proofs of the top's mutants 90 and 109, the quadrant's
+placement with its flow checks, and the early checks of both levels, with its RTL and flow groups side by side.
+``make signoff`` rebuilds all levels from a clean checkout to GDS with their timing ECOs, runs the sign-off command
+and the project checks above, then builds B0 at both levels with its metal-only ECO, signs it off and compares its
+layers with A0. The quadrant's sign-off and checks run beside the top's build and the top's beside the quadrant's
+B0, with one detailed router at a time, since each takes 17 to 24 GB. That sequence has not run end to end yet.
 
 A flow stage runs only when it is out of date, and we judge that by content, not by file dates. Each stage has a
 key file in ``build/aff_quad/stamps`` or ``build/aff_top/stamps`` that lists the SHA-256 of every file the stage
