@@ -248,8 +248,8 @@ two rounds. Each round starts from a routed database: the level's final one, the
    with margins that only cover the difference between the ECO's timing and sign-off's (setup 5 ps at both levels,
    hold 7 ps at the quadrant and 4 ps at the top).
 3. Only new and resized cells are legalized, and every data net is routed again from its guides, the incremental
-   ones for the nets that the edits changed. The clock nets keep their wires and lose their guides, so the router
-   leaves them as they are. A round that changed no net is not routed.
+   ones for the nets that the edits changed. The clock nets start from their wires and keep their guides, so the
+   router may move them where it must. A round that changed no net is not routed.
 
 After the second round the result is timed once more in the same way, and those figures stand in the run record
 beside sign-off's. The clock steps run in the first round only, so the second round leaves the tree as it was
@@ -266,6 +266,7 @@ The router routes every net that has guides, whether or not it has wires. And ro
 them, with all other nets keeping their wires) left 357 violations after the router's first pass and 262 after its
 second, at about 20 minutes a pass on 6 threads, and with the other nets' guides kept, 345 after the first. A full
 reroute of the data nets went from 15,479 violations after its first pass to none (run ``quad_09_eco``), so each
-round still routes every data net. Before
+round still routes every data net. With the clock nets' guides cleared, so that their wires could not move, a full
+reroute stalled at about 400 violations after its fourth pass (``quad_15_scan_order``), so they keep them. Before
 that, routing only the touched nets had also stopped on pins of untouched nets without access (DRT-1231, run
 ``quad_09_eco``).

@@ -4,22 +4,16 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source [file join [file dirname [file normalize [info script]]] eco_common.tcl]
 read_db $::env(ECO_ROUTE_SOURCE)
 
-# Every data net is routed again from its guides, and the clock nets keep their
-# wires. Routing only the 22 changed nets of a round left 357 violations after
-# the router's first pass and 262 after its second, at about 20 minutes a pass
-# (run quad_14_eco_rounds), where a full reroute of the data nets converges. The
-# router routes every net that has guides, so a net that keeps its wires loses
-# its guides.
+# Every data net is routed again from its guides, and the clock nets start from
+# their wires. Routing only the 22 changed nets of a round left 357 violations
+# after the router's first pass and 262 after its second, at about 20 minutes a
+# pass (run quad_14_eco_rounds). With the clock nets' guides cleared as well, so
+# that their wires could not move, a full reroute stalled at about 400 violations
+# after its fourth pass (run quad_15_scan_order), so the clock nets keep their
+# guides and the router may move their wires where it must.
 if {!$::env(ECO_ROUTE_SKIP)} {
   utl::info FLW 975 "[eco_destroy_all_wires] data nets to route again from their guides"
 }
-set kept 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  $net clearGuides
-  incr kept
-}
-utl::info FLW 977 "$kept nets keep their wires"
 
 # A round that changed nothing only puts the fill back.
 if {!$::env(ECO_ROUTE_SKIP)} {
