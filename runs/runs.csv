@@ -38,3 +38,4 @@ quad_14_eco_rounds,aff_quad,ECO trial on quad_13's ECO database,-2.0,-5.7,-4.4,n
 top_22_scan_enable,aff_top,4_cts (route stopped later),+1.3,0.0,+10.0,0,not run,,,four input_open copies merged into one flop by synthesis (keep on the signal only); scan enable tree 139 buffers removed 151 leaves 15 branches; detailed route stopped by the memory guard
 top_23_spare_sinks,aff_top,4_cts (trial),,,,not run,not run,,,spare flops as ordinary tree sinks: spares -58 to +272 ps of the registers' mean (against -114 to +283) and registers spread from about 60 to 110 ps; not kept
 top_23_new_views,aff_top,5_1_grt,-104.5,-208.2,+10.0,0,not run,,,quadrant views with derated check tables from quad_15_scan_order's base; four input_open flops; scan enable tree 148 removed 153 leaves 15 branches; setup -104.5 ps at u_quad1/evt_out_ready (quadrant built before the output queue change)
+quad_15_scan_order,aff_quad,ECO round 1 (route restarted),-72.1,,-47.1,0,not run,16835,35980,"scratch build: scan chains reordered after the tree (leaf hops 5326 to 782, tree hold buffers 5254 to 1277, timing repair buffers 10246 to 6405); routed base setup -72.1 ps SS (evt_out_ready into the output queue gates, RTL changed after this build) and hold -47.1 ps FF (a leaf at the end of a long wire, 223.6 ps); ECO round 1 repair 228 cells; its route stalled at 399 violations with the clock nets fixed and was restarted with their guides"
