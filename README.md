@@ -16,9 +16,12 @@ passes every check but slack (setup -2.0 ps at three endpoints, hold -4.4 ps at 
 only a passing run writes. The top routes clean and passes DRC, LVS, static drop (1.43%), scan shift, the
 four-state check and every target script, spare reach included. It fails slack (setup -2.1 ps at two outputs, hold
 -16.5 ps at FF at two endpoints) and the data slew limit on 18 scan-enable pins, and is open on clock slew and port
-skew. Flat timing across the hierarchy fails. Commits after f9b6a2d answer the top's clock and drop misses in scratch
-runs on the routed top of the previous `make signoff` (`top_19_ir_strap`, `top_20_eco_clocks`) and have not been
-through a `make signoff` yet. The misses are listed in `signoff/pending` and below.
+skew. Flat timing across the hierarchy fails. The commits after f9b6a2d change the RTL in three places with reports as
+their reason, order the quadrant's scan chains after the clock tree, plan the top's scan enable tree, write the
+quadrant's views with derated check tables, run each ECO in two rounds timed as sign-off times it, rebuild stages
+by content, and add B0 (specification, patches, benches, metal-only ECO scripts and sign-off configurations). They
+have run in scratch builds only (`quad_15_scan_order`, `top_23_new_views` and the trials named below), not in a
+`make signoff`, and B0 has not been built on them. The misses are listed in `signoff/pending` and below.
 
 ## Targets and results
 
