@@ -30,6 +30,9 @@ design area                               17,066 um²          16,835 um²
 Routed base
 -----------
 
+The picture (``quad_15_base.png``, routed base) shows the logic band under the banks filled in its west half and
+thin in the east, as in ``quad_13``.
+
 The ECO's timing sessions on the routed base::
 
    corner slow setup -72.1 ps (104 endpoints below 0) hold 2.1 ps (0 endpoints below 0)
