@@ -127,8 +127,11 @@ proc pad_branch {net pins count cell} {
 # Leaf buffers
 # The builder sometimes leaves a leaf buffer in another bank channel, 30 to 45
 # um from its registers. Routed around the banks, such a net reached 240 ps of
-# slew at the registers. Each leaf buffer more than 10 um from the centre of its
-# loads is moved there, and detailed placement settles it later.
+# slew at the registers. Moved all the way to its loads, a leaf buffer left a
+# long wire from its driver instead, which put 223.6 ps ahead of one leaf at FF
+# (run quad_15_scan_order). Each leaf buffer more than 10 um from the centre of
+# its loads goes halfway between that centre and its driver, and detailed
+# placement settles it later.
 set moved 0
 foreach inst [$block getInsts] {
   if {![string match BUF* [[$inst getMaster] getName]]} {
@@ -157,12 +160,18 @@ foreach inst [$block getInsts] {
   set x [mean [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 0}]]
   set y [mean [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 1}]]
   lassign [$inst getLocation] bx by
+  set driver [[[$inst findITerm A] getNet] getFirstOutput]
+  if {$driver ne "NULL"} {
+    lassign [[$driver getInst] getLocation] dx dy
+    set x [expr {($x + $dx) / 2.0}]
+    set y [expr {($y + $dy) / 2.0}]
+  }
   if {(abs($x - $bx) + abs($y - $by)) / $::micron > 10} {
     $inst setLocation [expr {round($x)}] [expr {round($y)}]
     incr moved
   }
 }
-utl::info FLW 917 "moved $moved leaf buffers to their registers"
+utl::info FLW 917 "moved $moved leaf buffers towards their registers"
 estimate_parasitics -placement
 
 # Branch balance
