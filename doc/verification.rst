@@ -397,6 +397,11 @@ up to five cycles, so a test written from the specification cannot tell it from 
 and no proof is possible because the mutant is not equivalent, so 101 stays a survivor. The control draw still
 passes with 17 of 20 (14 needed).
 
+A run of ``make mutants-top`` after the RTL changes to ``aff_top`` and ``aff_quad_output`` (one ``input_open`` copy
+for each quadrant, entry gates without ``evt_out_ready``) caught 16 of the 20 control mutants. The new survivor is
+91, ``axi_request`` stuck at 1 in the logic of ``u_estimator.axi_pending_word``. It has not been looked at yet, and
+it stays a listed survivor until it has a better test or a proof.
+
 B0
 --
 
