@@ -71,6 +71,24 @@ clock nets' guides in place converged in earlier ECOs (``quad_09_eco``), so the 
 the route was started once more from the same global route. Its result, the timing after it and sign-off's figures
 on it are not in this record: the run had not finished when this session's work was committed.
 
+Tree step after this run
+------------------------
+
+The tree step now moves a far leaf buffer halfway between its registers and its driver. Run again on this build's
+placement (tree step only, 3 threads), with the same timing session on placement estimates and the platform's
+clock wire figures, it gave:
+
+=========================================  ==============  ==========================
+Tree step                                  this run        leaf buffers moved halfway
+=========================================  ==============  ==========================
+leaf buffers moved                         115             160
+clock buffer inputs over 55 / 100 ps, SS   122 / 58        68 / 55
+worst clock buffer input                   417.2 ps        213.9 ps (the clk port's)
+setup after the step's repair              -35.2 ps        -24.1 ps
+repair cells                               1,283           1,167
+register clock arrival, SS (M5 figures)    440.1 to 505.6  412.9 to 477.7 ps
+=========================================  ==============  ==========================
+
 Not done
 --------
 

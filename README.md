@@ -109,10 +109,11 @@ Open, each with its figure:
   `evt_out_ready`), which has run in the benches and mutants only.
 * Quadrant (`quad_13_make_signoff`): setup -2.0 ps at SS at three endpoints, hold -4.4 ps at FF at two. See
   `quad_15_scan_order` for the scratch build with the scan order after the tree and the ECO in rounds.
-* The quadrant's tree step leaves some leaf buffers at the end of long wires from their drivers (it moves them to
+* The quadrant's tree step left some leaf buffers at the end of long wires from their drivers (it moved them to
   their registers): on the routed base of `quad_15_scan_order` 108 clock buffer inputs were over 55 ps at SS, up
-  to 533 ps, and one leaf came 223.6 ps late at FF. The ECO's first round now buffers the worst of those wires;
-  the tree step itself has not been changed.
+  to 533 ps, and one leaf came 223.6 ps late at FF. The tree step now moves them halfway (122 to 68 inputs over
+  55 ps by estimate in a trial of the step), and the ECO's first round buffers any left over 100 ps; neither has
+  been through a routed build.
 * Top (`top_21_make_signoff`): output setup -2.1 ps, hold -16.5 ps at FF into `u_tick`, data slew 395 ps on 18
   scan-enable pins, clock slew 188.4 ps at TT (38 pins), port skew 59.3 ps at FF. The scan enable now has a planned
   tree and the registers' copies of `input_open` sit by their quadrants, but no routed top has shown the effect.
