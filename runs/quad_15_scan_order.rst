@@ -1,7 +1,7 @@
 quad_15_scan_order
 ==================
 
-The quadrant from synthesis to its ECO with this session's changes: the one-hot copy of ``d_bank`` for each bank's
+The quadrant from synthesis to its ECO with the changes after f9b6a2d: the one-hot copy of ``d_bank`` for each bank's
 read request, the scan chains stitched again after the clock tree leaf by leaf, and the ECO in rounds timed as
 sign-off times it. Scratch build at 8 threads to global routing and 14 after, beside other runs. The first try of
 its detailed route was killed by the kernel at 62 minutes for memory, with two scratch routers running beside it,
@@ -69,7 +69,7 @@ the round had timed it. It stalled: 21,454 violations after the first pass, 2,55
 after the next ones, at about 5 to 12 minutes a pass on 14 threads, and it was stopped. A full reroute with the
 clock nets' guides in place converged in earlier ECOs (``quad_09_eco``), so the clock nets keep them again, and
 the route was started once more from the same global route. Its result, the timing after it and sign-off's figures
-on it are not in this record: the run had not finished when this session's work was committed.
+on it are not in this record: the run had not finished when this record was committed.
 
 Tree step after this run
 ------------------------

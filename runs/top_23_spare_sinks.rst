@@ -3,7 +3,7 @@ top_23_spare_sinks
 
 A trial of the top's tree step with the spare flops left on the clock net as ordinary sinks, so that the tree
 builder would place and balance them with the registers, in place of taking them off and hanging each on its
-nearest leaf through a chain of BUFx12f afterwards. Tree step only, on the placement of ``top_23`` (this session's
+nearest leaf through a chain of BUFx12f afterwards. Tree step only, on the placement of ``top_23`` (the
 RTL with four ``input_open`` copies and the scan enable tree) and the routed quadrant views of
 ``quad_13_make_signoff``, 3 threads, with ``top_cts_pre.tcl`` keeping the spare flops on the net and
 ``top_cts_post.tcl`` not moving them. The comparison is with the same step of ``top_22_scan_enable``, which took

@@ -132,7 +132,7 @@ Open, each with its figure:
   hours, which has not been measured.
 * Top mutant 101 survives: it is not equivalent and adds a cycle of bank hold that the specification allows, so no
   test from the specification can see it. Mutants 90 and 109 are proved equal by SymbiYosys (`make prove-mutants`).
-  After this session's RTL changes the top's control draw also leaves mutant 91 standing (`axi_request` stuck at 1
+  After the RTL changes to `aff_top` and `aff_quad_output` the top's control draw also leaves mutant 91 standing (`axi_request` stuck at 1
   in the logic of `u_estimator.axi_pending_word`), 16 of 20 caught against 14 needed; it has no better test yet.
 * R6: both benches run at `REGIONS` = 48 (`make bench-regions48`, `r6_regions48_bench`): throughput and latency are
   those at 16, and 18 of 21 runs pass. `filter`, `flicker` and `axi` of the top fail at 48 for reasons of the bench
