@@ -1,7 +1,7 @@
 top_22_scan_enable
 ==================
 
-A trial of the top from synthesis to detailed routing with the commits up to 10a9666 (one ``input_open``
+A trial of the top from synthesis to detailed routing with the commits up to 7bf2174 (one ``input_open``
 register for each quadrant in the RTL, the planned scan enable tree, the added M5 strap pair and the ECO in rounds),
 on the routed quadrant views of ``quad_13_make_signoff``, 6 threads, beside the quadrant's build. It did not reach
 a routed database.
