@@ -3,11 +3,12 @@ quad_15_scan_order
 
 The quadrant from synthesis to its ECO with the changes after f9b6a2d: the one-hot copy of ``d_bank`` for each bank's
 read request, the scan chains stitched again after the clock tree leaf by leaf, and the ECO in rounds timed as
-sign-off times it. Scratch build at 8 threads to global routing and 14 after, beside other runs. The base stages ran at 7bf2174
-(their quadrant scripts and RTL are those of 7538059), the ECO's first round at 7538059, and its second route with
-the ``eco_route.tcl`` of 5833192. The first try of
-its detailed route was killed by the kernel at 62 minutes for memory, with two scratch routers running beside it,
-and was run again alone. The output queue's change (entry gates without ``evt_out_ready``) came after this build.
+sign-off times it. Scratch build at 8 threads to global routing and 14 after, beside other runs. Synthesis to
+placement ran at 10a9666 and the tree step to the final report at 7bf2174 (their quadrant scripts and RTL are those
+of 7538059), the ECO's first round at 7538059, and its second route with the ``eco_route.tcl`` of 5833192. The
+first try of its detailed route was killed by the kernel at 62 minutes for memory, with two scratch routers running
+beside it, and was run again alone. The output queue's change (entry gates without ``evt_out_ready``) came after
+this build.
 
 Scan order
 ----------
