@@ -52,7 +52,7 @@ view, derated by 10%, so every slack through a bank is an estimate.
 | Quadrant cells | 24,000 (estimate) | 30,025 after synthesis, 41,194 placed and routed after the ECO (39,912 with the 4 ps hold margin) | `quad_13_make_signoff` |
 | Top cells (own logic) | 16,000 (estimate) | 29,341 after synthesis, 37,656 placed and routed after the ECO | `top_21_make_signoff` |
 | Placed cells, whole design | about 112,000 (estimate, 4 x 24,000 + 16,000); planned 202,432 in the Specification (Size) | 202,432 (4 x 41,194 + 37,656) after the ECOs, fill, tap and row end cells not counted; 149,441 after synthesis | `quad_13_make_signoff`, `top_21_make_signoff` (`flow/scripts/cell_census.py`) |
-| Mutants caught | 26 of 30, 14 of 20 in control | quadrant 29 of 30 (the other proved equivalent) and 20 of 20, top 30 of 30 (26 needed) and 17 of 20 | sign-off in `quad_13_make_signoff`; `make mutants-top` in CI from a clean clone at 1c4295d |
+| Mutants caught | 26 of 30, 14 of 20 in control | quadrant 29 of 30 (the other proved equivalent) and 20 of 20, top 30 of 30 (26 needed) and 16 of 20 (mutants 90 and 109 proved equal, 91 and 101 survivors) | sign-off in `quad_13_make_signoff`; `make mutants-top` at this commit's RTL |
 | Coverage, lines and branches | 90% | quadrant 99.5% and 98.1%, top 99.7% and 98.5% | sign-off in `quad_13_make_signoff` and `top_21_make_signoff` |
 | Scan shift through every chain | no mismatch | quadrant 4 chains (6,597 flops), top 20 chains (31,334 flops), no wrong bit | `make scan-shift-quad`, `scan-shift-top` in `quad_13_make_signoff`, `top_21_make_signoff` |
 | Control outputs after reset, four-state | none unknown | none (7 at the quadrant, 39 at the top) | `make xcheck-quad`, `xcheck-top` in `quad_13_make_signoff`, `top_21_make_signoff` |
