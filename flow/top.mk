@@ -258,11 +258,13 @@ $(TOP_STAMPS)/eco_5_route.done: $(TOP_STAMPS)/6_final.done $(TOP_STAMPS)/eco_5_r
 # Last fixes on the routed top: clock and data pins over the slew limits and hold misses
 # that the second round's reroute left, with only the nets that they change routed again
 TOP_ECO_FIX_HOLD_MARGIN ?= 2
+TOP_ECO_FIX_QUAD_EARLY ?= 0.92
 
 $(TOP_STAMPS)/eco_5_fix.key: STAGE_INPUTS = $(addprefix flow/scripts/,top_eco_fix.tcl eco_common.tcl \
 	eco_route_changed.tcl eco_timing.tcl top_clock_sinks.tcl top_spare_clocks.tcl top_crossing_guides.tcl \
-	supply_connect.tcl) $(TOP_SDC)
-$(TOP_STAMPS)/eco_5_fix.key: STAGE_SETTINGS = $(TOP_LATE_SETTINGS) TOP_ECO_FIX_HOLD_MARGIN=$(TOP_ECO_FIX_HOLD_MARGIN)
+	supply_connect.tcl top_spare_reach.tcl) $(TOP_SDC)
+$(TOP_STAMPS)/eco_5_fix.key: STAGE_SETTINGS = $(TOP_LATE_SETTINGS) TOP_ECO_FIX_HOLD_MARGIN=$(TOP_ECO_FIX_HOLD_MARGIN) \
+	TOP_ECO_FIX_QUAD_EARLY=$(TOP_ECO_FIX_QUAD_EARLY)
 
 $(TOP_STAMPS)/eco_5_fix.done: $(TOP_STAMPS)/eco_5_route.done $(TOP_STAMPS)/eco_5_fix.key
 	$(stage_begin)
@@ -270,7 +272,7 @@ $(TOP_STAMPS)/eco_5_fix.done: $(TOP_STAMPS)/eco_5_route.done $(TOP_STAMPS)/eco_5
 	  TOP_ECO_SOURCE=$(abspath $(TOP_ECO_RESULTS))/5_eco_2_route.odb \
 	  ECO_SPEF_PREFIX=$(abspath $(TOP_ECO_RESULTS))/5_eco_after TOP_ECO_SRAM_LIBS='$(TOP_SRAM_LIBS)' \
 	  TOP_ECO_QUAD_LIB_TYPICAL=$(abspath $(TOP_QUAD_ROUTED_VIEWS)/aff_quad_typical.lib) \
-	  TOP_ECO_FIX_HOLD_MARGIN=$(TOP_ECO_FIX_HOLD_MARGIN)
+	  TOP_ECO_FIX_HOLD_MARGIN=$(TOP_ECO_FIX_HOLD_MARGIN) TOP_ECO_FIX_QUAD_EARLY=$(TOP_ECO_FIX_QUAD_EARLY)
 	if [ "$$(cat $(TOP_ECO_RESULTS)/5_eco_fix_touched)" -eq 0 ]; then \
 	  cp $(TOP_ECO_RESULTS)/5_eco_fix_grt.odb $(TOP_ECO_RESULTS)/5_eco_fix_route.odb; \
 	else for try in 1 2; do \

@@ -229,6 +229,23 @@ class Finder:
         print(f"{role}: {firsts[0].getName()} (first of {len(hits)} nets of its function)")
         return firsts[0]
 
+    # Of the nets that compute the function, the one with the fewest loads, so that a new gate
+    # adds to a lightly loaded wire. The write bit's first net, an INVx1 across 40 um, went from
+    # 182 to 355 ps of slew at SS with two B0 loads on it (run b0_02_top).
+    def lightest(self, role, reference):
+        hits = self.hits(reference)
+        if not hits:
+            self.failed.append(f"no net for {role}")
+            print(f"FAIL {role}: no net of its function")
+            return None
+
+        def loads(net):
+            return sum(1 for iterm in net.getITerms() if iterm.isInputSignal())
+        best = min(hits, key=lambda net: (loads(net), net.getName()))
+        self.found[role] = best.getName()
+        print(f"{role}: {best.getName()} ({loads(best)} loads, the fewest of {len(hits)} nets of its function)")
+        return best
+
     # Gate inputs on a register's output and its buffered or inverted copies, other than the
     # copies themselves and the inputs whose fan-out reaches the nets in keep. Each comes with
     # whether its net is inverted.
@@ -467,8 +484,7 @@ def top(simulation, block):
     finder.first("address_2_low", ~address[2] & mask)
     finder.first("strobe_0_low", ~strobe & mask)
     finder.first("data_1", data)
-    finder.first("write", write)
-    finder.first("write_low", ~write & mask)
+    finder.lightest("write_low_copy", ~write & mask)
     finder.first("pulse_low", ~pulse & mask)
     finder.first("state_1", state[1])
     finder.found["ack_data"] = data_net.getName()
@@ -510,8 +526,9 @@ def top(simulation, block):
     status_access = (~(net["execute_low"] | net["register_space_low"]) & net["upper_index_zero"]
                      & net["address_3"] & net["address_2_low"])
     lock_kept = ~net["reset"] & lock
-    built_ack = net["ack_data"] | (status_access & lock_kept & ~net["state_1"] & ~net["write"])
-    clear_data = ~net["strobe_0_low"] & net["write"] & net["data_1"]
+    write_copy = ~net["write_low_copy"]
+    built_ack = net["ack_data"] | (status_access & lock_kept & ~net["state_1"] & ~write_copy)
+    clear_data = ~net["strobe_0_low"] & write_copy & net["data_1"]
     built_lock = (~net["reset"] & ~net["pulse_low"]) | (lock_kept & ~(status_access & clear_data))
     clear = execute & write & register_space & status_index & strobe & data
     checks = [("lock_lost next state", built_lock, ~reset & (pulse | (lock & ~clear))),

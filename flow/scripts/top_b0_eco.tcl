@@ -82,6 +82,9 @@ set b0_net(lock_low) [[$lock_output getNet] getName]
 # decode makes it again. The read also needs state[1] low. Synthesis of the patched RTL
 # decodes the read so, and equivalence compares the next state in every code of the
 # one-hot state register, the unreachable ones too.
+# The write bit comes from a spare inverter of its own on the most lightly loaded copy of
+# its inverse: the A0 write net, an INVx1 across 40 um, read 355.7 ps of slew at SS with
+# the two new loads on it (run b0_02_top).
 set gates [dict create \
   execute_registers {NOR2 {execute_low register_space_low}} \
   status_index_n {NAND2 {execute_registers upper_index_zero}} \
@@ -92,12 +95,13 @@ set gates [dict create \
   status_read {NOR2 {status_lock_n state_1}} \
   status_read_n {INV {status_read}} \
   ack_data_n {INV {ack_data}} \
-  ack_data_next {OAI22 {ack_data_n ack_data_n status_read_n write}} \
-  clear_write_n {NAND2 {write data_1}} \
+  ack_data_next {OAI22 {ack_data_n ack_data_n status_read_n write_copy}} \
+  clear_write_n {NAND2 {write_copy data_1}} \
   clear_data {NOR2 {strobe_0_low clear_write_n}} \
   clear_n {NAND2 {status_access clear_data}} \
   lock_kept_n {NAND2 {lock_kept clear_n}} \
-  lock_next {OAI22 {reset pulse_low lock_kept_n lock_kept_n}}]
+  lock_next {OAI22 {reset pulse_low lock_kept_n lock_kept_n}} \
+  write_copy {INV {write_low_copy}}]
 set allocation [b0_allocate $gates [b0_centre $lock_flop]]
 b0_connect $gates $allocation
 b0_move_pin [$lock_flop getName] D lock_next

@@ -111,10 +111,27 @@ repair_clock_sinks 55.0 20.0 BUFx12f_ASAP7_75t_L
 
 # Data pins over the limit, then hold
 eco_data_slew_buffers 5
+
+# Hold on the quadrants' outputs gets more margin than the rest. On the path that fails
+# flat timing at FF (u_quad2/stat_misroute into u_registers/count_pulse[10], -1.2 ps flat,
+# +6.9 ps in the top's own timing, run top_27_fix_round), the quadrant's view gives the
+# output 8.1 ps later than flat timing does (431.5 against 423.4 ps), for a cause not yet
+# found. For this repair alone, the quadrants' arcs take an early derate of 0.92 in place
+# of the SDC's 0.95: about 8 ps off a clock-to-output of some 260 ps at FF, on each path
+# that starts in a quadrant and no other. In that run two such endpoints had less than
+# 12 ps of hold slack in the top's own timing.
+set quadrants [get_cells u_quad*]
+set_timing_derate -early -cell_delay $::env(TOP_ECO_FIX_QUAD_EARLY) $quadrants
 repair_timing -hold -hold_margin $::env(TOP_ECO_FIX_HOLD_MARGIN) -verbose
+set_timing_derate -early -cell_delay 0.95 $quadrants
 eco_report_stage "after the fixes"
 
+# Cells out of the spares' reach
+source $scripts/top_spare_reach.tcl
+spare_reach_pull 20.0 19.5
+
 set changed [eco_legalize $cells_before]
+spare_reach_check 20.0
 source $scripts/supply_connect.tcl
 utl::info FLW 926 "$changed cells new, resized or moved"
 set touched [eco_destroy_touched_wires $nets_before]
