@@ -258,6 +258,19 @@ runs 101 um to an SRAM, and hold at -6.8 ps at one tick input. The fix round wor
 round's routed database. On each clock net with a pin over 55 ps at TT, the loads more than 40 um from the driver
 hang on a chain of BUFx12f along the way round the macros, the first 2 um from the driver and then one every
 50 um. Data pins over the slew limit less 5% get a buffer halfway, and hold is repaired with a margin of 2 ps.
+For that repair alone the quadrants' arcs take an early derate of 0.92 in place of the SDC's 0.95, which gives
+paths that start in a quadrant about 8 ps more. The quadrant's view has one delay table for each arc, which
+``write_timing_model`` takes from the late path without derates, so the top times hold from a quadrant output as
+if the late clock path had launched it. On ``u_quad2/stat_misroute`` at FF the late path takes 268.2 ps from
+``clk`` and the early path 260.8 ps (its clock reaches the flop 5.3 ps sooner). Flat timing uses the early path
+and read hold -1.2 ps into ``u_registers/count_pulse[10]``, where the top's own timing read +6.9 ps
+(``top_27_fix_round``). A view with early arcs of its own for the fast corner would mend this at its cause. It is
+not built, because the top takes the routed quadrant's views from its clock tree on and would be rebuilt from there.
+A cell that lies more than 19.5 um from a spare flop and six spare gates (the Specification's spare cells) then
+moves straight toward the nearest spare flop until it lies within that distance, before legalization
+(``top_spare_reach.tcl``). Repair puts buffers at the crossing of the channels, which lies between the clusters of
+the middle strip and those of the vertical channel, and two of them lay 22.5 and 23.2 um away in
+``top_27_fix_round``.
 Only the nets that the round changes are routed (``eco_route_changed.tcl``), and every other net keeps its wires.
 The router makes three passes, and the route counts as clean when no place that its own check reports names a net
 that it routed and every place names a clock net (see below). The result is timed at each corner as before.
@@ -306,6 +319,8 @@ that, routing only the touched nets had also stopped on pins of untouched nets w
 neighbour, where the clock nets' non-default rule asks for double spacing, in wires that the router had not
 touched and that pass sign-off's DRC. The router does not tear up kept nets in its first passes, so it cannot
 mend them and runs on for 8 to 10 minutes a pass. So a route of only the changed nets stops after three passes and
-is judged by the places that name its own nets, as above. The timing ECO's two rounds still route every data
+is judged by the places that name its own nets, as above. The top's B0 takes seven passes
+(``B0_TOP_ROUTE_END_ITER``): after three, one V4 cut spacing place stayed between two vias of one of its own nets,
+and the fourth pass removed it (``b0_04_top``). The later passes took about a minute each. The timing ECO's two rounds still route every data
 net. Routing only their changed nets, as the fix round does, has not been tried since the cause was found, and it
 would save about 55 minutes a round at the quadrant.

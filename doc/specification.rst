@@ -447,7 +447,9 @@ which leaves margin for the clusters that legalization moves furthest. In ``quad
 clusters, 158 um² or 2.9% of the placed cell area. The share will fall as the clock tree and the bank hold buffers
 add cells, which is why we aim above 2.5% after placement. At the top, clusters go first into each channel and
 along both strips, then on the same grid over the rows of the west strip that hold cells. Each cell's distance to a
-spare flop and six spare gates is measured on the final placement of both levels.
+spare flop and six spare gates is measured on the final placement of both levels. At the top, repair puts buffers
+at the crossing of the channels, between the clusters of the middle strip and those of the vertical channel, so the
+ECO's round of last fixes moves any cell beyond 19.5 um toward the nearest spare flop (the Constraints chapter).
 
 Clock distribution
 ------------------
@@ -697,3 +699,10 @@ ECO script reads the A0 routed database, maps the changed logic onto spare cells
 touches. The B0 netlist is proved equivalent to the patched RTL, a layer comparison of the A0 and B0 GDS must show
 no change below M1, and both levels are signed off under their own B0 configurations (``aff_quad_b0`` and
 ``aff_top_b0``), which include the A0 limits.
+
+At the top the lock-lost bit takes a spare flop whose clock lies within the registers' spread (``spare_95_sdfhx1``,
+2.7 ps before their mean at SS) and 16 spare gates: 15 for the bit, its clear and its read, and an inverter that
+gives the write bit a driver of its own. The A0 write net is an INVx1 across 40 um, and the two B0 loads on it took
+its slew from 182 to 355.7 ps at SS (``b0_02_top``), so the ECO's inverter reads the most lightly loaded net that
+carries the bit's inverse instead (``b0_04_top``). The changed nets of the top's B0 are routed with seven router
+passes, since after three one via spacing place stayed inside one of its own nets.

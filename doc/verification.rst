@@ -236,8 +236,9 @@ Results
 -------
 
 The benches, coverage and mutants were run at both levels on the frozen RTL, with the default draw of mutants.
-The project checks of both levels ran in the clean ``make signoff`` run at f9b6a2d on the ECO variants (runs
-``quad_13_make_signoff`` and ``top_21_make_signoff``).
+The project checks of both levels ran in the ``make signoff`` at 7d6d5f4 on the ECO variants (run
+``top_28_make_signoff``, with the quadrant as built in ``quad_18_make_signoff``). Rows that name an earlier run were
+not run again there.
 
 .. list-table::
    :header-rows: 1
@@ -260,9 +261,9 @@ The project checks of both levels ran in the clean ``make signoff`` run at f9b6a
      - all ten runs pass. ``events_per_kcycle`` 1,000, ``single_bank_events_per_kcycle`` 500,
        ``event_latency_cycles`` 7 (limit 7), ``passthrough_latency_cycles`` 2
    * - top coverage and mutants
-     - ``make bench-top`` and ``signoff run signoff/aff_top.toml --only mutants``
-     - lines 99.7%, branches 98.5%; mutants 30 of 30 (26 needed, one of them caught as a hang) and 17 of 20
-       (14 needed), see below
+     - ``signoff run signoff/aff_top.toml`` (full run of ``top_28_make_signoff``)
+     - lines 99.7%, branches 98.5% (earlier run); mutants 30 of 30 (26 needed) and 16 of 20 in control (14
+       needed; survivors 90, 91, 101 and 109, see below)
    * - top mutant proofs
      - ``make prove-mutants``
      - mutants 90, 91 and 109 equal the RTL at their modules' ports in functional mode (8 s, 151 s and 66 s), 91
@@ -273,23 +274,24 @@ The project checks of both levels ran in the clean ``make signoff`` run at f9b6a
      - no error in either model, every variant gives a counterexample
    * - scan shift
      - ``make scan-shift-quad``, ``make scan-shift-top``
-     - no wrong bit in the 4 chains of the quadrant (6,597 flops) or the 20 of the top (31,334 flops), runs
-       ``quad_13_make_signoff`` and ``top_21_make_signoff``
+     - no wrong bit in the 4 chains of the quadrant (6,605 flops) or the 20 of the top (31,369 flops), runs
+       ``quad_18_make_signoff`` and ``top_28_make_signoff``
    * - four-state reset
      - ``make xcheck-quad``, ``make xcheck-top``
      - 7 control outputs of the quadrant and 39 of the top known from the end of reset to cycle 400
    * - targets, top
-     - ``make targets-top`` in ``top_21_make_signoff``
-     - all pass: outline 1.6158:1, channels 11.98 um, pins, SLVT 13.5%, spare share 3.23% and spare reach (no cell
-       out of reach)
+     - ``make targets-top`` in ``top_28_make_signoff``
+     - all pass: outline 1.6158:1, channels 11.98 um, pins, SLVT 14.1%, spare share 3.20% and spare reach (0 of
+       37,038 cells out of reach, after the fix round's pull of two repair buffers)
    * - targets, quadrant
      - ``make targets-quad`` in ``quad_13_make_signoff``
      - all pass: utilization 53.0%, pins, SLVT 14.4%, spare share 2.60% and spare reach (no cell out of reach)
    * - flat timing
-     - ``make flat-timing`` in ``top_21_make_signoff``
-     - fails: setup -57.0 ps at SS and hold -6.7 ps at FF in func (hold -1.5 ps at SS), hold -2.2 ps at FF in shift;
-       quadrant flops 44.2 to 64.3 ps after the top's registers. With the ECO's balance on ``top_18_make_signoff``'s
-       base (``top_20_eco_clocks``): flops -27.0 to +10.4 ps (pass), setup -62.1 ps, hold -4.0 ps
+     - ``make flat-timing`` in ``top_28_make_signoff``
+     - passes: func setup +13.1 ps at SS, hold +7.4 ps at SS and +2.3 ps at FF; shift hold +9.4 ps at SS and
+       +1.4 ps at FF; quadrant flops -26.0 to +9.7 ps from the top's registers. It failed hold by 1.2 ps at FF in
+       ``top_27_fix_round``, where the top timed a quadrant output from the view's late path (the Constraints
+       chapter)
 
 Mutants of the top
 ~~~~~~~~~~~~~~~~~~
@@ -641,5 +643,6 @@ All of them still check the match on A0.
 No run plays a loss of the global estimate alone. The bit takes the same pulse that ``LOCK_LOSSES`` counts, which
 the global estimate drives as the regions do. The ID register reads the same in A0 and B0. Gate-level simulation,
 equivalence, the ``[frozen]`` comparison, timing and layout of B0 ran on the routed B0 of both levels
-(``b0_01_quad``, ``b0_02_top``). The quadrant's passes every check, and the top's fails data slew on six pins of
-its spare gates.
+(``b0_01_quad``, ``b0_02_top``, ``b0_03_quad``, ``b0_04_top``). The quadrant's passes every check in ``make
+signoff``. The top's failed data slew on six pins of its spare gates in ``b0_02_top``. With the write bit on a spare
+inverter of its own and seven router passes it passes every check in ``b0_04_top``, where it was routed by hand.

@@ -67,17 +67,23 @@ $(B0_QUAD_RESULTS)/5_b0_grt.odb: $(B0_QUAD_A0)/6_final.odb \
 # Detailed routing of the changed nets alone (eco_route_changed.tcl). A second try also strips the
 # nets on pins that the first one found without access (DRT-1231). Every other net keeps
 # its wires.
+# The router's last iteration for the changed nets of each level (eco_route_changed.tcl).
+# At the top, three passes left a V4 cut spacing place inside a B0 net (run b0_04_top).
+B0_QUAD_ROUTE_END_ITER ?= 2
+B0_TOP_ROUTE_END_ITER ?= 6
+
 define b0_route
 	for try in 1 2; do \
 	  $(1) run RUN_SCRIPT=flow/scripts/eco_route_changed.tcl RUN_LOG_NAME_STEM=5_b0_route_$$try \
 	    ECO_ROUTE_SOURCE=$(abspath $(2))/5_b0_grt.odb ECO_ROUTE_NAME=5_b0_route ECO_ROUTE_TRY=$$try \
+	    ECO_ROUTE_END_ITER=$(4) \
 	    ECO_ROUTE_LAST_LOG=$(abspath $(3))/5_b0_route_$$((try - 1)).log && break; \
 	  [ $$try -lt 2 ] || exit 1; \
 	done
 endef
 
 $(B0_QUAD_RESULTS)/5_route.odb: $(B0_QUAD_RESULTS)/5_b0_grt.odb flow/scripts/eco_route_changed.tcl
-	$(call b0_route,$(ORFS_QUAD_B0),$(B0_QUAD_RESULTS),$(B0_QUAD_LOGS))
+	$(call b0_route,$(ORFS_QUAD_B0),$(B0_QUAD_RESULTS),$(B0_QUAD_LOGS),$(B0_QUAD_ROUTE_END_ITER))
 	cp $(B0_QUAD_RESULTS)/5_b0_route.odb $@
 	cp $(B0_QUAD_A0)/6_final.sdc $(B0_QUAD_RESULTS)/5_route.sdc
 
@@ -116,7 +122,7 @@ $(B0_TOP_RESULTS)/5_b0_grt.odb: $(B0_TOP_A0)/6_final.odb \
 	  B0_SOURCE=$< B0_SOURCE_SPEF=$(B0_TOP_A0)/6_final.spef B0_NETS=$(abspath $(B0_TOP_RESULTS))/5_b0_nets.tcl
 
 $(B0_TOP_RESULTS)/5_route.odb: $(B0_TOP_RESULTS)/5_b0_grt.odb flow/scripts/eco_route_changed.tcl
-	$(call b0_route,$(ORFS_TOP_B0),$(B0_TOP_RESULTS),$(B0_TOP_LOGS))
+	$(call b0_route,$(ORFS_TOP_B0),$(B0_TOP_RESULTS),$(B0_TOP_LOGS),$(B0_TOP_ROUTE_END_ITER))
 	cp $(B0_TOP_RESULTS)/5_b0_route.odb $@
 	cp $(B0_TOP_A0)/6_final.sdc $(B0_TOP_RESULTS)/5_route.sdc
 

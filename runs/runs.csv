@@ -47,3 +47,6 @@ top_26_vt_setup,aff_top,6_final (ECO),+6.3,0.0,-3.0,0,0,132897,38122,"make signo
 b0_01_quad,aff_quad,B0 6_final,+1.8,0.0,+6.5,0,0,16682,35916,"first B0 through routing and sign-off, in make signoff at 445fce7: only the 15 changed nets routed (two passes, 165 kept-wire places all on clock nets' double spacing); cells added removed resized moved 0, frozen DRC LVS slack pass; FAIL equiv and rtl (16 count bits of the write-back word), gatesim, cfg_enable port buffer; logic fixed in 386104f (equiv 6542 of 6542 before routing), not yet routed"
 top_27_fix_round,aff_top,6_final (ECO),+7.0,0.0,+2.3,0,0,132897,38140,"make signoff at 71e44b3 on top_26's build: a round of last fixes after the second ECO round (clock chains to far loads, data slew buffer, hold repair; 32 changed nets routed alone in two passes) then the last step; SIGNOFF OPEN aff_top with all 28 checks passing and the record row open (pending rows for slack clocks electrical levels removed in the clone); port skew 48.3 ps FF, clock slew 52.5 ps TT, IR 1.07%; scan shift xcheck pass; spare reach fails (2 cells 23.2 um); flat timing hold -1.2 ps FF"
 b0_02_top,aff_top,B0 6_final,+6.8,0.0,+2.3,0,0,132897,38140,"first top B0 through routing, on top_27's A0 and b0_01's quadrant: lock-lost flop on spare_95 (2.7 ps before the registers' mean) and 15 spare gates; 32 changed nets routed alone, clean only with a third router pass (leaf_reset[13] against VSS after two); SIGNOFF FAIL on electrical alone (data slew 355.7 ps at 6 spare-gate pins), 28 passed incl. equivalence frozen slack clocks DRC LVS mutants; layer comparison: no layer below M1 differs at either level"
+top_28_make_signoff,aff_top,6_final (ECO),+7.0,0.0,+2.3,0,0,132899,38141,"make signoff at 7d6d5f4 on top_27's build: the quadrant rebuilt nothing; the top reran its fix round (quadrant outputs' hold repaired with an early derate of 0.92 on the quadrants' arcs: 4 endpoints, 15 buffers; 2 cells pulled into the spares' reach; 38 changed nets routed alone in three passes) and the steps after it; SIGNOFF PASS aff_quad (28) and SIGNOFF PASS aff_top (29, record included): port skew 48.3 ps FF, clock slew 52.5 ps TT, IR 1.07%; scan shift xcheck targets (0 cells out of spare reach) pass; flat timing passes (hold FF +2.3 ps func, +1.4 ps shift)"
+b0_03_quad,aff_quad,B0 6_final,+1.7,0.0,+6.5,0,0,16682,35916,"quadrant B0 in make signoff at 7d6d5f4 (same scripts and A0 as b0_01_quad, three router passes): 16 changed nets routed alone, 165 kept-wire places all clock double spacing; SIGNOFF PASS aff_quad_b0 (29, record included): equivalence 6542 of 6542, frozen layout, 0 cells added removed resized moved, hold +6.5 ps FF"
+b0_04_top,aff_top,B0 6_final,+6.2,0.0,+2.3,0,0,132899,38141,"top B0 on top_28's A0: the write bit on a spare INVx8 of its own (16 spare gates, lock-lost flop spare_95 2.7 ps before the registers' mean); in make signoff at 7d6d5f4 the route of 33 changed nets failed its own check after three passes (one V4 cut spacing place inside b0_lock_kept); seven passes by hand on the same tree routed clean (146 kept-wire places, all clock double spacing); signoff run --record: SIGNOFF PASS aff_top_b0 (29), worst data slew 311.8 ps, 0 cells added removed resized moved, equivalence 4873 of 4873; layer comparison: no layer below M1 differs at either level"

@@ -62,9 +62,17 @@ if {[llength $open] == 0} {
 # sign-off's DRC, so the passes count as clean when no place names a net that they routed and
 # every place names a clock net. Sign-off's DRC of the final GDS decides the rest. After two
 # passes the top's B0 still had one place between one of its own nets and a VSS rail
-# (run b0_02_top), hence the third.
+# (run b0_02_top), hence the third. A caller may ask for more passes (ECO_ROUTE_END_ITER,
+# the router's last iteration, 2 by default): after three, the top's B0 kept a V4 cut
+# spacing place inside one of its own nets (b0_lock_kept, run b0_04_top), which the
+# router's later iterations rip up.
+set end_iter 2
+if {[info exists ::env(ECO_ROUTE_END_ITER)] && $::env(ECO_ROUTE_END_ITER) ne ""} {
+  set end_iter $::env(ECO_ROUTE_END_ITER)
+}
+utl::info FLW 969 "$::env(ECO_ROUTE_NAME): router iterations 0 to $end_iter"
 detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_ROUTE_NAME)_drc.rpt -verbose 1 \
-  -droute_end_iter 2
+  -droute_end_iter $end_iter
 
 set channel [open $::env(REPORTS_DIR)/$::env(ECO_ROUTE_NAME)_drc.rpt]
 set report [read $channel]

@@ -77,10 +77,14 @@ step b0_quad_signoff signoff run signoff/aff_quad_b0.toml
 wait $top_checks_pid
 cat build/check/signoff_top_checks.out
 
-# The top's B0 alone, since its router and the top's sign-off together would not fit
+# The top's B0 alone, since its router and the top's sign-off together would not fit.
+# The layer comparison reads only the GDS, so it runs beside the B0 sign-off.
 step b0_top make b0-top B0_CORES=$ALONE
+beside layer_compare
+(step layer_compare make layer-compare > /dev/null) &
+layer_compare_pid=$!
 step b0_top_signoff signoff run signoff/aff_top_b0.toml
-step layer_compare make layer-compare
+wait $layer_compare_pid
 
 # Tally
 passed=0

@@ -7,21 +7,18 @@ and one top (`aff_top`) learns each region's flicker period and phase from inter
 estimates back, carries a 256-bit pass-through bus and holds the AXI4-Lite port. The target is ASAP7 at 1.0 GHz,
 implemented with OpenROAD-flow-scripts and our own Tcl and Python hooks.
 
-![Routed top with its four quadrants, run top_27_fix_round](runs/top_27_final.png)
+![Routed top with its four quadrants, run top_28_make_signoff](runs/top_28_final.png)
 
-The design is **not signed off**. `make signoff` in a clean clone at commit 71e44b3, with `build/` carried over
-from earlier runs by its stage keys, rebuilt only the stages whose inputs had changed: none of the quadrant's and,
-at the top, the ECO's round of last fixes and the steps after it. It gave **SIGNOFF PASS aff_quad** (28 checks
-passed, `quad_18_make_signoff`) and, for the top, all 28 checks passing with only the record row open, since
-`runs/signoff.csv` had no row for the top yet (`top_27_fix_round`: setup +7.0 ps at SS, hold +2.3 ps at FF, port
-skew 48.3 ps, clock slew 52.5 ps, IR 1.07%, DRC and LVS clean). `signoff run --record` on the same top then wrote
-that row and gave **SIGNOFF PASS aff_top** (28 passed), and on the quadrant's B0 of the same run **SIGNOFF PASS
-aff_quad_b0** (28 passed). In that clone the pending rows of the top's slack, clocks, electrical and levels had
-been taken out before its sign-off step, and the B0 scripts of commit ea41bb9 copied in before its B0 steps. Still
-missing: one `make signoff` at a single commit that passes everything, the top's spare reach (two repair buffers
-at the crossing of the channels), flat timing's hold at FF (-1.2 ps) and the top's B0, which fails data slew on
-six spare-gate pins (`b0_02_top`). Those stand in
-`signoff/pending` and below.
+The design is **not yet signed off in one run**. `make signoff` in a clean clone at commit 7d6d5f4, with `build/`
+carried over from earlier runs by its stage keys (`top_28_make_signoff`), gave **SIGNOFF PASS aff_quad** (28
+checks passed), **SIGNOFF PASS aff_top** (29 passed, record included: setup +7.0 ps at SS, hold +2.3 ps at FF, port
+skew 48.3 ps, clock slew 52.5 ps, IR 1.07%, DRC and LVS clean) and **SIGNOFF PASS aff_quad_b0** (29 passed,
+`b0_03_quad`), with flat timing, scan shift, the four-state check and every target script passing at both levels.
+The top's B0 failed in that run at its route step: after three router passes one V4 cut spacing place stayed
+inside one of its own nets, which the route script's own check refuses (`b0_04_top`). With seven passes the same
+route is clean, so the top's B0 now routes with seven. That route, made by hand on the same tree, and `signoff run --record` then gave
+**SIGNOFF PASS aff_top_b0** (29 passed), and the layer comparison shows no change below M1 at either level. No single
+`make signoff` has yet passed all four configurations, so no release is made.
 
 ## Targets and results
 
@@ -39,25 +36,25 @@ view, derated by 10%, so every slack through a bank is an estimate.
 | Quadrant hold at FF, routed | slack at least 5 ps (quadrant goal) | +6.5 ps after the ECO's last step (+3.6 ps after the rounds, `quad_16_make_signoff`) | `quad_17_vt_stage` |
 | Quadrant clock slew and port skew | 60 ps at TT, 50 ps | 57.4 ps, 45.1 ps at SS (51.1 ps after the rounds) | `quad_17_vt_stage` |
 | X loop slack (B0 reserve) | at least 100 ps | 310.1 ps at SS, routed and extracted (137.5 ps after placement in `quad_05_regions16`) | `quad_17_vt_stage` |
-| Top setup, routed | slack at least 0 | +7.0 ps at SS after the ECO (-23.2 ps in `top_25_make_signoff`, a configuration register into `u_quad1`, mended by SLVT swaps in the ECO's last step) | `top_27_fix_round` |
-| Top hold at FF, routed | slack at least 0 | +2.3 ps after the ECO (-6.8 ps at a tick input in `top_25_make_signoff`, -3.0 ps in `top_26_vt_setup`) | `top_27_fix_round` |
-| Top clock slew and port skew | 60 ps at TT, 50 ps | 52.5 ps, 48.3 ps at FF (75.3 ps and 52.3 ps in `top_25_make_signoff`) | `top_27_fix_round` |
-| B0 (metal-only respin) | SIGNOFF PASS at both levels, no change below M1 | quadrant: **SIGNOFF PASS aff_quad_b0** (28 passed, `signoff run --record` on the B0 of the `make signoff` at 71e44b3): 7 spare gates, 0 cells added, removed, resized or moved, 54 nets routed again, setup +1.7 ps, hold +6.5 ps, no layer below M1 differs from A0 (M1 to M6 changed); top: SIGNOFF FAIL on data slew alone (**355.7 ps on 6 spare-gate pins**, limit 320) with 28 checks passing, among them equivalence, the frozen layout, slack (+6.8 ps, +2.3 ps), clocks, DRC and LVS; lock-lost flop on a spare 2.7 ps before the registers' mean, 15 spare gates; no layer below M1 differs at either level | `b0_01_quad`, `b0_02_top` |
+| Top setup, routed | slack at least 0 | +7.0 ps at SS after the ECO (-23.2 ps in `top_25_make_signoff`, a configuration register into `u_quad1`, mended by SLVT swaps in the ECO's last step) | `top_28_make_signoff` |
+| Top hold at FF, routed | slack at least 0 | +2.3 ps after the ECO (-6.8 ps at a tick input in `top_25_make_signoff`, -3.0 ps in `top_26_vt_setup`) | `top_28_make_signoff` |
+| Top clock slew and port skew | 60 ps at TT, 50 ps | 52.5 ps, 48.3 ps at FF (75.3 ps and 52.3 ps in `top_25_make_signoff`) | `top_28_make_signoff` |
+| B0 (metal-only respin) | SIGNOFF PASS at both levels, no change below M1 | quadrant: **SIGNOFF PASS aff_quad_b0** in `make signoff` (29 passed): 7 spare gates, 0 cells added, removed, resized or moved, 16 nets routed again, equivalence 6,542 of 6,542 registers, setup +1.7 ps, hold +6.5 ps; top: **SIGNOFF PASS aff_top_b0** from `signoff run --record` on the B0 routed by hand with seven router passes (29 passed): lock-lost flop on a spare 2.7 ps before the registers' mean, 16 spare gates, 0 cells added, removed, resized or moved, equivalence 4,873 of 4,873 registers, setup +6.2 ps, hold +2.3 ps, worst data slew 311.8 ps (limit 320); no layer below M1 differs at either level (M1 to M7 changed) | `b0_03_quad`, `b0_04_top` |
 | Quadrant utilization at floorplan | 53% | 53.0% of 30,216 um² | `quad_13_make_signoff` |
 | Top outline | near 1.6:1, channels at most 12 um | 509.544 x 315.36 um (1.616:1, the 66 um west strip sets the width), channels 11.98 um | `top_21_make_signoff` |
-| SLVT share | at most 28% of cells | quadrant 14.6%, top 14.1% | `targets.py` in `quad_18_make_signoff`, `top_27_fix_round` |
-| Spares | at least 2% of cell area, a spare flop and six gates within 20 um of every cell | quadrant 2.77%, every cell within reach; top 3.20%, **2 of 37,037 cells out of reach** (repair buffers at the crossing of the channels, worst `u_registers/place8333` 23.2 um) | `targets.py` in `quad_18_make_signoff`, `top_27_fix_round` |
-| Static IR drop | 2.5% per rail: 1.0% quadrant, 1.5% top | quadrant 0.99% (`quad_17_vt_stage`); top 1.07% VDD and 0.82% VSS with the M5 strap of `top_19_ir_strap` (1.43% in `top_21_make_signoff`) | `top_27_fix_round` |
+| SLVT share | at most 28% of cells | quadrant 14.6%, top 14.1% | `targets.py` in `quad_18_make_signoff`, `top_28_make_signoff` |
+| Spares | at least 2% of cell area, a spare flop and six gates within 20 um of every cell | quadrant 2.77%, every cell within reach; top 3.20%, every cell within reach (0 of 37,038; the ECO's fix round moved the two repair buffers at the crossing of the channels that lay 22.5 and 23.2 um away in `top_27_fix_round`) | `targets.py` in `quad_18_make_signoff`, `top_28_make_signoff` |
+| Static IR drop | 2.5% per rail: 1.0% quadrant, 1.5% top | quadrant 0.99% (`quad_17_vt_stage`); top 1.07% VDD and 0.82% VSS with the M5 strap of `top_19_ir_strap` (1.43% in `top_21_make_signoff`) | `top_28_make_signoff` |
 | Quadrant DRC, LVS | clean | clean (sign-off) | `quad_17_vt_stage` |
-| Top DRC, LVS | clean | clean (DRC on 327 of 1,632 windows, LVS, routing check), with the M5 strap | `top_27_fix_round` |
+| Top DRC, LVS | clean | clean (DRC on 327 of 1,632 windows, LVS, routing check), with the M5 strap | `top_28_make_signoff` |
 | Quadrant cells | 24,000 (estimate) | 30,012 after synthesis, 35,916 placed and routed after the ECO (41,194 in `quad_13_make_signoff`, before the scan order after the tree) | `quad_16_make_signoff` |
 | Top cells (own logic) | 16,000 (estimate) | 29,341 after synthesis, 37,656 placed and routed after the ECO | `top_21_make_signoff` |
 | Placed cells, whole design | about 112,000 (estimate, 4 x 24,000 + 16,000); planned 202,432 in the Specification (Size) | 202,432 (4 x 41,194 + 37,656) after the ECOs, fill, tap and row end cells not counted; 149,441 after synthesis | `quad_13_make_signoff`, `top_21_make_signoff` (`flow/scripts/cell_census.py`) |
-| Mutants caught | 26 of 30, 14 of 20 in control | quadrant 29 of 30 (the other proved equivalent) and 20 of 20, top 30 of 30 (26 needed) and 17 of 20 in the sign-off's draw (survivors 90, 101 and 109, answered by `make prove-mutants`: 90 and 109 proved equal, 101 fails a scrub visit check) | sign-off in `quad_13_make_signoff` and `top_27_fix_round` |
+| Mutants caught | 26 of 30, 14 of 20 in control | quadrant 29 of 30 (the other proved equivalent) and 20 of 20, top 30 of 30 (26 needed) and 16 of 20 in the sign-off's draw (survivors 90, 91, 101 and 109, answered by `make prove-mutants`: 90, 91 and 109 proved equal, 101 fails a scrub visit check; sign-off's own proof settled 91 in `top_27_fix_round` but not in this run) | sign-off in `quad_13_make_signoff` and `top_28_make_signoff` |
 | Coverage, lines and branches | 90% | quadrant 99.5% and 98.1%, top 99.7% and 98.6% | sign-off in `quad_13_make_signoff` and `top_27_fix_round` |
-| Scan shift through every chain | no mismatch | quadrant 4 chains (6,605 flops), top 20 chains (31,369 flops), no wrong bit | `make scan-shift-quad`, `scan-shift-top` in `quad_18_make_signoff`, `top_27_fix_round` |
-| Control outputs after reset, four-state | none unknown | none (7 at the quadrant, 39 at the top) | `make xcheck-quad`, `xcheck-top` in `quad_18_make_signoff`, `top_27_fix_round` |
-| Flat timing across the hierarchy | slack at least 0, quadrant flops within 30 ps of the top's registers | func: setup -57.0 ps at SS, hold -6.7 ps at FF, quadrant flops 44.2 to 64.3 ps after the top's registers; shift hold -2.2 ps at FF. With the ECO's balance on the extracted wires (`top_20_eco_clocks`): quadrant flops -27.0 to +10.4 ps (pass), setup -62.1 ps, hold -4.0 ps | `make flat-timing` in `top_21_make_signoff` |
+| Scan shift through every chain | no mismatch | quadrant 4 chains (6,605 flops), top 20 chains (31,369 flops), no wrong bit | `make scan-shift-quad`, `scan-shift-top` in `quad_18_make_signoff`, `top_28_make_signoff` |
+| Control outputs after reset, four-state | none unknown | none (7 at the quadrant, 39 at the top) | `make xcheck-quad`, `xcheck-top` in `quad_18_make_signoff`, `top_28_make_signoff` |
+| Flat timing across the hierarchy | slack at least 0, quadrant flops within 30 ps of the top's registers | func: setup +13.1 ps at SS, hold +7.4 ps at SS and +2.3 ps at FF; shift: hold +9.4 ps at SS and +1.4 ps at FF; quadrant flops -26.0 to +9.7 ps from the top's registers (hold -1.2 ps at FF in `top_27_fix_round`, from the view's late-path arcs) | `make flat-timing` in `top_28_make_signoff` |
 
 ## RTL freeze
 
@@ -75,15 +72,22 @@ Closed:
 * All RTL at full size with `REGIONS` = 16. Both testbenches pass every run. Mutants and coverage pass at both
   levels. The top bench asserts the ten-cycle hold of `scan_en` and `scan_mode` that the flow's multicycle on them
   assumes (the Interface chapter states the rule).
-* The quadrant: SIGNOFF PASS in `make signoff` at 445fce7, 5f5e98f and 71e44b3, with scan shift, the four-state
-  check and every target script passing (`quad_18_make_signoff`). The X loop keeps 310.1 ps at SS, routed.
-* The top: every sign-off check passes in `make signoff` at 71e44b3 (`top_27_fix_round`, SIGNOFF OPEN on the
-  record row alone), and `signoff run --record` on that database gave SIGNOFF PASS aff_top. Scan shift and the
-  four-state check pass. This took, in turn: the typical corner in
-  the ECO's timing (`top_25_make_signoff`), SLVT swaps on setup misses and on the tick unit's late leaves in the
-  ECO's last step (`top_26_vt_setup`), and a round of last fixes whose changed nets alone are routed
-  (`top_27_fix_round`). The M5 strap passes DRC, LVS and IR (1.07%) in a full build. The scan-enable tree leaves
-  no pin over the slew limit, and the four `input_open` copies no longer set the top's setup.
+* The quadrant: SIGNOFF PASS in `make signoff` at 445fce7, 5f5e98f, 71e44b3 and 7d6d5f4, with scan shift, the
+  four-state check and every target script passing (`quad_18_make_signoff`, `top_28_make_signoff`). The X loop
+  keeps 310.1 ps at SS, routed.
+* The top: SIGNOFF PASS aff_top in `make signoff` at 7d6d5f4 (`top_28_make_signoff`, 29 checks, its record row
+  included), with scan shift, the four-state check, the target scripts and flat timing passing. This took, in turn:
+  the typical corner in the ECO's timing (`top_25_make_signoff`), SLVT swaps on setup misses and on the tick unit's
+  late leaves in the ECO's last step (`top_26_vt_setup`), a round of last fixes whose changed nets alone are routed
+  (`top_27_fix_round`), and in that round a hold margin on paths from the quadrants and a pull of cells out of the
+  spares' reach (`top_28_make_signoff`). The M5 strap passes DRC, LVS and IR (1.07%) in a full build. The
+  scan-enable tree leaves no pin over the slew limit, and the four `input_open` copies no longer set the top's
+  setup.
+* Flat timing passes in both modes at both corners (`top_28_make_signoff`). Its last miss (hold -1.2 ps at FF in
+  `top_27_fix_round`) came from the quadrant's view, whose single table per arc holds the late path, so the top
+  timed hold from a quadrant output about 8 ps late. The top's fix round repairs hold from the quadrants with that
+  much more margin (the Constraints chapter).
+* Spare reach at both levels: every cell has a spare flop and six spare gates within 20 um (`top_28_make_signoff`).
 * The ECO's timing equals sign-off's: at the top +6.3 and -3.0 ps against +6.304 and -3.044 ps
   (`top_26_vt_setup`), at the quadrant within 0.1 ps (`quad_16_make_signoff`).
 * Flat timing now sees what the top sees: setup -23.0 ps flat against -23.2 ps in the top's own sign-off on the
@@ -92,13 +96,15 @@ Closed:
   change only with their content (`build_stamps`, `quad_18_make_signoff`).
 * Routing only the nets that an ECO changes (`eco_route_changed.tcl`): the router's own check leaves places only
   on clock nets' double spacing in kept wires, which sign-off's DRC passes (`b0_01_quad`, `top_27_fix_round`).
-* B0 of the quadrant: SIGNOFF PASS aff_quad_b0 (28 passed) from `signoff run --record` on the B0 that the
-  `make signoff` at 71e44b3 built, whose own sign-off step had passed every check but the record row. 7 spare
-  gates, no cell added, removed, resized or moved, 54 nets routed again, equivalence to the patched RTL proved,
-  and no layer below M1 differs from A0 (`make layer-compare`). See `b0_01_quad` for the first run and its logic
-  fault.
+* B0 of the quadrant: SIGNOFF PASS aff_quad_b0 in `make signoff` at 7d6d5f4 (29 passed, `b0_03_quad`). 7 spare
+  gates, no cell added, removed, resized or moved, 16 nets routed again, equivalence to the patched RTL proved, and
+  no layer below M1 differs from A0 (`make layer-compare`, on the B0 of `b0_01_quad`). See `b0_01_quad` for the
+  first run and its logic fault.
+* B0 of the top: the write bit now has a spare inverter of its own, which takes the data slew of `b0_02_top`
+  (355.7 ps on six pins) off the A0 write net (`b0_04_top`).
 * The project checks that `signoff` does not make: scan shift simulation, four-state reset simulation, target
   scripts (utilization, outline, channels, pin edges, SLVT, spares) and flat timing across the hierarchy.
+* CI passed in 801 s, about 13 minutes, at commit a471abf (the aim is 20).
 * `make check-regions` (in CI) fails when the top, the quadrant and the top bench differ in `REGIONS`.
 * The specification's planned size by level, unit and kind, and the derivation of the built outlines.
 * The hand-off views (`make handoff`), the integration notes (Integration chapter) and the layer comparison of A0
@@ -106,28 +112,16 @@ Closed:
 
 Open, each with its figure:
 
-* `runs/signoff.csv` has its rows for the quadrant, the top and the quadrant's B0, written by `signoff run
-  --record` on the databases of `make signoff` at 71e44b3, outside that run. No single `make signoff` has yet
-  passed both levels and B0 in one go, and the route script of the ECO's changed nets has changed since
-  (three router passes), so the next one routes the top's fix round and both B0 levels again.
-* Spare reach at the top: 2 of 37,037 cells more than 20 um from a spare flop and six spare gates, repair buffers
-  at the crossing of the channels (worst `u_registers/place8333` at (283.3, 170.5) um, 23.2 um), in
-  `top_25_make_signoff` to `top_27_fix_round`. The spares are placed before repair puts buffers there.
-* Flat timing: hold -1.2 ps at FF in both modes, from `u_quad2/stat_misroute` into `u_registers/count_pulse[10]`,
-  which the top's own sign-off sees with at least 2.3 ps. Setup passes (+13.1 ps at SS), and so does hold at SS
-  (`top_27_fix_round`). The top's fix round repairs hold with a margin of 2 ps, and flat timing reads quadrant
-  boundary paths a few ps worse than the quadrant's view.
+* No single `make signoff` has yet given SIGNOFF PASS for A0 and B0 at both levels. In the run at 7d6d5f4 the top's
+  B0 stopped at its route check, and its sign-off comes from `signoff run --record` on the route made by hand with
+  seven passes (`b0_04_top`), the setting that the repository now holds.
+* The top's B0 keeps 8 ps of data slew: `memory_write_data[1]` reads 311.8 ps at the spare NAND2 of the clear
+  (`b0_04_top`).
 * The top's margins are thin: setup +7.0 ps, hold +2.3 ps, port skew 48.3 ps against 50 at FF. The tick unit's
   leaves in the south strip hang on long wires that the tree step balances with delay stages at SS, which shrink
   more than the wires at FF. A change to the tree step (repeater chains on long tree wires, spare flops on a tap
   buffer of their own) was tried on the tree step alone and not kept, because the tree step's balance of the
   histogram's gated branches then moved by about 115 ps.
-* B0 of the top (`b0_02_top`): routed on the A0 of `top_27_fix_round` with the lock-lost flop on
-  `spare_95_sdfhx1` and 15 spare gates, it passes equivalence, the frozen layout, slack, clocks, DRC, LVS and the
-  layer comparison (no layer below M1 differs), 28 checks in all, but 6 pins of its spare gates read 355.7 ps of
-  slew at SS against 320, because A0 drivers reach gates 17 to 21 um away with no buffer (SIGNOFF FAIL on
-  electrical alone). Its routed B0 needed a third router pass
-  (one spacing place on `leaf_reset[13]` after two), which the route script now makes.
 * Global routing detours the quadrant's leaf clock nets in the channels between the bank macros
   (`quad_16_make_signoff`: 87 register clock pins over 55 ps at global routing). The ECO's first round buffers
   them. Not fixed at the cause.
@@ -143,7 +137,10 @@ Open, each with its figure:
   those at 16, and 18 of 21 runs pass. `filter`, `flicker` and `axi` of the top fail at 48 for reasons of the bench
   (ticks shorter than a sweep round, a state word that is live at 48), and part of the `filter` miss is not
   explained.
-* CI last passed in 22 minutes (1,341 s), against the aim of 20.
+* The quadrant's view has one delay table for each arc, from the late path, so the top times hold from a quadrant
+  output with the late clock path (8.1 ps later than flat timing on `u_quad2/stat_misroute` at FF). The top's fix
+  round covers it with margin, and a view with early arcs of its own for the fast corner is not built, since the
+  top would then be rebuilt from its clock tree. Flat hold at FF keeps 2.3 ps in func and 1.4 ps in shift.
 * A stage's key holds its inputs and settings but not its own make recipe, so an edit of a recipe alone reruns
   nothing until the stage's done file is deleted.
 
