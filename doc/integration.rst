@@ -11,7 +11,8 @@ the end of the Specification chapter (Integration notes) still apply. Here we co
 grid, clock tree, timing and test need.
 
 Figures below come from the routed A0 databases of runs ``quad_13_make_signoff`` and ``top_21_make_signoff`` unless
-another run is named. That build is not signed off.
+another run is named. That build was not signed off. The signed-off build of release 1.0 is that of
+``release_1_0_make_signoff`` (A0 and B0 at both levels), and its figures stand in the README.
 
 Outline and pins
 ----------------

@@ -645,4 +645,5 @@ the global estimate drives as the regions do. The ID register reads the same in 
 equivalence, the ``[frozen]`` comparison, timing and layout of B0 ran on the routed B0 of both levels
 (``b0_01_quad``, ``b0_02_top``, ``b0_03_quad``, ``b0_04_top``). The quadrant's passes every check in ``make
 signoff``. The top's failed data slew on six pins of its spare gates in ``b0_02_top``. With the write bit on a spare
-inverter of its own and seven router passes it passes every check in ``b0_04_top``, where it was routed by hand.
+inverter of its own and seven router passes it passes every check in ``b0_04_top``, where it was routed by hand,
+and in ``make signoff`` at 3b0bc69 (``release_1_0_make_signoff``), which signed off all four configurations.

@@ -50,3 +50,4 @@ b0_02_top,aff_top,B0 6_final,+6.8,0.0,+2.3,0,0,132897,38140,"first top B0 throug
 top_28_make_signoff,aff_top,6_final (ECO),+7.0,0.0,+2.3,0,0,132899,38141,"make signoff at 7d6d5f4 on top_27's build: the quadrant rebuilt nothing; the top reran its fix round (quadrant outputs' hold repaired with an early derate of 0.92 on the quadrants' arcs: 4 endpoints, 15 buffers; 2 cells pulled into the spares' reach; 38 changed nets routed alone in three passes) and the steps after it; SIGNOFF PASS aff_quad (28) and SIGNOFF PASS aff_top (29, record included): port skew 48.3 ps FF, clock slew 52.5 ps TT, IR 1.07%; scan shift xcheck targets (0 cells out of spare reach) pass; flat timing passes (hold FF +2.3 ps func, +1.4 ps shift)"
 b0_03_quad,aff_quad,B0 6_final,+1.7,0.0,+6.5,0,0,16682,35916,"quadrant B0 in make signoff at 7d6d5f4 (same scripts and A0 as b0_01_quad, three router passes): 16 changed nets routed alone, 165 kept-wire places all clock double spacing; SIGNOFF PASS aff_quad_b0 (29, record included): equivalence 6542 of 6542, frozen layout, 0 cells added removed resized moved, hold +6.5 ps FF"
 b0_04_top,aff_top,B0 6_final,+6.2,0.0,+2.3,0,0,132899,38141,"top B0 on top_28's A0: the write bit on a spare INVx8 of its own (16 spare gates, lock-lost flop spare_95 2.7 ps before the registers' mean); in make signoff at 7d6d5f4 the route of 33 changed nets failed its own check after three passes (one V4 cut spacing place inside b0_lock_kept); seven passes by hand on the same tree routed clean (146 kept-wire places, all clock double spacing); signoff run --record: SIGNOFF PASS aff_top_b0 (29), worst data slew 311.8 ps, 0 cells added removed resized moved, equivalence 4873 of 4873; layer comparison: no layer below M1 differs at either level"
+release_1_0_make_signoff,aff_quad aff_top,6_final (ECO) and B0 6_final,+7.0,0.0,+2.3,0,0,132899,38141,"make signoff in a clean clone at 3b0bc69 with build/ from top_28's tree: top fix round rerun by its key, both B0 levels by date; SIGNOFF PASS aff_quad (28), aff_top (29), aff_quad_b0 (29), aff_top_b0 (30), each record included; layer comparison, flat timing, scan shift, four-state and targets pass at both levels; 21 of 21 steps passed in 159 min"

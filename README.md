@@ -9,16 +9,15 @@ implemented with OpenROAD-flow-scripts and our own Tcl and Python hooks.
 
 ![Routed top with its four quadrants, run top_28_make_signoff](runs/top_28_final.png)
 
-The design is **not yet signed off in one run**. `make signoff` in a clean clone at commit 7d6d5f4, with `build/`
-carried over from earlier runs by its stage keys (`top_28_make_signoff`), gave **SIGNOFF PASS aff_quad** (28
-checks passed), **SIGNOFF PASS aff_top** (29 passed, record included: setup +7.0 ps at SS, hold +2.3 ps at FF, port
-skew 48.3 ps, clock slew 52.5 ps, IR 1.07%, DRC and LVS clean) and **SIGNOFF PASS aff_quad_b0** (29 passed,
-`b0_03_quad`), with flat timing, scan shift, the four-state check and every target script passing at both levels.
-The top's B0 failed in that run at its route step: after three router passes one V4 cut spacing place stayed
-inside one of its own nets, which the route script's own check refuses (`b0_04_top`). With seven passes the same
-route is clean, so the top's B0 now routes with seven. That route, made by hand on the same tree, and `signoff run --record` then gave
-**SIGNOFF PASS aff_top_b0** (29 passed), and the layer comparison shows no change below M1 at either level. No single
-`make signoff` has yet passed all four configurations, so no release is made.
+**Release 1.0.** The design is signed off at A0 and B0 at both levels. `make signoff` in a clean clone at commit
+3b0bc69, with `build/` carried over from earlier runs by its stage keys (`release_1_0_make_signoff`), gave
+**SIGNOFF PASS aff_quad**, **SIGNOFF PASS aff_top**, **SIGNOFF PASS aff_quad_b0** and **SIGNOFF PASS aff_top_b0**,
+each with its record row, and the layer comparison, flat timing, scan shift, the four-state check and every target
+script passed. Release 1.0 differs from 3b0bc69 only in this README, a sentence each in the Verification and Integration chapters and the
+run records. The top signs off with
+setup +7.0 ps at SS, hold +2.3 ps at FF, port skew 48.3 ps, clock slew 52.5 ps and IR 1.07% (the figures of
+`top_28_make_signoff` as well), and its B0 with the lock-lost bit on a spare flop and 16 spare gates, no cell added, removed,
+resized or moved, and no layer below M1 changed (`b0_04_top`).
 
 ## Targets and results
 
@@ -39,7 +38,7 @@ view, derated by 10%, so every slack through a bank is an estimate.
 | Top setup, routed | slack at least 0 | +7.0 ps at SS after the ECO (-23.2 ps in `top_25_make_signoff`, a configuration register into `u_quad1`, mended by SLVT swaps in the ECO's last step) | `top_28_make_signoff` |
 | Top hold at FF, routed | slack at least 0 | +2.3 ps after the ECO (-6.8 ps at a tick input in `top_25_make_signoff`, -3.0 ps in `top_26_vt_setup`) | `top_28_make_signoff` |
 | Top clock slew and port skew | 60 ps at TT, 50 ps | 52.5 ps, 48.3 ps at FF (75.3 ps and 52.3 ps in `top_25_make_signoff`) | `top_28_make_signoff` |
-| B0 (metal-only respin) | SIGNOFF PASS at both levels, no change below M1 | quadrant: **SIGNOFF PASS aff_quad_b0** in `make signoff` (29 passed): 7 spare gates, 0 cells added, removed, resized or moved, 16 nets routed again, equivalence 6,542 of 6,542 registers, setup +1.7 ps, hold +6.5 ps; top: **SIGNOFF PASS aff_top_b0** from `signoff run --record` on the B0 routed by hand with seven router passes (29 passed): lock-lost flop on a spare 2.7 ps before the registers' mean, 16 spare gates, 0 cells added, removed, resized or moved, equivalence 4,873 of 4,873 registers, setup +6.2 ps, hold +2.3 ps, worst data slew 311.8 ps (limit 320); no layer below M1 differs at either level (M1 to M7 changed) | `b0_03_quad`, `b0_04_top` |
+| B0 (metal-only respin) | SIGNOFF PASS at both levels, no change below M1 | quadrant: **SIGNOFF PASS aff_quad_b0** in `make signoff` (29 passed): 7 spare gates, 0 cells added, removed, resized or moved, 16 nets routed again, equivalence 6,542 of 6,542 registers, setup +1.7 ps, hold +6.5 ps; top: **SIGNOFF PASS aff_top_b0** in `make signoff` (29 passed, record included), routed with seven router passes: lock-lost flop on a spare 2.7 ps before the registers' mean, 16 spare gates, 0 cells added, removed, resized or moved, equivalence 4,873 of 4,873 registers, setup +6.2 ps, hold +2.3 ps, worst data slew 311.8 ps (limit 320); no layer below M1 differs at either level (M1 to M7 changed) | `b0_03_quad`, `b0_04_top`, `release_1_0_make_signoff` |
 | Quadrant utilization at floorplan | 53% | 53.0% of 30,216 um² | `quad_13_make_signoff` |
 | Top outline | near 1.6:1, channels at most 12 um | 509.544 x 315.36 um (1.616:1, the 66 um west strip sets the width), channels 11.98 um | `top_21_make_signoff` |
 | SLVT share | at most 28% of cells | quadrant 14.6%, top 14.1% | `targets.py` in `quad_18_make_signoff`, `top_28_make_signoff` |
@@ -98,10 +97,13 @@ Closed:
   on clock nets' double spacing in kept wires, which sign-off's DRC passes (`b0_01_quad`, `top_27_fix_round`).
 * B0 of the quadrant: SIGNOFF PASS aff_quad_b0 in `make signoff` at 7d6d5f4 (29 passed, `b0_03_quad`). 7 spare
   gates, no cell added, removed, resized or moved, 16 nets routed again, equivalence to the patched RTL proved, and
-  no layer below M1 differs from A0 (`make layer-compare`, on the B0 of `b0_01_quad`). See `b0_01_quad` for the
+  no layer below M1 differs from A0 (`make layer-compare` in `release_1_0_make_signoff`). See `b0_01_quad` for the
   first run and its logic fault.
-* B0 of the top: the write bit now has a spare inverter of its own, which takes the data slew of `b0_02_top`
-  (355.7 ps on six pins) off the A0 write net (`b0_04_top`).
+* B0 of the top: SIGNOFF PASS aff_top_b0 in `make signoff` at 3b0bc69 (`release_1_0_make_signoff`). The write bit
+  has a spare inverter of its own, which takes the data slew of `b0_02_top` (355.7 ps on six pins) off the A0 write
+  net, and its changed nets route with seven router passes (`b0_04_top`).
+* One `make signoff` at 3b0bc69 passes all four configurations, the layer comparison and every project check
+  (`release_1_0_make_signoff`).
 * The project checks that `signoff` does not make: scan shift simulation, four-state reset simulation, target
   scripts (utilization, outline, channels, pin edges, SLVT, spares) and flat timing across the hierarchy.
 * CI passed in 801 s, about 13 minutes, at commit a471abf (the aim is 20).
@@ -112,9 +114,6 @@ Closed:
 
 Open, each with its figure:
 
-* No single `make signoff` has yet given SIGNOFF PASS for A0 and B0 at both levels. In the run at 7d6d5f4 the top's
-  B0 stopped at its route check, and its sign-off comes from `signoff run --record` on the route made by hand with
-  seven passes (`b0_04_top`), the setting that the repository now holds.
 * The top's B0 keeps 8 ps of data slew: `memory_write_data[1]` reads 311.8 ps at the spare NAND2 of the clear
   (`b0_04_top`).
 * The top's margins are thin: setup +7.0 ps, hold +2.3 ps, port skew 48.3 ps against 50 at FF. The tick unit's
