@@ -21,6 +21,10 @@ FORCE:
 stage_begin = rm -f $@ && cp $(basename $@).key $@.part
 stage_end = mv $@.part $@
 
+# One detailed router at a time, since each takes 17 to 24 GB of the machine's 47 and
+# make signoff runs steps side by side. A step waits here for the lock.
+ROUTER_LOCK = flock $(abspath build)/router.lock
+
 # Installation
 # The first stage of each level depends on it. The kit's cell libraries and GDS are
 # left out for their size. They change only with a new installation, which shows in

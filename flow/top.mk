@@ -174,7 +174,7 @@ $(TOP_STAMPS)/5_route.key: STAGE_INPUTS = $(TOP_ROUTE_HOOKS)
 
 $(TOP_STAMPS)/5_route.done: $(TOP_STAMPS)/5_1_grt.done $(TOP_STAMPS)/5_route.key
 	$(stage_begin)
-	$(ORFS_TOP_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ROUTER_LOCK) $(ORFS_TOP_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(stage_end)
 
 $(TOP_STAMPS)/6_final.key: STAGE_INPUTS = $(TOP_FINAL_HOOKS)
@@ -223,34 +223,44 @@ TOP_SRAM_LIBS := $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram_256x
 TOP_ECO_TYPICAL_LIBS = $$(TC_NLDM_LIB_FILES) $(TOP_SRAM_LIBS) $(abspath $(TOP_QUAD_ROUTED_VIEWS)/aff_quad_typical.lib)
 
 ORFS_TOP_ECO = $(ORFS_TOP_LATE) FLOW_VARIANT=eco
-TOP_ECO_HOOKS := $(addprefix flow/scripts/,top_eco.tcl eco_common.tcl eco_route.tcl eco_timing.tcl \
+TOP_ECO_HOOKS := $(addprefix flow/scripts/,top_eco.tcl eco_common.tcl eco_route.tcl eco_route_changed.tcl eco_timing.tcl \
 	top_spare_clocks.tcl top_crossing_guides.tcl top_quadrants.tcl top_clock_balance.tcl \
 	top_clock_sinks.tcl top_test_paths.tcl supply_connect.tcl)
 
 .PHONY: top-eco
 
-# Two rounds as in the quadrant's ECO; the clock steps run in the first one only.
+# Up to two rounds as in the quadrant's ECO, each routing only the nets that it changed,
+# the second only where the first leaves a miss. The clock steps run in the first one only.
+TOP_ECO_ROUTE_END_ITER ?= 4
+
 $(TOP_STAMPS)/eco_5_route.key: STAGE_INPUTS = $(TOP_ECO_HOOKS) $(TOP_SDC) $(TOP_SRAM_LIBS)
 $(TOP_STAMPS)/eco_5_route.key: STAGE_SETTINGS = $(TOP_LATE_SETTINGS) \
 	TOP_ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
-	TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)
+	TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) TOP_ECO_ROUTE_END_ITER=$(TOP_ECO_ROUTE_END_ITER)
 
 $(TOP_STAMPS)/eco_5_route.done: $(TOP_STAMPS)/6_final.done $(TOP_STAMPS)/eco_5_route.key \
 		$(TOP_QUAD_ROUTED_VIEWS)/aff_quad_typical.lib $(LATE_INSERTION)
 	$(stage_begin)
+	rm -f $(TOP_ECO_RESULTS)/5_eco_2_skipped
 	source=$(abspath $(TOP_FINAL_ODB)); \
 	for round in 1 2; do \
 	  $(call eco_timing,$(ORFS_TOP_ECO) ECO_TIMING_TYPICAL_LIBS='$(TOP_ECO_TYPICAL_LIBS)',$$source,5_eco_$${round}_before,$(TOP_SDC),$(TOP_ECO_REPORTS)) || exit 1; \
+	  if [ $$round -eq 2 ] && ! $(call eco_round_two_needed,$(TOP_ECO_REPORTS)); then \
+	    $(call eco_skip_round_two,$(TOP_ECO_RESULTS),$(TOP_ECO_REPORTS)); \
+	    break; \
+	  fi; \
 	  $(ORFS_TOP_ECO) run RUN_SCRIPT=flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_eco_$$round \
 	    ECO_ROUND=$$round TOP_ECO_SOURCE=$$source TOP_ECO_SRAM_LIBS='$(TOP_SRAM_LIBS)' \
 	    ECO_SPEF=$(abspath $(TOP_ECO_RESULTS))/5_eco_$${round}_before_slow.spef \
 	    TOP_ECO_QUAD_LIB_TYPICAL=$(abspath $(TOP_QUAD_ROUTED_VIEWS)/aff_quad_typical.lib) \
 	    TOP_ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
 	    TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) || exit 1; \
-	  $(call eco_route,$(ORFS_TOP_ECO),$(TOP_ECO_RESULTS),$${round}) || exit 1; \
+	  $(call eco_route,$(ORFS_TOP_ECO),$(TOP_ECO_RESULTS),$${round},$(TOP_ECO_LOGS),$(TOP_ECO_ROUTE_END_ITER)) || exit 1; \
 	  source=$(abspath $(TOP_ECO_RESULTS))/5_eco_$${round}_route.odb; \
 	done; \
-	$(call eco_timing,$(ORFS_TOP_ECO) ECO_TIMING_TYPICAL_LIBS='$(TOP_ECO_TYPICAL_LIBS)',$$source,5_eco_after,$(TOP_SDC),$(TOP_ECO_REPORTS))
+	if [ ! -e $(TOP_ECO_RESULTS)/5_eco_2_skipped ]; then \
+	  $(call eco_timing,$(ORFS_TOP_ECO) ECO_TIMING_TYPICAL_LIBS='$(TOP_ECO_TYPICAL_LIBS)',$$source,5_eco_after,$(TOP_SDC),$(TOP_ECO_REPORTS)); \
+	fi
 	cp $(TOP_ECO_RESULTS)/5_eco_2_route.odb $(TOP_ECO_RESULTS)/5_route.odb
 	cp $(TOP_ECO_RESULTS)/5_eco_2.sdc $(TOP_ECO_RESULTS)/5_route.sdc
 	$(stage_end)
@@ -276,7 +286,7 @@ $(TOP_STAMPS)/eco_5_fix.done: $(TOP_STAMPS)/eco_5_route.done $(TOP_STAMPS)/eco_5
 	if [ "$$(cat $(TOP_ECO_RESULTS)/5_eco_fix_touched)" -eq 0 ]; then \
 	  cp $(TOP_ECO_RESULTS)/5_eco_fix_grt.odb $(TOP_ECO_RESULTS)/5_eco_fix_route.odb; \
 	else for try in 1 2; do \
-	  $(ORFS_TOP_ECO) run RUN_SCRIPT=flow/scripts/eco_route_changed.tcl RUN_LOG_NAME_STEM=5_eco_fix_route_$$try \
+	  $(ROUTER_LOCK) $(ORFS_TOP_ECO) run RUN_SCRIPT=flow/scripts/eco_route_changed.tcl RUN_LOG_NAME_STEM=5_eco_fix_route_$$try \
 	    ECO_ROUTE_SOURCE=$(abspath $(TOP_ECO_RESULTS))/5_eco_fix_grt.odb ECO_ROUTE_NAME=5_eco_fix_route \
 	    ECO_ROUTE_TRY=$$try ECO_ROUTE_LAST_LOG=$(abspath $(TOP_ECO_LOGS))/5_eco_fix_route_$$((try - 1)).log && break; \
 	  [ $$try -lt 2 ] || exit 1; \

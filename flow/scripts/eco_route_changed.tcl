@@ -1,9 +1,9 @@
 # Detailed routing of the nets that an ECO changed, in a session of its own
 #
-# The B0 ECO and the top's last fixes leave every other net with its wires, and those
-# nets lose their guides, since the router routes every net that has guides, and nets
-# routed again over their own wires shorted by the hundred thousand in the router's first
-# pass. A second try also strips the nets on the pins that the first one found without
+# The timing rounds, the top's last fixes and the B0 ECO leave every other net with its
+# wires, and those nets lose their guides, since the router routes every net that has
+# guides, and nets routed again over their own wires shorted by the hundred thousand in
+# the router's first pass. A second try also strips the nets on the pins that the first one found without
 # access point (DRT-1231), as the closing notes of the sign-off tool describe.
 
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -120,7 +120,11 @@ if {[llength $own] > 0 || [llength $unclocked] > 0 || [llength $unrouted] > 0} {
   utl::error FLW 966 "$::env(ECO_ROUTE_NAME): violations [join [concat $own $unclocked] {; }] and unrouted nets [join $unrouted {, }]"
 }
 
-# The fill is in place before routing, so only the supplies are joined again.
+# The B0 ECO and the top's fix round keep the fill, and the timing rounds take it out
+# to place their cells (ECO_ROUTE_FILL), so only they put it back.
+if {[info exists ::env(ECO_ROUTE_FILL)] && $::env(ECO_ROUTE_FILL)} {
+  filler_placement $::env(FILL_CELLS)
+}
 check_placement
 source [file join [file dirname [file normalize [info script]]] supply_connect.tcl]
 write_db $::env(RESULTS_DIR)/$::env(ECO_ROUTE_NAME).odb

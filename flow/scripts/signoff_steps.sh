@@ -31,10 +31,18 @@ rm -f build/check/signoff_*.status
 
 # Thread counts are fixed, so that a run repeats exactly. The top's synthesis, floorplan and
 # placement need only the placed quadrant, so they run beside the quadrant's clock tree
-# (8 + 6 threads); the quadrant's routing then takes 14. The quadrant's sign-off and checks
-# run beside the top's build, which then takes 12 threads. Only one detailed router runs at a time, since each takes 17 to 24 GB.
+# (8 + 6 threads); the quadrant's routing then takes 14. The quadrant's sign-off, its checks
+# and its B0 run beside the top's build, and the top's B0 beside the top's sign-off. Each
+# detailed router takes 17 to 24 GB, so the flow's ROUTER_LOCK lets only one run at a time
+# and the other steps wait for it. The memory in use is logged every minute.
 ALONE=14
 BESIDE=12
+
+while true; do
+  echo "$(date +%H:%M:%S) $(free -m | awk '/^Mem:/ {print $3}') MB used"
+  sleep 60
+done > build/check/signoff_memory.log 2>&1 &
+memory_pid=$!
 
 # Quadrant, with the top's first stages beside it once the quadrant is placed
 step quad_place make quad-place QUAD_CORES=8
@@ -46,7 +54,7 @@ wait $top_place_pid
 step quad_build make quad-final quad-views QUAD_CORES=$ALONE
 step quad_eco make quad-eco QUAD_CORES=$ALONE
 
-# Quadrant sign-off and checks beside the top's build
+# Quadrant sign-off, checks and B0 beside the top's build
 beside quad_signoff quad_scan_shift quad_xcheck quad_targets
 (
   step quad_signoff signoff run signoff/aff_quad.toml
@@ -55,13 +63,22 @@ beside quad_signoff quad_scan_shift quad_xcheck quad_targets
   step quad_targets make targets-quad
 ) > build/check/signoff_quad_checks.out 2>&1 &
 quad_checks_pid=$!
+beside b0_quad b0_quad_signoff
+(
+  step b0_quad make b0-quad B0_CORES=$BESIDE
+  step b0_quad_signoff signoff run signoff/aff_quad_b0.toml
+) > build/check/signoff_b0_quad.out 2>&1 &
+b0_quad_pid=$!
 
 step top_build make top-gds TOP_CORES=$BESIDE
 step top_eco make top-eco TOP_CORES=$BESIDE
 wait $quad_checks_pid
 cat build/check/signoff_quad_checks.out
+wait $b0_quad_pid
+cat build/check/signoff_b0_quad.out
 
-# Top sign-off and checks beside the quadrant's B0
+# Top sign-off and checks beside the top's B0. The layer comparison reads only the GDS,
+# so it runs beside the B0 sign-off.
 beside top_signoff top_scan_shift top_xcheck top_targets flat_timing
 (
   step top_signoff signoff run signoff/aff_top.toml
@@ -72,19 +89,15 @@ beside top_signoff top_scan_shift top_xcheck top_targets flat_timing
 ) > build/check/signoff_top_checks.out 2>&1 &
 top_checks_pid=$!
 
-step b0_quad make b0-quad B0_CORES=$BESIDE
-step b0_quad_signoff signoff run signoff/aff_quad_b0.toml
-wait $top_checks_pid
-cat build/check/signoff_top_checks.out
-
-# The top's B0 alone, since its router and the top's sign-off together would not fit.
-# The layer comparison reads only the GDS, so it runs beside the B0 sign-off.
 step b0_top make b0-top B0_CORES=$ALONE
 beside layer_compare
 (step layer_compare make layer-compare > /dev/null) &
 layer_compare_pid=$!
 step b0_top_signoff signoff run signoff/aff_top_b0.toml
 wait $layer_compare_pid
+wait $top_checks_pid
+cat build/check/signoff_top_checks.out
+kill $memory_pid
 
 # Tally
 passed=0
