@@ -5,14 +5,19 @@ B0_DIR := build/b0
 B0_PATCHES := eco/b0/quad.patch eco/b0/quad_cases.patch eco/b0/top.patch
 B0_SOURCES := $(wildcard rtl/*/*.sv tb/*.sv model/*.py tests/cases/*)
 B0_PATCH := patch -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch
+# The copy's key and done file stay outside build/b0, which the copy's rule removes first.
+B0_STAMPS := build/b0_stamps
 
 .PHONY: b0-rtl b0-cases b0-bench b0-bench-quad b0-bench-top b0-mutants-quad b0-mutants-top
 
-b0-rtl: $(B0_DIR)/patched
+b0-rtl: $(B0_STAMPS)/patched.done
 
 # The patches go on in this order and must match exactly. The patched model then writes the cases again, and
 # they must equal the patched ones.
-$(B0_DIR)/patched: $(B0_PATCHES) $(B0_SOURCES) flow/b0.mk
+$(B0_STAMPS)/patched.key: STAGE_INPUTS = $(B0_PATCHES) $(B0_SOURCES) flow/b0.mk
+
+$(B0_STAMPS)/patched.done: $(B0_STAMPS)/patched.key
+	$(stage_begin)
 	rm -rf $(B0_DIR)
 	mkdir -p $(B0_DIR)
 	cp -r rtl tb model tests $(B0_DIR)/
@@ -23,7 +28,12 @@ $(B0_DIR)/patched: $(B0_PATCHES) $(B0_SOURCES) flow/b0.mk
 	$(PYTHON) $(B0_DIR)/model/aff_model.py --folder $(B0_DIR)/written > /dev/null
 	for file in $(B0_DIR)/written/*; do cmp $$file $(B0_DIR)/tests/cases/$${file##*/} || exit 1; done
 	rm -rf $(B0_DIR)/written
-	touch $@
+	touch $(B0_DIR)/patched
+	$(stage_end)
+
+$(B0_DIR)/patched: $(B0_STAMPS)/patched.done ;
+
+STAGE_RESULTS += $(B0_STAMPS)/patched:$(B0_DIR)/patched
 
 # Writes eco/b0/quad_cases.patch again: the cases of the model in quad.patch against the A0 cases
 b0-cases:
