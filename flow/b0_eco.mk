@@ -91,7 +91,7 @@ B0_TOP_ROUTE_END_ITER ?= 6
 
 define b0_route
 	for try in 1 2; do \
-	  $(1) run RUN_SCRIPT=flow/scripts/eco_route_changed.tcl RUN_LOG_NAME_STEM=5_b0_route_$$try \
+	  $(ROUTER_LOCK) $(1) run RUN_SCRIPT=flow/scripts/eco_route_changed.tcl RUN_LOG_NAME_STEM=5_b0_route_$$try \
 	    ECO_ROUTE_SOURCE=$(abspath $(2))/5_b0_grt.odb ECO_ROUTE_NAME=5_b0_route ECO_ROUTE_TRY=$$try \
 	    ECO_ROUTE_END_ITER=$(4) \
 	    ECO_ROUTE_LAST_LOG=$(abspath $(3))/5_b0_route_$$((try - 1)).log && break; \
