@@ -274,7 +274,7 @@ $(TOP_STAMPS)/eco_5_fix.key: STAGE_INPUTS = $(addprefix flow/scripts/,top_eco_fi
 	eco_route_changed.tcl eco_timing.tcl top_clock_sinks.tcl top_spare_clocks.tcl top_crossing_guides.tcl \
 	supply_connect.tcl top_spare_reach.tcl) $(TOP_SDC)
 $(TOP_STAMPS)/eco_5_fix.key: STAGE_SETTINGS = $(TOP_LATE_SETTINGS) TOP_ECO_FIX_HOLD_MARGIN=$(TOP_ECO_FIX_HOLD_MARGIN) \
-	TOP_ECO_FIX_QUAD_EARLY=$(TOP_ECO_FIX_QUAD_EARLY)
+	TOP_ECO_FIX_QUAD_EARLY=$(TOP_ECO_FIX_QUAD_EARLY) TOP_ECO_ROUTE_END_ITER=$(TOP_ECO_ROUTE_END_ITER)
 
 $(TOP_STAMPS)/eco_5_fix.done: $(TOP_STAMPS)/eco_5_route.done $(TOP_STAMPS)/eco_5_fix.key
 	$(stage_begin)
@@ -288,7 +288,8 @@ $(TOP_STAMPS)/eco_5_fix.done: $(TOP_STAMPS)/eco_5_route.done $(TOP_STAMPS)/eco_5
 	else for try in 1 2; do \
 	  $(ROUTER_LOCK) $(ORFS_TOP_ECO) run RUN_SCRIPT=flow/scripts/eco_route_changed.tcl RUN_LOG_NAME_STEM=5_eco_fix_route_$$try \
 	    ECO_ROUTE_SOURCE=$(abspath $(TOP_ECO_RESULTS))/5_eco_fix_grt.odb ECO_ROUTE_NAME=5_eco_fix_route \
-	    ECO_ROUTE_TRY=$$try ECO_ROUTE_LAST_LOG=$(abspath $(TOP_ECO_LOGS))/5_eco_fix_route_$$((try - 1)).log && break; \
+	    ECO_ROUTE_TRY=$$try ECO_ROUTE_END_ITER=$(TOP_ECO_ROUTE_END_ITER) ECO_ROUTE_KEEP_GUIDES=1 \
+	    ECO_ROUTE_LAST_LOG=$(abspath $(TOP_ECO_LOGS))/5_eco_fix_route_$$((try - 1)).log && break; \
 	  [ $$try -lt 2 ] || exit 1; \
 	done; fi
 	$(call eco_timing,$(ORFS_TOP_ECO) ECO_TIMING_TYPICAL_LIBS='$(TOP_ECO_TYPICAL_LIBS)',$(abspath $(TOP_ECO_RESULTS))/5_eco_fix_route.odb,5_eco_fixed,$(TOP_SDC),$(TOP_ECO_REPORTS))

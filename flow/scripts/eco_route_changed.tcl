@@ -1,10 +1,13 @@
 # Detailed routing of the nets that an ECO changed, in a session of its own
 #
-# The timing rounds, the top's last fixes and the B0 ECO leave every other net with its
-# wires, and those nets lose their guides, since the router routes every net that has
-# guides, and nets routed again over their own wires shorted by the hundred thousand in
-# the router's first pass. A second try also strips the nets on the pins that the first one found without
-# access point (DRT-1231), as the closing notes of the sign-off tool describe.
+# Every other net keeps its wires. The router routes every net that has guides, but in
+# its first three passes it leaves a net alone that already has wires. The timing rounds
+# and the top's fix round keep the kept nets' guides (ECO_ROUTE_KEEP_GUIDES), so that the
+# later passes may tear up a kept wire where a new pin or route needs the room. With the
+# guides cleared, nine shorts on M2 between new and kept nets stayed through five passes,
+# and with them kept the same route ended with no violation (run quad_19_changed_nets).
+# The B0 ECO still clears them, as it was signed off. A second try also strips the nets
+# on the pins that the first one found without access point (DRT-1231).
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source [file join [file dirname [file normalize [info script]]] eco_common.tcl]
@@ -35,6 +38,7 @@ if {$::env(ECO_ROUTE_TRY) > 1} {
   utl::info FLW 962 "try $::env(ECO_ROUTE_TRY): $stripped nets on pins without access lose their wires"
 }
 
+set keep_guides [expr {[info exists ::env(ECO_ROUTE_KEEP_GUIDES)] && $::env(ECO_ROUTE_KEEP_GUIDES)}]
 set kept 0
 set open {}
 foreach net [$block getNets] {
@@ -46,7 +50,9 @@ foreach net [$block getNets] {
     }
     continue
   }
-  $net clearGuides
+  if {!$keep_guides} {
+    $net clearGuides
+  }
   incr kept
 }
 utl::info FLW 963 "$kept nets keep their wires; [llength $open] nets to route: [join $open {, }]"
