@@ -238,7 +238,9 @@ Timing ECOs
 
 The last misses of each routed level are repaired by a scripted ECO on its final database (``make quad-eco``,
 ``make top-eco``), in the flow variant ``eco``, which ``make signoff`` runs after each level's build. The ECO runs in
-two rounds. Each round starts from a routed database: the level's final one, then the first round's result.
+up to two rounds. Each round starts from a routed database: the level's final one, then the first round's result.
+The second round runs only where the first one's routed result has an endpoint below 0 at some corner. Otherwise
+the first round's database, SDC and timing stand for the second's, and ``5_eco_2_skipped`` says so.
 
 1. The database is timed at each corner in an OpenROAD session of its own (``eco_timing.tcl``), on its own
    extraction, in functional mode with both test inputs held low, with on-chip variation, clock gating checks and
@@ -247,9 +249,15 @@ two rounds. Each round starts from a routed database: the level's final one, the
 2. The repair session reads that extraction for every corner and repairs slew, setup without new buffers and hold,
    with margins that only cover the difference between the ECO's timing and sign-off's (setup 5 ps at both levels,
    hold 7 ps at the quadrant and 4 ps at the top).
-3. Only new and resized cells are legalized, and every data net is routed again from its guides, the incremental
-   ones for the nets that the edits changed. The clock nets start from their wires and keep their guides, so the
-   router may move them where it must. A round that changed no net is not routed.
+3. Only new and resized cells are legalized, and a round routes only the nets that it changed
+   (``eco_route_changed.tcl``), from the incremental global route's guides. Every other net keeps its wires, so
+   the parasitics that the repair was timed on stay as they were, and its guides, so that the router's later
+   passes may tear up a kept wire where a new pin needs the room. The router makes five passes. A second try also
+   strips the nets on pins that the first one found without access, and should that fail too, every data net is
+   routed again from its guides. A round that changed no net is not routed. The quadrant's first round, which puts
+   clock buffers on long leaf wires among the banks, routes every data net again instead, and in its second round
+   the kept clock nets lose their guides, so that the tree keeps the wires that it was timed with
+   (``QUAD_ECO_FIRST_ROUTE``, ``QUAD_ECO_KEEP_GUIDES``).
 
 At the top a round of last fixes follows the second round (``top_eco_fix.tcl``). The second round times the
 nets that it adds without wire, and its reroute moves hold by a few ps, so in ``top_25_make_signoff`` it left two
@@ -310,8 +318,8 @@ sessions that extract never write their database, and the repair reads the SPEF 
 The router routes every net that has guides, whether or not it has wires. And routing only the changed nets (22 of
 them, with all other nets keeping their wires) left 357 violations after the router's first pass and 262 after its
 second, at about 20 minutes a pass on 6 threads, and with the other nets' guides kept, 345 after the first. A full
-reroute of the data nets went from 15,479 violations after its first pass to none (run ``quad_09_eco``), so each
-round still routes every data net. With the clock nets' guides cleared, so that their wires could not move, a full
+reroute of the data nets went from 15,479 violations after its first pass to none (run ``quad_09_eco``), so the
+rounds routed every data net until the cause was found (below). With the clock nets' guides cleared, so that their wires could not move, a full
 reroute stalled at about 400 violations after its fourth pass (``quad_15_scan_order``), so they keep them. Before
 that, routing only the touched nets had also stopped on pins of untouched nets without access (DRT-1231, run
 ``quad_09_eco``). The violations that routing only the changed nets leaves were read later, in B0
@@ -321,6 +329,23 @@ touched and that pass sign-off's DRC. The router does not tear up kept nets in i
 mend them and runs on for 8 to 10 minutes a pass. So a route of only the changed nets stops after three passes and
 is judged by the places that name its own nets, as above. The top's B0 takes seven passes
 (``B0_TOP_ROUTE_END_ITER``): after three, one V4 cut spacing place stayed between two vias of one of its own nets,
-and the fourth pass removed it (``b0_04_top``). The later passes took about a minute each. The timing ECO's two rounds still route every data
-net. Routing only their changed nets, as the fix round does, has not been tried since the cause was found, and it
-would save about 55 minutes a round at the quadrant.
+and the fourth pass removed it (``b0_04_top``). The later passes took about a minute each.
+
+The timing rounds routed every data net again up to release 1.0, about 52 minutes a round at the quadrant and 27
+to 36 at the top, and each reroute moved every wire, so the second round was always needed. In
+``quad_19_changed_nets`` the quadrant's first round changed 160 nets. Routed alone with the kept nets' guides
+cleared, as B0 does, they left nine shorts on M2 against kept nets after five passes (28 minutes), because the
+router cannot tear up a net that has no guides. With the guides kept, the same five passes ended with no violation
+in 25 minutes, and the clock nets' double-spacing places were mended on the way. That route moved hold at FF to
+-42.9 ps, through the clock buffers that the first round adds on slow leaves (``clock_slew10565`` behind
+``clkbuf_leaf_36_clk_regs``), so the second round ran. Its 130 changed nets routed clean in 21 minutes, and its
+result read +6.9 ps of hold at FF against the 7 ps that its repair aimed at. The whole ECO took 62 minutes of its
+own (76 with the waits for the router lock), against 119 for the two full reroutes, but sign-off failed on setup
+(-1.0 ps from ``quad_id[1]`` to ``d_address[5]``) and on port skew at SS (53.0 ps). The leaf behind
+``clock_wire10574``, a buffer that the first round puts halfway along a long leaf wire, came 21.8 ps later than
+in the release, because its input net, which the round had changed and which was routed alone among the kept
+wires, had 5,277 ohms against 4,062. So
+the quadrant's first round routes every data net again, and only its second round routes its changed nets
+alone, with the kept clock nets' guides cleared. The second trial of ``quad_19_changed_nets`` ran that second
+round on the release's first-round database. At the top every round routed only its changed nets, with every
+kept net's guides, and the ECO passed sign-off (``top_29_changed_nets``).

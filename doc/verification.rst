@@ -197,13 +197,13 @@ and coverage checks of both levels, mutants and the proofs of the top's mutants 
 placement with its flow checks, and the early checks of both levels, with its RTL and flow groups side by side.
 ``make signoff`` rebuilds all levels from a clean checkout to GDS with their timing ECOs, runs the sign-off command
 and the project checks above, then builds B0 at both levels with its metal-only ECO, signs it off and compares its
-layers with A0. The quadrant's sign-off and checks run beside the top's build and the top's beside the quadrant's
-B0, with one detailed router at a time, since each takes 17 to 24 GB. The A0 part of the sequence ran through
-flat timing in ``top_25_make_signoff``, and its quadrant B0 through sign-off, which failed on the B0 logic
-(``b0_01_quad``).
+layers with A0. The quadrant's sign-off, its checks and its B0 run beside the top's build, and the top's B0 and
+its sign-off beside the top's sign-off and checks. Each detailed router takes 17 to 24 GB of the machine's 47, so
+every routing step takes a lock (``ROUTER_LOCK`` in ``flow/stages.mk``) and only one runs at a time, while the
+other steps go on. ``build/check/signoff_memory.log`` records the memory in use every minute.
 
-A flow stage runs only when it is out of date, and we judge that by content, not by file dates. Each stage has a
-key file in ``build/aff_quad/stamps`` or ``build/aff_top/stamps`` that lists the SHA-256 of every file the stage
+A flow stage runs only when it is out of date, and we judge that by content, not by file dates. Each stage, B0's
+included, has a key file in ``build/aff_quad/stamps``, ``build/aff_top/stamps`` or ``build/b0_stamps`` that lists the SHA-256 of every file the stage
 reads from the checkout (RTL, SDC, hooks and the design configuration) and the make settings that change its
 result, such as the ECO margins and the quadrant stage that the top's abstract is taken from. The first stage of
 each level also depends on ``build/flow.key``, which covers ORFS (its makefile, scripts and platform files other
@@ -212,7 +212,9 @@ OpenROAD and Yosys. KLayout's version enters the GDS stages only. Make rewrites 
 differs, so its date moves with content alone. A stage's done file is a copy of its key, taken as the stage starts
 and moved into place after its last command has passed. The stage is up to date while its done file is at least as
 new as its key and as the done file of the stage before it. The inputs of each stage are listed beside its rule in
-``flow/Makefile.inc`` and ``flow/top.mk``, and a new hook is added to that list.
+``flow/Makefile.inc``, ``flow/top.mk``, ``flow/b0.mk`` and ``flow/b0_eco.mk``, and a new hook is added to that
+list. A B0 level takes its A0 database through the done file of the A0 ECO's finish, and the top's B0 waits for
+the quadrant's B0 views.
 
 For example, a one-line edit of ``flow/scripts/quad_cts.tcl`` changes the key of the quadrant's clock tree
 (``4_cts``), so ``make quad-eco`` runs that stage and every one after it, up to the ECO's views, while synthesis,

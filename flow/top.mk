@@ -229,14 +229,18 @@ TOP_ECO_HOOKS := $(addprefix flow/scripts/,top_eco.tcl eco_common.tcl eco_route.
 
 .PHONY: top-eco
 
-# Up to two rounds as in the quadrant's ECO, each routing only the nets that it changed,
-# the second only where the first leaves a miss. The clock steps run in the first one only.
+# Up to two rounds as in the quadrant's ECO, the second only where the first leaves a miss,
+# each routing only the nets that it changed with every kept net's guides (run
+# top_29_changed_nets). The clock steps run in the first one only.
 TOP_ECO_ROUTE_END_ITER ?= 4
+TOP_ECO_FIRST_ROUTE ?= changed
+TOP_ECO_KEEP_GUIDES ?= all
 
 $(TOP_STAMPS)/eco_5_route.key: STAGE_INPUTS = $(TOP_ECO_HOOKS) $(TOP_SDC) $(TOP_SRAM_LIBS)
 $(TOP_STAMPS)/eco_5_route.key: STAGE_SETTINGS = $(TOP_LATE_SETTINGS) \
 	TOP_ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
-	TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) TOP_ECO_ROUTE_END_ITER=$(TOP_ECO_ROUTE_END_ITER)
+	TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) TOP_ECO_ROUTE_END_ITER=$(TOP_ECO_ROUTE_END_ITER) \
+	TOP_ECO_FIRST_ROUTE=$(TOP_ECO_FIRST_ROUTE) TOP_ECO_KEEP_GUIDES=$(TOP_ECO_KEEP_GUIDES)
 
 $(TOP_STAMPS)/eco_5_route.done: $(TOP_STAMPS)/6_final.done $(TOP_STAMPS)/eco_5_route.key \
 		$(TOP_QUAD_ROUTED_VIEWS)/aff_quad_typical.lib $(LATE_INSERTION)
@@ -255,7 +259,7 @@ $(TOP_STAMPS)/eco_5_route.done: $(TOP_STAMPS)/6_final.done $(TOP_STAMPS)/eco_5_r
 	    TOP_ECO_QUAD_LIB_TYPICAL=$(abspath $(TOP_QUAD_ROUTED_VIEWS)/aff_quad_typical.lib) \
 	    TOP_ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
 	    TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) || exit 1; \
-	  $(call eco_route,$(ORFS_TOP_ECO),$(TOP_ECO_RESULTS),$${round},$(TOP_ECO_LOGS),$(TOP_ECO_ROUTE_END_ITER)) || exit 1; \
+	  $(call eco_route,$(ORFS_TOP_ECO),$(TOP_ECO_RESULTS),$${round},$(TOP_ECO_LOGS),$(TOP_ECO_ROUTE_END_ITER),$(TOP_ECO_KEEP_GUIDES),$(TOP_ECO_FIRST_ROUTE)) || exit 1; \
 	  source=$(abspath $(TOP_ECO_RESULTS))/5_eco_$${round}_route.odb; \
 	done; \
 	if [ ! -e $(TOP_ECO_RESULTS)/5_eco_2_skipped ]; then \
@@ -274,7 +278,8 @@ $(TOP_STAMPS)/eco_5_fix.key: STAGE_INPUTS = $(addprefix flow/scripts/,top_eco_fi
 	eco_route_changed.tcl eco_timing.tcl top_clock_sinks.tcl top_spare_clocks.tcl top_crossing_guides.tcl \
 	supply_connect.tcl top_spare_reach.tcl) $(TOP_SDC)
 $(TOP_STAMPS)/eco_5_fix.key: STAGE_SETTINGS = $(TOP_LATE_SETTINGS) TOP_ECO_FIX_HOLD_MARGIN=$(TOP_ECO_FIX_HOLD_MARGIN) \
-	TOP_ECO_FIX_QUAD_EARLY=$(TOP_ECO_FIX_QUAD_EARLY) TOP_ECO_ROUTE_END_ITER=$(TOP_ECO_ROUTE_END_ITER)
+	TOP_ECO_FIX_QUAD_EARLY=$(TOP_ECO_FIX_QUAD_EARLY) TOP_ECO_ROUTE_END_ITER=$(TOP_ECO_ROUTE_END_ITER) \
+	TOP_ECO_KEEP_GUIDES=$(TOP_ECO_KEEP_GUIDES)
 
 $(TOP_STAMPS)/eco_5_fix.done: $(TOP_STAMPS)/eco_5_route.done $(TOP_STAMPS)/eco_5_fix.key
 	$(stage_begin)
@@ -288,7 +293,7 @@ $(TOP_STAMPS)/eco_5_fix.done: $(TOP_STAMPS)/eco_5_route.done $(TOP_STAMPS)/eco_5
 	else for try in 1 2; do \
 	  $(ROUTER_LOCK) $(ORFS_TOP_ECO) run RUN_SCRIPT=flow/scripts/eco_route_changed.tcl RUN_LOG_NAME_STEM=5_eco_fix_route_$$try \
 	    ECO_ROUTE_SOURCE=$(abspath $(TOP_ECO_RESULTS))/5_eco_fix_grt.odb ECO_ROUTE_NAME=5_eco_fix_route \
-	    ECO_ROUTE_TRY=$$try ECO_ROUTE_END_ITER=$(TOP_ECO_ROUTE_END_ITER) ECO_ROUTE_KEEP_GUIDES=1 \
+	    ECO_ROUTE_TRY=$$try ECO_ROUTE_END_ITER=$(TOP_ECO_ROUTE_END_ITER) ECO_ROUTE_KEEP_GUIDES=$(TOP_ECO_KEEP_GUIDES) \
 	    ECO_ROUTE_LAST_LOG=$(abspath $(TOP_ECO_LOGS))/5_eco_fix_route_$$((try - 1)).log && break; \
 	  [ $$try -lt 2 ] || exit 1; \
 	done; fi

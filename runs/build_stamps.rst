@@ -133,3 +133,36 @@ Not done: no stage after the floorplan ran with the new rules, and neither did `
 top-place run that ``make signoff`` starts beside the quadrant. A change to a stage's recipe alone, and a design
 setting given on make's command line, enter no key. ``make -n`` writes key files whose inputs have changed,
 which is what lets it report them.
+
+B0 stages
+---------
+
+The B0 rules rebuilt by file dates until 53a49de, so every new clone started both B0 levels again (about 40
+minutes for the quadrant and 35 for the top in ``release_1_0_make_signoff``). They now have keys and done files
+too: ``build/b0_stamps/patched`` for the patched copy, and ``b0_1_synth``, ``b0_5_eco``, ``b0_5_route``,
+``b0_6_final`` and, at the quadrant, ``b0_7_views`` in each level's stamps. The A0 database enters through the
+done file of the level's ECO finish (``eco_6_final``), and the quadrant's B0 enters the top's through the
+quadrant's B0 done files. The top's B0 ECO now also waits for the quadrant's B0 views, because its session reads
+the slow view. Dry runs on a hard-linked copy of the release tree, with the ORFS calls shortened::
+
+   $ make stamps-adopt
+   adopted build/b0_stamps/patched
+   adopted build/aff_quad/stamps/b0_1_synth   (and b0_5_eco, b0_5_route, b0_6_final, b0_7_views)
+   adopted build/aff_top/stamps/b0_1_synth    (and b0_5_eco, b0_5_route, b0_6_final)
+   # a new clone over the same tree
+   $ make -n b0-quad b0-top b0-eco b0-rtl
+   make: Nothing to be done for 'b0-quad'.  ... 'b0-top'.  ... 'b0-eco'.  ... 'b0-rtl'.
+   # a comment appended to top_b0_eco.tcl
+   $ make -n b0-quad b0-top
+   make: Nothing to be done for 'b0-quad'.
+   build/aff_top/stamps/b0_5_eco.key: changed flow/scripts/top_b0_eco.tcl
+   openroad -python -exit flow/scripts/b0_nets.py top --odb .../aff_top/eco/6_final.odb ...
+   $(ORFS_TOP_B0) run RUN_SCRIPT=flow/scripts/top_b0_eco.tcl RUN_LOG_NAME_STEM=5_b0 ...
+   for try in 1 2; do $(ORFS_TOP_B0) run RUN_SCRIPT=flow/scripts/eco_route_changed.tcl ...
+   $(ORFS_TOP_B0) do-finish
+   $(ORFS_TOP_B0) do-gds
+
+A blank line appended to ``eco/b0/quad.patch`` restarts both levels at the patched copy and their synthesis, and
+the ECOs stay, since they read only the A0 database. A new A0 ECO of the quadrant restarts the quadrant's B0 at
+its ECO step, and the top's B0 follows once the quadrant's B0 views have been written again. Undoing each edit
+left nothing to do. No B0 stage has yet run for real under these rules.

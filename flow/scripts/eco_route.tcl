@@ -4,13 +4,12 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source [file join [file dirname [file normalize [info script]]] eco_common.tcl]
 read_db $::env(ECO_ROUTE_SOURCE)
 
-# Every data net is routed again from its guides, and the clock nets start from
-# their wires. Routing only the 22 changed nets of a round left 357 violations
-# after the router's first pass and 262 after its second, at about 20 minutes a
-# pass (run quad_14_eco_rounds). With the clock nets' guides cleared as well, so
-# that their wires could not move, a full reroute stalled at about 400 violations
-# after its fourth pass (run quad_15_scan_order), so the clock nets keep their
-# guides and the router may move their wires where it must.
+# The quadrant's first round routes here, and the other rounds route only their changed
+# nets (eco_route_changed.tcl), with this as the last resort. Every data net is routed again from its guides, and the clock nets
+# start from their wires. With the clock nets' guides cleared as well, so that their wires
+# could not move, a full reroute stalled at about 400 violations after its fourth pass
+# (run quad_15_scan_order), so the clock nets keep their guides and the router may move
+# their wires where it must.
 if {!$::env(ECO_ROUTE_SKIP)} {
   utl::info FLW 975 "[eco_destroy_all_wires] data nets to route again from their guides"
 }

@@ -3,11 +3,14 @@
 # Every other net keeps its wires. The router routes every net that has guides, but in
 # its first three passes it leaves a net alone that already has wires. The timing rounds
 # and the top's fix round keep the kept nets' guides (ECO_ROUTE_KEEP_GUIDES), so that the
-# later passes may tear up a kept wire where a new pin or route needs the room. With the
-# guides cleared, nine shorts on M2 between new and kept nets stayed through five passes,
-# and with them kept the same route ended with no violation (run quad_19_changed_nets).
-# The B0 ECO still clears them, as it was signed off. A second try also strips the nets
-# on the pins that the first one found without access point (DRT-1231).
+# later passes may tear up a kept wire where a new pin or route needs the room. With
+# every guide cleared, nine shorts on M2 between new and kept nets stayed through five
+# passes, and with the guides kept the same route ended with no violation (run
+# quad_19_changed_nets). With "data" the kept clock nets lose their guides, so that the
+# tree keeps the wires that it was timed with, and with "all" the router may also tear up
+# clock wires, which it did to mend 467 double-spacing places. The B0 ECO clears every
+# guide, as it was signed off. A second try also strips the nets on the pins that the
+# first one found without access point (DRT-1231).
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source [file join [file dirname [file normalize [info script]]] eco_common.tcl]
@@ -38,7 +41,13 @@ if {$::env(ECO_ROUTE_TRY) > 1} {
   utl::info FLW 962 "try $::env(ECO_ROUTE_TRY): $stripped nets on pins without access lose their wires"
 }
 
-set keep_guides [expr {[info exists ::env(ECO_ROUTE_KEEP_GUIDES)] && $::env(ECO_ROUTE_KEEP_GUIDES)}]
+set keep_guides none
+if {[info exists ::env(ECO_ROUTE_KEEP_GUIDES)] && $::env(ECO_ROUTE_KEEP_GUIDES) ne ""} {
+  set keep_guides $::env(ECO_ROUTE_KEEP_GUIDES)
+}
+if {$keep_guides ni {none data all}} {
+  utl::error FLW 973 "ECO_ROUTE_KEEP_GUIDES is $keep_guides, not none, data or all"
+}
 set kept 0
 set open {}
 foreach net [$block getNets] {
@@ -50,7 +59,7 @@ foreach net [$block getNets] {
     }
     continue
   }
-  if {!$keep_guides} {
+  if {$keep_guides eq "none" || ($keep_guides eq "data" && [$net getSigType] eq "CLOCK")} {
     $net clearGuides
   }
   incr kept

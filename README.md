@@ -19,6 +19,13 @@ setup +7.0 ps at SS, hold +2.3 ps at FF, port skew 48.3 ps, clock slew 52.5 ps a
 `top_28_make_signoff` as well), and its B0 with the lock-lost bit on a spare flop and 16 spare gates, no cell added, removed,
 resized or moved, and no layer below M1 changed (`b0_04_top`).
 
+Since release 1.0 the timing ECOs route only the nets that a round changes (the quadrant's first round still
+routes every data net again), `make signoff` runs B0 beside the top's build and sign-off with one detailed router
+at a time, and the B0 stages rebuild by content. Each level's new ECO passed sign-off in a trial of its own on the
+release tree (`quad_19_changed_nets`: SIGNOFF PASS aff_quad, setup +1.7 ps, hold +6.2 ps; `top_29_changed_nets`:
+SIGNOFF PASS aff_top, setup +2.0 ps, hold +2.7 ps, port skew 47.8 ps). No `make signoff` has run at this commit,
+so the databases of release 1.0 are still the ones signed off.
+
 ## Targets and results
 
 Each figure names the run it comes from (records and table in `runs/`, commits in the records). Timing is at SS
@@ -91,8 +98,8 @@ Closed:
   (`top_26_vt_setup`), at the quadrant within 0.1 ps (`quad_16_make_signoff`).
 * Flat timing now sees what the top sees: setup -23.0 ps flat against -23.2 ps in the top's own sign-off on the
   same path (`top_25_make_signoff`), and the quadrants' flops lie within -26.1 to +9.6 ps of the top's registers.
-* A flow stage reruns only when the content of its inputs changes, and the top's copies of the quadrant's views
-  change only with their content (`build_stamps`, `quad_18_make_signoff`).
+* A flow stage reruns only when the content of its inputs changes, B0's stages included, and the top's copies of
+  the quadrant's views change only with their content (`build_stamps`, `quad_18_make_signoff`).
 * Routing only the nets that an ECO changes (`eco_route_changed.tcl`): the router's own check leaves places only
   on clock nets' double spacing in kept wires, which sign-off's DRC passes (`b0_01_quad`, `top_27_fix_round`).
 * B0 of the quadrant: SIGNOFF PASS aff_quad_b0 in `make signoff` at 7d6d5f4 (29 passed, `b0_03_quad`). 7 spare
@@ -124,9 +131,15 @@ Open, each with its figure:
 * Global routing detours the quadrant's leaf clock nets in the channels between the bank macros
   (`quad_16_make_signoff`: 87 register clock pins over 55 ps at global routing). The ECO's first round buffers
   them. Not fixed at the cause.
-* Build time: the ECO's two rounds each route every data net again (about 55 minutes each at the quadrant, 25 to
-  35 at the top), so a `make signoff` from an empty `build/` runs well past six hours. Routing only the changed
-  nets now works for the fix round and B0 and has not been tried for the rounds.
+* Build time: a `make signoff` from an empty `build/` is estimated at about 7.5 hours from the steps measured in
+  `quad_16_make_signoff`, `top_24_make_signoff`, `release_1_0_make_signoff` and the two trials, against the aim of
+  well inside six. It has not been run end to end. Detailed routing sets the pace: each of the router's passes
+  covers the whole block whatever the number of nets (7 to 9 minutes at 14 threads), so a round that routes 125
+  nets still takes 17 to 35 minutes, a pin without access costs a second try, and a full build routes about nine
+  times (`quad_19_changed_nets`, `top_29_changed_nets`). Routing only the changed nets saved about 17 minutes at
+  the top's ECO and 9 at the quadrant's. The quadrant's first round still routes every data net again, because its
+  new clock nets came out resistive when routed alone among the kept wires and the quadrant then failed port skew.
+  A session that gets `build/` back restarts at the stage whose inputs changed, B0 included (`build_stamps`).
 * The top's control draw leaves mutants 90, 101 and 109 standing in the sign-off check (17 of 20 caught, 14
   needed). Mutants 90 and 109 are proved equal by SymbiYosys (`make prove-mutants`), and 91 under the register
   unit's window protocol. Mutant 101 is not equivalent. It starts a second scrub visit while one is in flight and
