@@ -43,7 +43,45 @@ The ECO took 145 minutes of wall time, 49 of them waiting for the router lock wh
 Sign-off
 --------
 
-(Figures follow when the run ends.)
+``signoff run signoff/aff_top.toml`` on the ECO's database, with the release quadrant::
+
+   figures: ... setup_slack_ns=0.001992 hold_slack_ns=0.002651 timed_endpoints=22813 ...
+   SIGNOFF PASS aff_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Port skew read 47.8 ps at FF (48.3 in the release), clock slew 50.7 ps at TT and the worst data slew 267.9 ps at SS.
+Scan shift, the four-state check and the target scripts passed, and so did flat timing in both modes: setup +5.2
+ps at SS and hold +2.7 ps at FF in both, with the quadrants' flops between -18.0 and +17.0 ps of the top's
+registers. Sign-off took 39 minutes, the checks 19.
+
+Memory
+------
+
+The two trials ran side by side, so their memory shows what the new order of ``make signoff`` asks for. With a
+router and the top's sign-off running together, the machine used at most 37.8 GB, and at most 42.1 GB while the
+top's final report ran beside the quadrant's router, of 47 GB.
+
+Build time
+----------
+
+No ``make signoff`` ran from an empty ``build/`` at this commit. From the steps measured in this record,
+``quad_19_changed_nets``, ``quad_16_make_signoff``, ``top_24_make_signoff`` and ``release_1_0_make_signoff``, it
+comes to about 7.5 hours:
+
+=========================================================  ===========  ======================================
+Step                                                       Minutes      Source
+=========================================================  ===========  ======================================
+Quadrant placement, tree, routing, views                   105          ``quad_16_make_signoff``
+Quadrant ECO (first round full, second on changed nets)    110          ``quad_19_changed_nets``
+Top tree, routing and GDS, with the quadrant's B0 router   81           ``top_24_make_signoff``, plus 20
+Top ECO on changed nets                                     96           this record
+Top's B0 and its sign-off, beside the top's sign-off       61           ``release_1_0_make_signoff``
+Total                                                      453
+=========================================================  ===========  ======================================
+
+The quadrant's sign-off and checks and its B0 run beside the top's build, and the top's sign-off and checks
+(58 minutes) beside its B0. Routing only the changed nets took about 17 minutes off the top's ECO and 9 off the
+quadrant's. The rest of the time is the router's: every pass covers the whole block, so a round costs 17 to 35
+minutes whatever the number of nets, and a full build routes nine times.
 
 Not done
 --------

@@ -100,8 +100,11 @@ Closed:
   same path (`top_25_make_signoff`), and the quadrants' flops lie within -26.1 to +9.6 ps of the top's registers.
 * A flow stage reruns only when the content of its inputs changes, B0's stages included, and the top's copies of
   the quadrant's views change only with their content (`build_stamps`, `quad_18_make_signoff`).
-* Routing only the nets that an ECO changes (`eco_route_changed.tcl`): the router's own check leaves places only
-  on clock nets' double spacing in kept wires, which sign-off's DRC passes (`b0_01_quad`, `top_27_fix_round`).
+* Routing only the nets that an ECO changes (`eco_route_changed.tcl`). With the kept nets' guides in place the
+  router can tear up a kept wire that blocks a new pin, and the timing rounds route clean in five passes
+  (`quad_19_changed_nets`, `top_29_changed_nets`). B0 clears the guides as it was signed off, and the router's own
+  check then leaves places only on clock nets' double spacing in kept wires, which sign-off's DRC passes
+  (`b0_01_quad`, `top_27_fix_round`).
 * B0 of the quadrant: SIGNOFF PASS aff_quad_b0 in `make signoff` at 7d6d5f4 (29 passed, `b0_03_quad`). 7 spare
   gates, no cell added, removed, resized or moved, 16 nets routed again, equivalence to the patched RTL proved, and
   no layer below M1 differs from A0 (`make layer-compare` in `release_1_0_make_signoff`). See `b0_01_quad` for the
@@ -113,7 +116,7 @@ Closed:
   (`release_1_0_make_signoff`).
 * The project checks that `signoff` does not make: scan shift simulation, four-state reset simulation, target
   scripts (utilization, outline, channels, pin edges, SLVT, spares) and flat timing across the hierarchy.
-* CI passed in 801 s, about 13 minutes, at commit a471abf (the aim is 20).
+* CI passed in 1,075 s, about 18 minutes, for release 1.0 at 12310f5 (the aim is 20).
 * `make check-regions` (in CI) fails when the top, the quadrant and the top bench differ in `REGIONS`.
 * The specification's planned size by level, unit and kind, and the derivation of the built outlines.
 * The hand-off views (`make handoff`), the integration notes (Integration chapter) and the layer comparison of A0
@@ -140,6 +143,7 @@ Open, each with its figure:
   the top's ECO and 9 at the quadrant's. The quadrant's first round still routes every data net again, because its
   new clock nets came out resistive when routed alone among the kept wires and the quadrant then failed port skew.
   A session that gets `build/` back restarts at the stage whose inputs changed, B0 included (`build_stamps`).
+  Listed in `signoff/pending` as `make_signoff_time`.
 * The top's control draw leaves mutants 90, 101 and 109 standing in the sign-off check (17 of 20 caught, 14
   needed). Mutants 90 and 109 are proved equal by SymbiYosys (`make prove-mutants`), and 91 under the register
   unit's window protocol. Mutant 101 is not equivalent. It starts a second scrub visit while one is in flight and
