@@ -344,8 +344,8 @@ own (76 with the waits for the router lock), against 119 for the two full rerout
 (-1.0 ps from ``quad_id[1]`` to ``d_address[5]``) and on port skew at SS (53.0 ps). The leaf behind
 ``clock_wire10574``, a buffer that the first round puts halfway along a long leaf wire, came 21.8 ps later than
 in the release, because its input net, which the round had changed and which was routed alone among the kept
-wires, had 5,277 ohms against 4,062. So
-the quadrant's first round routes every data net again, and only its second round routes its changed nets
-alone, with the kept clock nets' guides cleared. The second trial of ``quad_19_changed_nets`` ran that second
-round on the release's first-round database. At the top every round routed only its changed nets, with every
+wires, had 5,277 ohms against 4,062. So the quadrant's first round routes every data net again, and only its
+second round routes its changed nets alone, with the kept clock nets' guides cleared. The second trial of
+``quad_19_changed_nets`` ran that second round on the release's first-round database and passed sign-off with
+setup +1.7 ps and hold +6.2 ps. At the top every round routed only its changed nets, with every
 kept net's guides, and the ECO passed sign-off (``top_29_changed_nets``).
