@@ -103,8 +103,23 @@ reroute (about 56 minutes in ``quad_16_make_signoff``), the ECO comes to about 1
 quadrant the saving is small. The router's passes each cover the whole block whatever the number of nets
 (7 to 9 minutes at 14 threads), and a pin without access costs a second try.
 
+B0 on the second trial
+----------------------
+
+``make b0-quad`` then ran on the second trial's database under the new B0 stage keys, which took the patched copy,
+the B0 synthesis and the ECO as new stages. The ECO changed the same 16 nets as in ``b0_03_quad``, but their route,
+with every kept net's guides cleared as B0 was signed off, failed its own check after three passes::
+
+   [INFO FLW-0968] 5_b0_route: 154 places in kept wires by the router's own check: {Metal Spacing} 153 Short 1
+   [ERROR FLW-0966] 5_b0_route: violations Short: net:x_data\[39\] net:b0_new_count_high_n
+
+The short lies on M2 between a B0 net and a kept data net, the case that the kept guides mend in the timing
+rounds. The second try, which strips only nets on pins without access, was stopped, and B0 was not signed off
+on this database. So a ``make signoff`` at this commit is expected to stop at the quadrant's B0 route.
+
 Not done
 --------
 
-Neither trial built the top on its quadrant, and no B0 ran on either. The trials were run by hand in a scratch
-tree, and the second one started from the release's round-1 database instead of routing it again.
+Neither trial built the top on its quadrant, and the top's B0 did not run on either level's trial. The trials
+were run by hand in a scratch tree, and the second one started from the release's round-1 database instead of
+routing it again.

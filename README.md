@@ -24,7 +24,9 @@ routes every data net again), `make signoff` runs B0 beside the top's build and 
 at a time, and the B0 stages rebuild by content. Each level's new ECO passed sign-off in a trial of its own on the
 release tree (`quad_19_changed_nets`: SIGNOFF PASS aff_quad, setup +1.7 ps, hold +6.2 ps; `top_29_changed_nets`:
 SIGNOFF PASS aff_top, setup +2.0 ps, hold +2.7 ps, port skew 47.8 ps). No `make signoff` has run at this commit,
-so the databases of release 1.0 are still the ones signed off.
+so the databases of release 1.0 are still the ones signed off. The quadrant's B0 route on the new quadrant failed
+its own check with one M2 short between a B0 net and a kept data net (`quad_19_changed_nets`), so a
+`make signoff` at this commit is expected to stop there.
 
 ## Targets and results
 
