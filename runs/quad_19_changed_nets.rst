@@ -117,6 +117,13 @@ The short lies on M2 between a B0 net and a kept data net, the case that the kep
 rounds. The second try, which strips only nets on pins without access, was stopped, and B0 was not signed off
 on this database. So a ``make signoff`` at this commit is expected to stop at the quadrant's B0 route.
 
+The same 16 nets, routed by hand with the kept data nets' guides (``ECO_ROUTE_KEEP_GUIDES=data``) and five
+passes, came out clean, with 153 double-spacing places in kept clock wires only::
+
+   [INFO FLW-0965] 5_b0_route_data: 0 violations on routed nets, 0 without a clock net, 0 nets without wires
+
+B0's make rules do not use that mode yet, and that route was not signed off.
+
 Not done
 --------
 
