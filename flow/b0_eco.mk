@@ -84,16 +84,22 @@ $(QUAD_STAMPS)/b0_5_eco.done: $(FLOW_KEY) $(B0_QUAD_A0_STAMPS)/eco_6_final.done 
 # Detailed routing of the changed nets alone (eco_route_changed.tcl). A second try also strips the
 # nets on pins that the first one found without access (DRT-1231). Every other net keeps
 # its wires.
-# The router's last iteration for the changed nets of each level (eco_route_changed.tcl).
-# At the top, three passes left a V4 cut spacing place inside a B0 net (run b0_04_top).
-B0_QUAD_ROUTE_END_ITER ?= 2
+# The router's last iteration and the guides kept for the changed nets of each level
+# (eco_route_changed.tcl). At the top, three passes with every guide cleared left a V4 cut
+# spacing place inside a B0 net (run b0_04_top), and seven routed it clean. At the quadrant,
+# three passes with every guide cleared left one M2 short between a B0 net and a kept data
+# net on the database of the changed-net ECO (quad_19_changed_nets); with the kept data
+# nets' guides and five passes the same nets routed with clock double-spacing places only.
+B0_QUAD_ROUTE_END_ITER ?= 4
+B0_QUAD_KEEP_GUIDES ?= data
 B0_TOP_ROUTE_END_ITER ?= 6
+B0_TOP_KEEP_GUIDES ?= none
 
 define b0_route
 	for try in 1 2; do \
 	  $(ROUTER_LOCK) $(1) run RUN_SCRIPT=flow/scripts/eco_route_changed.tcl RUN_LOG_NAME_STEM=5_b0_route_$$try \
 	    ECO_ROUTE_SOURCE=$(abspath $(2))/5_b0_grt.odb ECO_ROUTE_NAME=5_b0_route ECO_ROUTE_TRY=$$try \
-	    ECO_ROUTE_END_ITER=$(4) \
+	    ECO_ROUTE_END_ITER=$(4) ECO_ROUTE_KEEP_GUIDES=$(5) \
 	    ECO_ROUTE_LAST_LOG=$(abspath $(3))/5_b0_route_$$((try - 1)).log && break; \
 	  [ $$try -lt 2 ] || exit 1; \
 	done
@@ -102,11 +108,11 @@ endef
 B0_ROUTE_SCRIPTS := $(addprefix flow/scripts/,eco_route_changed.tcl eco_common.tcl supply_connect.tcl)
 
 $(QUAD_STAMPS)/b0_5_route.key: STAGE_INPUTS = $(B0_ROUTE_SCRIPTS)
-$(QUAD_STAMPS)/b0_5_route.key: STAGE_SETTINGS = B0_QUAD_ROUTE_END_ITER=$(B0_QUAD_ROUTE_END_ITER)
+$(QUAD_STAMPS)/b0_5_route.key: STAGE_SETTINGS = B0_QUAD_ROUTE_END_ITER=$(B0_QUAD_ROUTE_END_ITER) B0_QUAD_KEEP_GUIDES=$(B0_QUAD_KEEP_GUIDES)
 
 $(QUAD_STAMPS)/b0_5_route.done: $(QUAD_STAMPS)/b0_5_eco.done $(QUAD_STAMPS)/b0_5_route.key
 	$(stage_begin)
-	$(call b0_route,$(ORFS_QUAD_B0),$(B0_QUAD_RESULTS),$(B0_QUAD_LOGS),$(B0_QUAD_ROUTE_END_ITER))
+	$(call b0_route,$(ORFS_QUAD_B0),$(B0_QUAD_RESULTS),$(B0_QUAD_LOGS),$(B0_QUAD_ROUTE_END_ITER),$(B0_QUAD_KEEP_GUIDES))
 	cp $(B0_QUAD_RESULTS)/5_b0_route.odb $(B0_QUAD_RESULTS)/5_route.odb
 	cp $(B0_QUAD_A0)/6_final.sdc $(B0_QUAD_RESULTS)/5_route.sdc
 	$(stage_end)
@@ -169,11 +175,11 @@ $(TOP_STAMPS)/b0_5_eco.done: $(FLOW_KEY) $(B0_TOP_A0_STAMPS)/eco_6_final.done $(
 	$(stage_end)
 
 $(TOP_STAMPS)/b0_5_route.key: STAGE_INPUTS = $(B0_ROUTE_SCRIPTS)
-$(TOP_STAMPS)/b0_5_route.key: STAGE_SETTINGS = B0_TOP_ROUTE_END_ITER=$(B0_TOP_ROUTE_END_ITER)
+$(TOP_STAMPS)/b0_5_route.key: STAGE_SETTINGS = B0_TOP_ROUTE_END_ITER=$(B0_TOP_ROUTE_END_ITER) B0_TOP_KEEP_GUIDES=$(B0_TOP_KEEP_GUIDES)
 
 $(TOP_STAMPS)/b0_5_route.done: $(TOP_STAMPS)/b0_5_eco.done $(TOP_STAMPS)/b0_5_route.key
 	$(stage_begin)
-	$(call b0_route,$(ORFS_TOP_B0),$(B0_TOP_RESULTS),$(B0_TOP_LOGS),$(B0_TOP_ROUTE_END_ITER))
+	$(call b0_route,$(ORFS_TOP_B0),$(B0_TOP_RESULTS),$(B0_TOP_LOGS),$(B0_TOP_ROUTE_END_ITER),$(B0_TOP_KEEP_GUIDES))
 	cp $(B0_TOP_RESULTS)/5_b0_route.odb $(B0_TOP_RESULTS)/5_route.odb
 	cp $(B0_TOP_A0)/6_final.sdc $(B0_TOP_RESULTS)/5_route.sdc
 	$(stage_end)

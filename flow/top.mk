@@ -52,18 +52,38 @@ ORFS_TOP = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	QUAD_LEF=$(abspath $(TOP_QUAD_LEF)) \
 	QUAD_LIB_SLOW=$(abspath $(TOP_QUAD_LIB_SLOW)) QUAD_LIB_FAST=$(abspath $(TOP_QUAD_LIB_FAST))
 
-# Routed quadrant views, used from the clock tree on once the quadrant flow has written them.
-# Each corner's library gets its own name here too.
+# Routed quadrant views. The top's tree, routing and final report use those of the routed
+# quadrant before its ECO (TOP_QUAD_BASE_SOURCE), so that they run beside the quadrant's
+# ECO, and the top's ECO uses the ECO's views (TOP_QUAD_ROUTED_SOURCE), which sign-off
+# reads too. Until a folder is written, the views before it stand in. Each corner's
+# library gets its own name here too.
+TOP_QUAD_BASE_SOURCE := $(abspath build/aff_quad/base_views)
+TOP_QUAD_BASE_VIEWS := $(TOP_WORK)/quad_base_views
 TOP_QUAD_ROUTED_SOURCE := $(abspath build/aff_quad/views)
 TOP_QUAD_ROUTED_VIEWS := $(TOP_WORK)/quad_routed_views
+ifneq ($(wildcard $(TOP_QUAD_BASE_SOURCE)/aff_quad_slow.lib $(TOP_QUAD_BASE_SOURCE)/aff_quad_fast.lib),)
+BUILD_LIB_SLOW := $(TOP_QUAD_BASE_VIEWS)/aff_quad_slow.lib
+BUILD_LIB_FAST := $(TOP_QUAD_BASE_VIEWS)/aff_quad_fast.lib
+BUILD_INSERTION := $(TOP_QUAD_BASE_VIEWS)/aff_quad_slow.insertion $(TOP_QUAD_BASE_VIEWS)/aff_quad_fast.insertion
+else
+BUILD_LIB_SLOW := $(TOP_QUAD_LIB_SLOW)
+BUILD_LIB_FAST := $(TOP_QUAD_LIB_FAST)
+endif
 ifneq ($(wildcard $(TOP_QUAD_ROUTED_SOURCE)/aff_quad_slow.lib $(TOP_QUAD_ROUTED_SOURCE)/aff_quad_fast.lib),)
 LATE_LIB_SLOW := $(TOP_QUAD_ROUTED_VIEWS)/aff_quad_slow.lib
 LATE_LIB_FAST := $(TOP_QUAD_ROUTED_VIEWS)/aff_quad_fast.lib
 LATE_INSERTION := $(TOP_QUAD_ROUTED_VIEWS)/aff_quad_slow.insertion $(TOP_QUAD_ROUTED_VIEWS)/aff_quad_fast.insertion
 else
-LATE_LIB_SLOW := $(TOP_QUAD_LIB_SLOW)
-LATE_LIB_FAST := $(TOP_QUAD_LIB_FAST)
+LATE_LIB_SLOW := $(BUILD_LIB_SLOW)
+LATE_LIB_FAST := $(BUILD_LIB_FAST)
+LATE_INSERTION := $(BUILD_INSERTION)
 endif
+
+ORFS_TOP_BUILD = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_CORES) \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	QUAD_LEF=$(abspath $(TOP_QUAD_LEF)) \
+	QUAD_LIB_SLOW=$(abspath $(BUILD_LIB_SLOW)) QUAD_LIB_FAST=$(abspath $(BUILD_LIB_FAST))
 
 ORFS_TOP_LATE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_CORES) \
@@ -103,14 +123,18 @@ $(TOP_STAMPS)/quad_views.done: $(FLOW_KEY) $(TOP_QUAD_STAMPS)/$(TOP_QUAD_STAGE).
 
 # A copy is replaced only when its content changes, so that a quadrant stage that runs
 # again and writes the same views leaves the top's stages as they are.
-$(TOP_QUAD_ROUTED_VIEWS)/aff_quad_%.lib: $(TOP_QUAD_ROUTED_SOURCE)/aff_quad_%.lib
-	mkdir -p $(@D)
-	sed '1s/^library (aff_quad)/library (aff_quad_$*)/' $< > $@.new
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+define quad_view_copies
+$(1)/aff_quad_%.lib: $(2)/aff_quad_%.lib
+	mkdir -p $$(@D)
+	sed '1s/^library (aff_quad)/library (aff_quad_$$*)/' $$< > $$@.new
+	if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-$(TOP_QUAD_ROUTED_VIEWS)/aff_quad_%.insertion: $(TOP_QUAD_ROUTED_SOURCE)/aff_quad_%.insertion
-	mkdir -p $(@D)
-	if ! cmp -s $< $@; then cp $< $@; fi
+$(1)/aff_quad_%.insertion: $(2)/aff_quad_%.insertion
+	mkdir -p $$(@D)
+	if ! cmp -s $$< $$@; then cp $$< $$@; fi
+endef
+$(eval $(call quad_view_copies,$(TOP_QUAD_BASE_VIEWS),$(TOP_QUAD_BASE_SOURCE)))
+$(eval $(call quad_view_copies,$(TOP_QUAD_ROUTED_VIEWS),$(TOP_QUAD_ROUTED_SOURCE)))
 
 top-synth: $(TOP_STAMPS)/1_synth.done
 top-floorplan: $(TOP_STAMPS)/2_floorplan.done
@@ -150,15 +174,16 @@ top-gds: $(TOP_STAMPS)/6_gds.done
 
 # The quadrant's views are copies in the top's own tree, which change only with their
 # content, and enter by date. The choice between routed and abstract views is a setting.
+TOP_BUILD_SETTINGS = QUAD_LIB_SLOW=$(BUILD_LIB_SLOW) QUAD_LIB_FAST=$(BUILD_LIB_FAST)
 TOP_LATE_SETTINGS = QUAD_LIB_SLOW=$(LATE_LIB_SLOW) QUAD_LIB_FAST=$(LATE_LIB_FAST)
 
 $(TOP_STAMPS)/4_cts.key: STAGE_INPUTS = $(TOP_CTS_HOOKS) $(TOP_SDC)
-$(TOP_STAMPS)/4_cts.key: STAGE_SETTINGS = $(TOP_LATE_SETTINGS)
+$(TOP_STAMPS)/4_cts.key: STAGE_SETTINGS = $(TOP_BUILD_SETTINGS)
 
 $(TOP_STAMPS)/4_cts.done: $(TOP_STAMPS)/3_place.done $(TOP_STAMPS)/4_cts.key \
-		$(LATE_LIB_SLOW) $(LATE_LIB_FAST) $(LATE_INSERTION)
+		$(BUILD_LIB_SLOW) $(BUILD_LIB_FAST) $(BUILD_INSERTION)
 	$(stage_begin)
-	$(ORFS_TOP_LATE) do-cts
+	$(ORFS_TOP_BUILD) do-cts
 	$(stage_end)
 
 # Detailed routing starts only from a global route with no overflow, which the
@@ -167,21 +192,21 @@ $(TOP_STAMPS)/5_1_grt.key: STAGE_INPUTS = $(TOP_GRT_HOOKS)
 
 $(TOP_STAMPS)/5_1_grt.done: $(TOP_STAMPS)/4_cts.done $(TOP_STAMPS)/5_1_grt.key
 	$(stage_begin)
-	$(ORFS_TOP_LATE) do-grt
+	$(ORFS_TOP_BUILD) do-grt
 	$(stage_end)
 
 $(TOP_STAMPS)/5_route.key: STAGE_INPUTS = $(TOP_ROUTE_HOOKS)
 
 $(TOP_STAMPS)/5_route.done: $(TOP_STAMPS)/5_1_grt.done $(TOP_STAMPS)/5_route.key
 	$(stage_begin)
-	$(ROUTER_LOCK) $(ORFS_TOP_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ROUTER_LOCK) $(ORFS_TOP_BUILD) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(stage_end)
 
 $(TOP_STAMPS)/6_final.key: STAGE_INPUTS = $(TOP_FINAL_HOOKS)
 
 $(TOP_STAMPS)/6_final.done: $(TOP_STAMPS)/5_route.done $(TOP_STAMPS)/6_final.key
 	$(stage_begin)
-	$(ORFS_TOP_LATE) do-finish
+	$(ORFS_TOP_BUILD) do-finish
 	$(stage_end)
 
 # The GDS takes in the quadrant's, that of its ECO.
@@ -191,7 +216,7 @@ $(TOP_STAMPS)/6_gds.key: STAGE_COMMANDS = 'klayout -v'
 $(TOP_STAMPS)/6_gds.done: $(TOP_STAMPS)/6_final.done $(TOP_STAMPS)/6_gds.key \
 		$(TOP_QUAD_STAMPS)/eco_6_final.done
 	$(stage_begin)
-	$(ORFS_TOP_LATE) do-gds
+	$(ORFS_TOP_BUILD) do-gds
 	$(stage_end)
 
 top-timing: $(TOP_STAMPS)/3_place.done

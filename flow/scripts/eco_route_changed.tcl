@@ -8,9 +8,10 @@
 # passes, and with the guides kept the same route ended with no violation (run
 # quad_19_changed_nets). With "data" the kept clock nets lose their guides, so that the
 # tree keeps the wires that it was timed with, and with "all" the router may also tear up
-# clock wires, which it did to mend 467 double-spacing places. The B0 ECO clears every
-# guide, as it was signed off. A second try also strips the nets on the pins that the
-# first one found without access point (DRT-1231).
+# clock wires, which it did to mend 467 double-spacing places. The quadrant's B0 ECO keeps
+# the data nets' guides, and the top's clears every guide, as it was signed off. A second
+# try also strips the nets on the pins that the first one found without access point
+# (DRT-1231).
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source [file join [file dirname [file normalize [info script]]] eco_common.tcl]

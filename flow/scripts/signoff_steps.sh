@@ -31,10 +31,12 @@ rm -f build/check/signoff_*.status
 
 # Thread counts are fixed, so that a run repeats exactly. The top's synthesis, floorplan and
 # placement need only the placed quadrant, so they run beside the quadrant's clock tree
-# (8 + 6 threads); the quadrant's routing then takes 14. The quadrant's sign-off, its checks
-# and its B0 run beside the top's build, and the top's B0 beside the top's sign-off. Each
-# detailed router takes 17 to 24 GB, so the flow's ROUTER_LOCK lets only one run at a time
-# and the other steps wait for it. The memory in use is logged every minute.
+# (8 + 6 threads); the quadrant's routing then takes 14. The top's tree, routing and final
+# report need only the routed quadrant's views before its ECO, so they run beside the
+# quadrant's ECO. The quadrant's sign-off, its checks and its B0 run beside the top's ECO,
+# and the top's B0 beside the top's sign-off. Each detailed router takes 17 to 24 GB, so
+# the flow's ROUTER_LOCK lets only one run at a time and the other steps wait for it. The
+# memory in use is logged every minute.
 ALONE=14
 BESIDE=12
 
@@ -52,9 +54,14 @@ top_place_pid=$!
 step quad_cts make quad-cts QUAD_CORES=8
 wait $top_place_pid
 step quad_build make quad-final quad-views QUAD_CORES=$ALONE
+
+# The top's build beside the quadrant's ECO
+beside top_build
+(step top_build make top-final TOP_CORES=$BESIDE > /dev/null) &
+top_build_pid=$!
 step quad_eco make quad-eco QUAD_CORES=$ALONE
 
-# Quadrant sign-off, checks and B0 beside the top's build
+# Quadrant sign-off, checks and B0 beside the top's ECO
 beside quad_signoff quad_scan_shift quad_xcheck quad_targets
 (
   step quad_signoff signoff run signoff/aff_quad.toml
@@ -70,7 +77,7 @@ beside b0_quad b0_quad_signoff
 ) > build/check/signoff_b0_quad.out 2>&1 &
 b0_quad_pid=$!
 
-step top_build make top-gds TOP_CORES=$BESIDE
+wait $top_build_pid
 step top_eco make top-eco TOP_CORES=$BESIDE
 wait $quad_checks_pid
 cat build/check/signoff_quad_checks.out
