@@ -242,6 +242,14 @@ up to two rounds. Each round starts from a routed database: the level's final on
 The second round runs only where the first one's routed result has an endpoint below 0 at some corner. Otherwise
 the first round's database, SDC and timing stand for the second's, and ``5_eco_2_skipped`` says so.
 
+The top's tree, routing and final report take the quadrant's views of its routed database before its ECO
+(``build/aff_quad/base_views``), so that they run beside the quadrant's ECO, and the top's ECO, sign-off and flat
+timing take the views that the quadrant's ECO writes (``build/aff_quad/views``). On the databases of
+``release_1_0_make_signoff``, ``quad_views.tcl`` read the quadrant flops' mean clock insertion at 351.7 ps at SS and
+224.3 ps at FF before the ECO, and at 348.6 and 219.9 ps after it, so the top's tree clocks its registers about 3 to
+4 ps late against the final quadrant. The top's first ECO round balances its trees again on the ECO's views, and
+every repair of the top's ECO times on them (``top_30_make_signoff``).
+
 1. The database is timed at each corner in an OpenROAD session of its own (``eco_timing.tcl``), on its own
    extraction, in functional mode with both test inputs held low, with on-chip variation, clock gating checks and
    recovery and removal checks, as sign-off times it. On the database of ``quad_13_make_signoff`` these sessions
@@ -273,7 +281,7 @@ if the late clock path had launched it. On ``u_quad2/stat_misroute`` at FF the l
 ``clk`` and the early path 260.8 ps (its clock reaches the flop 5.3 ps sooner). Flat timing uses the early path
 and read hold -1.2 ps into ``u_registers/count_pulse[10]``, where the top's own timing read +6.9 ps
 (``top_27_fix_round``). A view with early arcs of its own for the fast corner would mend this at its cause. It is
-not built, because the top takes the routed quadrant's views from its clock tree on and would be rebuilt from there.
+not built, because the top's tree is balanced to the routed quadrant's views and would be rebuilt from there.
 A cell that lies more than 19.5 um from a spare flop and six spare gates (the Specification's spare cells) then
 moves straight toward the nearest spare flop until it lies within that distance, before legalization
 (``top_spare_reach.tcl``). Repair puts buffers at the crossing of the channels, which lies between the clusters of
@@ -327,7 +335,11 @@ that, routing only the touched nets had also stopped on pins of untouched nets w
 neighbour, where the clock nets' non-default rule asks for double spacing, in wires that the router had not
 touched and that pass sign-off's DRC. The router does not tear up kept nets in its first passes, so it cannot
 mend them and runs on for 8 to 10 minutes a pass. So a route of only the changed nets stops after three passes and
-is judged by the places that name its own nets, as above. The top's B0 takes seven passes
+is judged by the places that name its own nets, as above. The quadrant's B0 keeps the kept data nets' guides
+and makes five passes (``B0_QUAD_KEEP_GUIDES``, ``B0_QUAD_ROUTE_END_ITER``): with every guide cleared, its 16 nets
+on the database of the changed-net ECO kept one M2 short against the kept net ``x_data[39]`` after three passes,
+and with the data nets' guides kept and five passes they routed with clock double-spacing places only
+(``quad_19_changed_nets``). The top's B0 clears every guide and takes seven passes
 (``B0_TOP_ROUTE_END_ITER``): after three, one V4 cut spacing place stayed between two vias of one of its own nets,
 and the fourth pass removed it (``b0_04_top``). The later passes took about a minute each.
 

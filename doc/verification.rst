@@ -197,8 +197,9 @@ and coverage checks of both levels, mutants and the proofs of the top's mutants 
 placement with its flow checks, and the early checks of both levels, with its RTL and flow groups side by side.
 ``make signoff`` rebuilds all levels from a clean checkout to GDS with their timing ECOs, runs the sign-off command
 and the project checks above, then builds B0 at both levels with its metal-only ECO, signs it off and compares its
-layers with A0. The quadrant's sign-off, its checks and its B0 run beside the top's build, and the top's B0 and
-its sign-off beside the top's sign-off and checks. Each detailed router takes 17 to 24 GB of the machine's 47, so
+layers with A0. The top's tree, routing and final report run beside the quadrant's ECO, on the quadrant's views
+before it, the quadrant's sign-off, its checks and its B0 beside the top's ECO, and the top's B0 and its sign-off
+beside the top's sign-off and checks. Each detailed router takes 17 to 24 GB of the machine's 47, so
 every routing step takes a lock (``ROUTER_LOCK`` in ``flow/stages.mk``) and only one runs at a time, while the
 other steps go on. ``build/check/signoff_memory.log`` records the memory in use every minute.
 

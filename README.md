@@ -20,13 +20,13 @@ setup +7.0 ps at SS, hold +2.3 ps at FF, port skew 48.3 ps, clock slew 52.5 ps a
 resized or moved, and no layer below M1 changed (`b0_04_top`).
 
 Since release 1.0 the timing ECOs route only the nets that a round changes (the quadrant's first round still
-routes every data net again), `make signoff` runs B0 beside the top's build and sign-off with one detailed router
-at a time, and the B0 stages rebuild by content. Each level's new ECO passed sign-off in a trial of its own on the
-release tree (`quad_19_changed_nets`: SIGNOFF PASS aff_quad, setup +1.7 ps, hold +6.2 ps; `top_29_changed_nets`:
-SIGNOFF PASS aff_top, setup +2.0 ps, hold +2.7 ps, port skew 47.8 ps). No `make signoff` has run at this commit,
-so the databases of release 1.0 are still the ones signed off. The quadrant's B0 route on the new quadrant failed
-its own check with one M2 short between a B0 net and a kept data net (`quad_19_changed_nets`), so a
-`make signoff` at this commit is expected to stop there.
+routes every data net again), the quadrant's B0 routes its nets with the kept data nets' guides, the B0 stages
+rebuild by content, and `make signoff` builds the top from its clock tree on the quadrant's views before its ECO,
+beside that ECO, and runs B0 beside the top's ECO and sign-off with one detailed router at a time. `make signoff`
+at 7d9a177 (`top_30_make_signoff`) gave **SIGNOFF PASS aff_quad** (setup +1.7 ps, hold +6.2 ps) and **SIGNOFF PASS
+aff_quad_b0**, but **SIGNOFF FAIL aff_top** on port skew alone: 54.9 ps at FF against 50 (`u_tick/seen_tick[46]`,
+5 of 575 port registers over), with setup +6.2 ps and hold +0.2 ps. The top's B0 sign-off and flat timing of that
+run had not ended when this was written. So the databases of release 1.0 are still the ones signed off.
 
 ## Targets and results
 
@@ -104,7 +104,8 @@ Closed:
   the quadrant's views change only with their content (`build_stamps`, `quad_18_make_signoff`).
 * Routing only the nets that an ECO changes (`eco_route_changed.tcl`). With the kept nets' guides in place the
   router can tear up a kept wire that blocks a new pin, and the timing rounds route clean in five passes
-  (`quad_19_changed_nets`, `top_29_changed_nets`). B0 clears the guides as it was signed off, and the router's own
+  (`quad_19_changed_nets`, `top_29_changed_nets`). The quadrant's B0 keeps the kept data nets' guides and routed
+  clean at the first try in `top_30_make_signoff`. The top's B0 clears the guides as it was signed off, and the router's own
   check then leaves places only on clock nets' double spacing in kept wires, which sign-off's DRC passes
   (`b0_01_quad`, `top_27_fix_round`).
 * B0 of the quadrant: SIGNOFF PASS aff_quad_b0 in `make signoff` at 7d6d5f4 (29 passed, `b0_03_quad`). 7 spare
@@ -136,9 +137,12 @@ Open, each with its figure:
 * Global routing detours the quadrant's leaf clock nets in the channels between the bank macros
   (`quad_16_make_signoff`: 87 register clock pins over 55 ps at global routing). The ECO's first round buffers
   them. Not fixed at the cause.
-* Build time: a `make signoff` from an empty `build/` is estimated at about 7.5 hours from the steps measured in
-  `quad_16_make_signoff`, `top_24_make_signoff`, `release_1_0_make_signoff` and the two trials, against the aim of
-  well inside six. It has not been run end to end. Detailed routing sets the pace: each of the router's passes
+* The top's port skew at FF: 54.9 ps against 50 in `top_30_make_signoff`, the first build of the top's tree on the
+  quadrant's views before its ECO (48.3 ps in the release). Its cause was not taken apart.
+* Build time: a `make signoff` from an empty `build/` is estimated at about 6.8 hours from the steps measured in
+  `quad_16_make_signoff` (quadrant to its views, 105 minutes) and `top_30_make_signoff` (quadrant ECO 114 minutes
+  with the top's build beside it, top ECO 123, the top's B0 and sign-off about 65), against the aim of well inside
+  six. The restart at the quadrant's ECO in `top_30_make_signoff` took about five hours. It has not been run end to end. Detailed routing sets the pace: each of the router's passes
   covers the whole block whatever the number of nets (7 to 9 minutes at 14 threads), so a round that routes 125
   nets still takes 17 to 35 minutes, a pin without access costs a second try, and a full build routes about nine
   times (`quad_19_changed_nets`, `top_29_changed_nets`). Routing only the changed nets saved about 17 minutes at
