@@ -62,3 +62,5 @@ Time
 From the quadrant's ECO to the top's sign-off the run took about four and a half hours. The top's build (80
 minutes) ended inside the quadrant's ECO (114 minutes). The top's ECO took 123 minutes, 27 more than in
 ``top_29_changed_nets``, because the quadrant's B0 router held the router lock during it.
+
+The layout picture of the top ECO's final database is ``runs/top_30_final.png`` (``layout_picture.py``).
