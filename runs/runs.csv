@@ -53,4 +53,4 @@ b0_04_top,aff_top,B0 6_final,+6.2,0.0,+2.3,0,0,132899,38141,"top B0 on top_28's 
 release_1_0_make_signoff,aff_quad aff_top,6_final (ECO) and B0 6_final,+7.0,0.0,+2.3,0,0,132899,38141,"make signoff in a clean clone at 3b0bc69 with build/ from top_28's tree: top fix round rerun by its key, both B0 levels by date; SIGNOFF PASS aff_quad (28), aff_top (29), aff_quad_b0 (29), aff_top_b0 (30), each record included; layer comparison, flat timing, scan shift, four-state and targets pass at both levels; 21 of 21 steps passed in 159 min"
 quad_19_changed_nets,aff_quad,6_final (ECO),+1.7,0.0,+6.2,0,0,,35916,"trials of ECO rounds that route only their changed nets, on the release tree: both rounds so, with every kept net's guides: clean routes but SIGNOFF FAIL on setup -1.0 ps and port skew 53.0 ps SS (a changed clock net 30% more resistive, its leaf 21.8 ps later); first round routing every data net as released and the second its 133 changed nets alone (kept clock nets' guides cleared): SIGNOFF PASS aff_quad (28), setup +1.7 ps, hold +6.2 ps FF, port skew 45.5 ps; scan shift, four-state and targets pass; B0 on it: route check failed after three passes (one M2 short, x_data[39] against a B0 net, guides cleared), not signed off"
 top_29_changed_nets,aff_top,6_final (ECO),+2.0,0.0,+2.7,0,0,,38108,"trial on the release tree: every ECO round routes only its changed nets with every kept net's guides (879, 125 and 18 nets; a second try after a pin without access); SIGNOFF PASS aff_top (29, record included): setup +2.0 ps, hold +2.7 ps FF, port skew 47.8 ps FF, clock slew 50.7 ps TT; scan shift, four-state, targets and flat timing pass (func setup +5.2 ps SS, hold +2.7 ps FF); ECO 96 min of its own against about 113"
-top_30_make_signoff,aff_quad aff_top,6_final (ECO) and B0 6_final,+6.2,0.0,+0.2,0,0,,,"make signoff in a clean clone at 7d9a177 with build/ from the release tree: quadrant ECO rerun (second round on 133 changed nets), the top rebuilt from its tree on the quadrant views before the ECO beside the quadrant ECO; SIGNOFF PASS aff_quad (28, setup +1.711 hold +6.16 ps, as in quad_19 trial 2), SIGNOFF PASS aff_quad_b0 (29; 16 nets routed clean at the first try with the data nets guides and five passes); SIGNOFF FAIL aff_top on port skew 54.9 ps FF (u_tick/seen_tick[46], 5 of 575 over), setup +6.217 hold +0.245 ps; top B0 sign-off and flat timing still running at landing"
+top_30_make_signoff,aff_quad aff_top,6_final (ECO) and B0 6_final,+6.2,0.0,+0.2,0,0,,,"make signoff in a clean clone at 7d9a177 with build/ from the release tree: quadrant ECO rerun (second round on 133 changed nets), the top rebuilt from its tree on the quadrant views before the ECO beside the quadrant ECO; SIGNOFF PASS aff_quad (28, setup +1.711 hold +6.16 ps, as in quad_19 trial 2), SIGNOFF PASS aff_quad_b0 (29; 16 nets routed clean at the first try with the data nets guides and five passes); SIGNOFF FAIL aff_top on port skew 54.9 ps FF (u_tick/seen_tick[46], 5 of 575 over), setup +6.217 hold +0.245 ps; flat timing passes (setup +13.8 hold +0.2 ps); top B0 sign-off still running at landing, with port skew 54.9 ps and setup -26.3 ps into u_quad1/cfg_enable failed"

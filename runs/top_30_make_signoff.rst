@@ -5,8 +5,8 @@ top_30_make_signoff
 ``release_1_0_make_signoff``, on 15 cores, started at 09:33. By the stage keys the quadrant rebuilt its views before
 the ECO (now in ``build/aff_quad/base_views``) and its ECO, the top rebuilt from its clock tree on the quadrant's
 views before the ECO, beside the quadrant's ECO, and both B0 levels ran on the new A0 databases. This record was
-written while the top B0's sign-off and flat timing were still running, because the session had to land. Their
-results are not in it.
+written while the top B0's sign-off was still running, because the session had to land. Its verdict line and the
+run's tally are not in it; the failures that it had printed by then are.
 
 Steps that had ended, with their seconds::
 
@@ -27,6 +27,7 @@ Steps that had ended, with their seconds::
    top_xcheck         passed 66
    top_targets        passed 4
    b0_top             passed 2084
+   flat_timing        passed (seconds not read)
 
 Verdicts::
 
@@ -55,6 +56,13 @@ at FF, against 348.6 and 219.9 ps after the ECO). Its ECO ended with setup +6.2 
 575 port registers over. The ECO's last step gave 4 late leaves the fastest flavour
 (``clkbuf_leaf_194_clk_regs_split_net`` at 425.5 ps against the flops' 371.4 ps). In the release the same check
 read 48.3 ps. Why the new tree leaves the tick unit's leaves later was not taken apart in this session.
+
+Flat timing passed in both modes: func setup +13.8 ps at SS, hold +0.2 ps at FF in func and in shift.
+
+The top's B0 sign-off, still running, had printed two failures: port skew 54.9 ps at FF on the same registers, and
+setup -26.3 ps at SS from ``u_registers/cfg_enable`` to ``u_quad1/cfg_enable`` (1 of 10,836 endpoints). The
+quadrant's B0 ECO takes that enable at the port, so the B0 quadrant's view asks more of the input than A0's. In the
+release the top's B0 passed setup with +6.2 ps. Not taken apart in this session.
 
 Time
 ----

@@ -25,8 +25,9 @@ rebuild by content, and `make signoff` builds the top from its clock tree on the
 beside that ECO, and runs B0 beside the top's ECO and sign-off with one detailed router at a time. `make signoff`
 at 7d9a177 (`top_30_make_signoff`) gave **SIGNOFF PASS aff_quad** (setup +1.7 ps, hold +6.2 ps) and **SIGNOFF PASS
 aff_quad_b0**, but **SIGNOFF FAIL aff_top** on port skew alone: 54.9 ps at FF against 50 (`u_tick/seen_tick[46]`,
-5 of 575 port registers over), with setup +6.2 ps and hold +0.2 ps. The top's B0 sign-off and flat timing of that
-run had not ended when this was written. So the databases of release 1.0 are still the ones signed off.
+5 of 575 port registers over), with setup +6.2 ps and hold +0.2 ps. Flat timing passed (setup +13.8 ps, hold
++0.2 ps). The top's B0 sign-off had not ended when this was written, and had failed port skew as A0 and setup by
+26.3 ps into `u_quad1/cfg_enable`. So the databases of release 1.0 are still the ones signed off.
 
 ## Targets and results
 
@@ -138,7 +139,8 @@ Open, each with its figure:
   (`quad_16_make_signoff`: 87 register clock pins over 55 ps at global routing). The ECO's first round buffers
   them. Not fixed at the cause.
 * The top's port skew at FF: 54.9 ps against 50 in `top_30_make_signoff`, the first build of the top's tree on the
-  quadrant's views before its ECO (48.3 ps in the release). Its cause was not taken apart.
+  quadrant's views before its ECO (48.3 ps in the release). Its cause was not taken apart. The same run's top B0
+  misses setup by 26.3 ps from `u_registers/cfg_enable` into `u_quad1/cfg_enable` (+6.2 ps in the release).
 * Build time: a `make signoff` from an empty `build/` is estimated at about 6.8 hours from the steps measured in
   `quad_16_make_signoff` (quadrant to its views, 105 minutes) and `top_30_make_signoff` (quadrant ECO 114 minutes
   with the top's build beside it, top ECO 123, the top's B0 and sign-off about 65), against the aim of well inside
