@@ -16,19 +16,24 @@ b0-rtl: $(B0_STAMPS)/patched.done
 # they must equal the patched ones.
 $(B0_STAMPS)/patched.key: STAGE_INPUTS = $(B0_PATCHES) $(B0_SOURCES) flow/b0.mk
 
+define recipe_b0_patched
+rm -rf $(B0_DIR)
+mkdir -p $(B0_DIR)
+cp -r rtl tb model tests $(B0_DIR)/
+for file in $(abspath $(B0_PATCHES)); do \
+	echo "applying $$file"; \
+	$(B0_PATCH) -d $(B0_DIR) -i $$file || exit 1; \
+done
+$(PYTHON) $(B0_DIR)/model/aff_model.py --folder $(B0_DIR)/written > /dev/null
+for file in $(B0_DIR)/written/*; do cmp $$file $(B0_DIR)/tests/cases/$${file##*/} || exit 1; done
+rm -rf $(B0_DIR)/written
+touch $(B0_DIR)/patched
+endef
+$(B0_STAMPS)/patched.key: STAGE_RECIPE = recipe_b0_patched
+
 $(B0_STAMPS)/patched.done: $(B0_STAMPS)/patched.key
 	$(stage_begin)
-	rm -rf $(B0_DIR)
-	mkdir -p $(B0_DIR)
-	cp -r rtl tb model tests $(B0_DIR)/
-	for file in $(abspath $(B0_PATCHES)); do \
-		echo "applying $$file"; \
-		$(B0_PATCH) -d $(B0_DIR) -i $$file || exit 1; \
-	done
-	$(PYTHON) $(B0_DIR)/model/aff_model.py --folder $(B0_DIR)/written > /dev/null
-	for file in $(B0_DIR)/written/*; do cmp $$file $(B0_DIR)/tests/cases/$${file##*/} || exit 1; done
-	rm -rf $(B0_DIR)/written
-	touch $(B0_DIR)/patched
+	$(recipe_b0_patched)
 	$(stage_end)
 
 $(B0_DIR)/patched: $(B0_STAMPS)/patched.done ;

@@ -59,10 +59,15 @@ b0-top-synth: $(TOP_STAMPS)/b0_1_synth.done
 $(QUAD_STAMPS)/b0_1_synth.key: STAGE_INPUTS = flow/aff_quad/config.mk constraints/aff_quad.func.sdc
 $(QUAD_STAMPS)/b0_1_synth.key: STAGE_SETTINGS = 'DONT_USE_CELLS=$(FLOW_DONT_USE)'
 
+define recipe_quad_b0_1_synth
+$(ORFS_QUAD_B0) clean_synth
+$(ORFS_QUAD_B0) VERILOG_FILES='$(B0_QUAD_RTL)' synth
+endef
+$(QUAD_STAMPS)/b0_1_synth.key: STAGE_RECIPE = recipe_quad_b0_1_synth
+
 $(QUAD_STAMPS)/b0_1_synth.done: $(FLOW_KEY) $(B0_STAMPS)/patched.done $(QUAD_STAMPS)/b0_1_synth.key
 	$(stage_begin)
-	$(ORFS_QUAD_B0) clean_synth
-	$(ORFS_QUAD_B0) VERILOG_FILES='$(B0_QUAD_RTL)' synth
+	$(recipe_quad_b0_1_synth)
 	$(stage_end)
 
 # Quadrant ECO: the nets that the change joins, found by function in A0, then the spare
@@ -72,13 +77,18 @@ $(QUAD_STAMPS)/b0_5_eco.key: STAGE_INPUTS = $(addprefix flow/scripts/,b0_nets.py
 	eco_common.tcl) flow/aff_quad/config.mk constraints/aff_quad.func.sdc
 $(QUAD_STAMPS)/b0_5_eco.key: STAGE_SETTINGS = 'DONT_USE_CELLS=$(FLOW_DONT_USE)'
 
+define recipe_quad_b0_5_eco
+mkdir -p $(B0_QUAD_LOGS) $(B0_QUAD_REPORTS)
+set -o pipefail; $(OPENROAD) -python -exit flow/scripts/b0_nets.py quad --odb $(B0_QUAD_A0)/6_final.odb --liberty $(B0_LIBERTY) \
+  --out $(B0_QUAD_RESULTS)/5_b0_nets.tcl 2>&1 | tee $(B0_QUAD_LOGS)/5_b0_nets.log
+$(ORFS_QUAD_B0) run RUN_SCRIPT=flow/scripts/quad_b0_eco.tcl RUN_LOG_NAME_STEM=5_b0 \
+  B0_SOURCE=$(B0_QUAD_A0)/6_final.odb B0_SOURCE_SPEF=$(B0_QUAD_A0)/6_final.spef B0_NETS=$(abspath $(B0_QUAD_RESULTS))/5_b0_nets.tcl
+endef
+$(QUAD_STAMPS)/b0_5_eco.key: STAGE_RECIPE = recipe_quad_b0_5_eco
+
 $(QUAD_STAMPS)/b0_5_eco.done: $(FLOW_KEY) $(B0_QUAD_A0_STAMPS)/eco_6_final.done $(QUAD_STAMPS)/b0_5_eco.key
 	$(stage_begin)
-	mkdir -p $(B0_QUAD_LOGS) $(B0_QUAD_REPORTS)
-	set -o pipefail; $(OPENROAD) -python -exit flow/scripts/b0_nets.py quad --odb $(B0_QUAD_A0)/6_final.odb --liberty $(B0_LIBERTY) \
-	  --out $(B0_QUAD_RESULTS)/5_b0_nets.tcl 2>&1 | tee $(B0_QUAD_LOGS)/5_b0_nets.log
-	$(ORFS_QUAD_B0) run RUN_SCRIPT=flow/scripts/quad_b0_eco.tcl RUN_LOG_NAME_STEM=5_b0 \
-	  B0_SOURCE=$(B0_QUAD_A0)/6_final.odb B0_SOURCE_SPEF=$(B0_QUAD_A0)/6_final.spef B0_NETS=$(abspath $(B0_QUAD_RESULTS))/5_b0_nets.tcl
+	$(recipe_quad_b0_5_eco)
 	$(stage_end)
 
 # Detailed routing of the changed nets alone (eco_route_changed.tcl). A second try also strips the
@@ -110,20 +120,30 @@ B0_ROUTE_SCRIPTS := $(addprefix flow/scripts/,eco_route_changed.tcl eco_common.t
 $(QUAD_STAMPS)/b0_5_route.key: STAGE_INPUTS = $(B0_ROUTE_SCRIPTS)
 $(QUAD_STAMPS)/b0_5_route.key: STAGE_SETTINGS = B0_QUAD_ROUTE_END_ITER=$(B0_QUAD_ROUTE_END_ITER) B0_QUAD_KEEP_GUIDES=$(B0_QUAD_KEEP_GUIDES)
 
+define recipe_quad_b0_5_route
+$(call b0_route,$(ORFS_QUAD_B0),$(B0_QUAD_RESULTS),$(B0_QUAD_LOGS),$(B0_QUAD_ROUTE_END_ITER),$(B0_QUAD_KEEP_GUIDES))
+cp $(B0_QUAD_RESULTS)/5_b0_route.odb $(B0_QUAD_RESULTS)/5_route.odb
+cp $(B0_QUAD_A0)/6_final.sdc $(B0_QUAD_RESULTS)/5_route.sdc
+endef
+$(QUAD_STAMPS)/b0_5_route.key: STAGE_RECIPE = recipe_quad_b0_5_route
+
 $(QUAD_STAMPS)/b0_5_route.done: $(QUAD_STAMPS)/b0_5_eco.done $(QUAD_STAMPS)/b0_5_route.key
 	$(stage_begin)
-	$(call b0_route,$(ORFS_QUAD_B0),$(B0_QUAD_RESULTS),$(B0_QUAD_LOGS),$(B0_QUAD_ROUTE_END_ITER),$(B0_QUAD_KEEP_GUIDES))
-	cp $(B0_QUAD_RESULTS)/5_b0_route.odb $(B0_QUAD_RESULTS)/5_route.odb
-	cp $(B0_QUAD_A0)/6_final.sdc $(B0_QUAD_RESULTS)/5_route.sdc
+	$(recipe_quad_b0_5_route)
 	$(stage_end)
 
 $(QUAD_STAMPS)/b0_6_final.key: STAGE_INPUTS = $(QUAD_FINAL_HOOKS)
 $(QUAD_STAMPS)/b0_6_final.key: STAGE_COMMANDS = 'klayout -v'
 
+define recipe_quad_b0_6_final
+$(ORFS_QUAD_B0) do-finish
+$(ORFS_QUAD_B0) do-gds
+endef
+$(QUAD_STAMPS)/b0_6_final.key: STAGE_RECIPE = recipe_quad_b0_6_final
+
 $(QUAD_STAMPS)/b0_6_final.done: $(QUAD_STAMPS)/b0_5_route.done $(QUAD_STAMPS)/b0_6_final.key
 	$(stage_begin)
-	$(ORFS_QUAD_B0) do-finish
-	$(ORFS_QUAD_B0) do-gds
+	$(recipe_quad_b0_6_final)
 	$(stage_end)
 
 # Views of the B0 quadrant for the top's B0, as quad-views makes them for A0
@@ -132,16 +152,21 @@ B0_QUAD_VIEW_FILES := $(addprefix $(B0_QUAD_VIEWS)/aff_quad,.lef .v _slow.lib _t
 
 $(QUAD_STAMPS)/b0_7_views.key: STAGE_INPUTS = flow/scripts/quad_views.tcl
 
+define recipe_quad_b0_7_views
+mkdir -p $(B0_QUAD_VIEWS)
+grep -v '^set_driving_cell' $(B0_QUAD_RESULTS)/6_final.sdc > $(B0_QUAD_VIEWS)/aff_quad_views.sdc
+for corner in slow typical fast; do \
+  cp $(B0_QUAD_RESULTS)/6_final.spef $(B0_QUAD_VIEWS)/aff_quad_$$corner.spef; \
+  $(ORFS_QUAD_B0) run RUN_SCRIPT=flow/scripts/quad_views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
+    QUAD_VIEW_CORNER=$$corner QUAD_VIEWS=$(abspath $(B0_QUAD_VIEWS)) \
+    QUAD_VIEW_SDC=$(abspath $(B0_QUAD_VIEWS))/aff_quad_views.sdc || exit 1; \
+done
+endef
+$(QUAD_STAMPS)/b0_7_views.key: STAGE_RECIPE = recipe_quad_b0_7_views
+
 $(QUAD_STAMPS)/b0_7_views.done: $(QUAD_STAMPS)/b0_6_final.done $(QUAD_STAMPS)/b0_7_views.key
 	$(stage_begin)
-	mkdir -p $(B0_QUAD_VIEWS)
-	grep -v '^set_driving_cell' $(B0_QUAD_RESULTS)/6_final.sdc > $(B0_QUAD_VIEWS)/aff_quad_views.sdc
-	for corner in slow typical fast; do \
-	  cp $(B0_QUAD_RESULTS)/6_final.spef $(B0_QUAD_VIEWS)/aff_quad_$$corner.spef; \
-	  $(ORFS_QUAD_B0) run RUN_SCRIPT=flow/scripts/quad_views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
-	    QUAD_VIEW_CORNER=$$corner QUAD_VIEWS=$(abspath $(B0_QUAD_VIEWS)) \
-	    QUAD_VIEW_SDC=$(abspath $(B0_QUAD_VIEWS))/aff_quad_views.sdc || exit 1; \
-	done
+	$(recipe_quad_b0_7_views)
 	$(stage_end)
 
 b0-quad: $(QUAD_STAMPS)/b0_1_synth.done $(QUAD_STAMPS)/b0_7_views.done
@@ -152,11 +177,16 @@ b0-quad-views: $(QUAD_STAMPS)/b0_7_views.done
 $(TOP_STAMPS)/b0_1_synth.key: STAGE_INPUTS = flow/aff_top/config.mk constraints/aff_top.func.sdc
 $(TOP_STAMPS)/b0_1_synth.key: STAGE_SETTINGS = 'DONT_USE_CELLS=$(FLOW_DONT_USE)'
 
+define recipe_top_b0_1_synth
+$(ORFS_TOP_B0) clean_synth
+$(ORFS_TOP_B0) VERILOG_FILES='$(B0_TOP_RTL)' synth
+endef
+$(TOP_STAMPS)/b0_1_synth.key: STAGE_RECIPE = recipe_top_b0_1_synth
+
 $(TOP_STAMPS)/b0_1_synth.done: $(FLOW_KEY) $(B0_STAMPS)/patched.done $(B0_TOP_A0_STAMPS)/quad_views.done \
 		$(TOP_QUAD_STAMPS)/b0_7_views.done $(TOP_STAMPS)/b0_1_synth.key
 	$(stage_begin)
-	$(ORFS_TOP_B0) clean_synth
-	$(ORFS_TOP_B0) VERILOG_FILES='$(B0_TOP_RTL)' synth
+	$(recipe_top_b0_1_synth)
 	$(stage_end)
 
 # The ECO session times the top with the B0 quadrant's slow view.
@@ -164,35 +194,50 @@ $(TOP_STAMPS)/b0_5_eco.key: STAGE_INPUTS = $(addprefix flow/scripts/,b0_nets.py 
 	eco_common.tcl) flow/aff_top/config.mk constraints/aff_top.func.sdc
 $(TOP_STAMPS)/b0_5_eco.key: STAGE_SETTINGS = 'DONT_USE_CELLS=$(FLOW_DONT_USE)'
 
+define recipe_top_b0_5_eco
+mkdir -p $(B0_TOP_LOGS) $(B0_TOP_REPORTS)
+set -o pipefail; $(OPENROAD) -python -exit flow/scripts/b0_nets.py top --odb $(B0_TOP_A0)/6_final.odb --liberty $(B0_LIBERTY) \
+  --out $(B0_TOP_RESULTS)/5_b0_nets.tcl 2>&1 | tee $(B0_TOP_LOGS)/5_b0_nets.log
+$(ORFS_TOP_B0) run RUN_SCRIPT=flow/scripts/top_b0_eco.tcl RUN_LOG_NAME_STEM=5_b0 \
+  B0_SOURCE=$(B0_TOP_A0)/6_final.odb B0_SOURCE_SPEF=$(B0_TOP_A0)/6_final.spef B0_NETS=$(abspath $(B0_TOP_RESULTS))/5_b0_nets.tcl
+endef
+$(TOP_STAMPS)/b0_5_eco.key: STAGE_RECIPE = recipe_top_b0_5_eco
+
 $(TOP_STAMPS)/b0_5_eco.done: $(FLOW_KEY) $(B0_TOP_A0_STAMPS)/eco_6_final.done $(TOP_QUAD_STAMPS)/b0_7_views.done \
 		$(TOP_STAMPS)/b0_5_eco.key
 	$(stage_begin)
-	mkdir -p $(B0_TOP_LOGS) $(B0_TOP_REPORTS)
-	set -o pipefail; $(OPENROAD) -python -exit flow/scripts/b0_nets.py top --odb $(B0_TOP_A0)/6_final.odb --liberty $(B0_LIBERTY) \
-	  --out $(B0_TOP_RESULTS)/5_b0_nets.tcl 2>&1 | tee $(B0_TOP_LOGS)/5_b0_nets.log
-	$(ORFS_TOP_B0) run RUN_SCRIPT=flow/scripts/top_b0_eco.tcl RUN_LOG_NAME_STEM=5_b0 \
-	  B0_SOURCE=$(B0_TOP_A0)/6_final.odb B0_SOURCE_SPEF=$(B0_TOP_A0)/6_final.spef B0_NETS=$(abspath $(B0_TOP_RESULTS))/5_b0_nets.tcl
+	$(recipe_top_b0_5_eco)
 	$(stage_end)
 
 $(TOP_STAMPS)/b0_5_route.key: STAGE_INPUTS = $(B0_ROUTE_SCRIPTS)
 $(TOP_STAMPS)/b0_5_route.key: STAGE_SETTINGS = B0_TOP_ROUTE_END_ITER=$(B0_TOP_ROUTE_END_ITER) B0_TOP_KEEP_GUIDES=$(B0_TOP_KEEP_GUIDES)
 
+define recipe_top_b0_5_route
+$(call b0_route,$(ORFS_TOP_B0),$(B0_TOP_RESULTS),$(B0_TOP_LOGS),$(B0_TOP_ROUTE_END_ITER),$(B0_TOP_KEEP_GUIDES))
+cp $(B0_TOP_RESULTS)/5_b0_route.odb $(B0_TOP_RESULTS)/5_route.odb
+cp $(B0_TOP_A0)/6_final.sdc $(B0_TOP_RESULTS)/5_route.sdc
+endef
+$(TOP_STAMPS)/b0_5_route.key: STAGE_RECIPE = recipe_top_b0_5_route
+
 $(TOP_STAMPS)/b0_5_route.done: $(TOP_STAMPS)/b0_5_eco.done $(TOP_STAMPS)/b0_5_route.key
 	$(stage_begin)
-	$(call b0_route,$(ORFS_TOP_B0),$(B0_TOP_RESULTS),$(B0_TOP_LOGS),$(B0_TOP_ROUTE_END_ITER),$(B0_TOP_KEEP_GUIDES))
-	cp $(B0_TOP_RESULTS)/5_b0_route.odb $(B0_TOP_RESULTS)/5_route.odb
-	cp $(B0_TOP_A0)/6_final.sdc $(B0_TOP_RESULTS)/5_route.sdc
+	$(recipe_top_b0_5_route)
 	$(stage_end)
 
 # The GDS takes in the B0 quadrant's
 $(TOP_STAMPS)/b0_6_final.key: STAGE_INPUTS = $(TOP_FINAL_HOOKS)
 $(TOP_STAMPS)/b0_6_final.key: STAGE_COMMANDS = 'klayout -v'
 
+define recipe_top_b0_6_final
+$(ORFS_TOP_B0) do-finish
+$(ORFS_TOP_B0) do-gds
+endef
+$(TOP_STAMPS)/b0_6_final.key: STAGE_RECIPE = recipe_top_b0_6_final
+
 $(TOP_STAMPS)/b0_6_final.done: $(TOP_STAMPS)/b0_5_route.done $(TOP_STAMPS)/b0_6_final.key \
 		$(TOP_QUAD_STAMPS)/b0_6_final.done
 	$(stage_begin)
-	$(ORFS_TOP_B0) do-finish
-	$(ORFS_TOP_B0) do-gds
+	$(recipe_top_b0_6_final)
 	$(stage_end)
 
 b0-top: $(TOP_STAMPS)/b0_1_synth.done $(TOP_STAMPS)/b0_6_final.done

@@ -11,9 +11,13 @@ FLOW_HOME ?= /opt/orfs/flow
 .PHONY: FORCE stamps-adopt
 FORCE:
 
+# A stage's recipe is a variable of its own (STAGE_RECIPE names it), which the done file's rule
+# runs and which the key takes in expanded, with the project's scripts that it runs or that
+# they source. So an edit of a recipe alone reruns its stage and those after it.
 %.key: FORCE
-	+@$(shell $(PYTHON) flow/scripts/stage_key.py $@ --files $(STAGE_INPUTS) \
-	  --settings $(STAGE_SETTINGS) --commands $(STAGE_COMMANDS))$(if $(filter 0,$(.SHELLSTATUS)),,$(error $@ failed))
+	+@$(shell mkdir -p $(@D))$(file >$@.recipe,$(if $(STAGE_RECIPE),$(call $(STAGE_RECIPE))))$(shell \
+	  $(PYTHON) flow/scripts/stage_key.py $@ --files $(STAGE_INPUTS) --settings $(STAGE_SETTINGS) \
+	  --commands $(STAGE_COMMANDS) --recipe $@.recipe)$(if $(filter 0,$(.SHELLSTATUS)),,$(error $@ failed))
 
 # A done file is the stage's key as the stage started. The old one is removed first and
 # the new one is moved into place after the stage's last command has passed, so a failed

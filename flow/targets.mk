@@ -59,7 +59,8 @@ $(FLAT_OUT)/aff_top.spef: $(TARGETS_TOP_RESULTS)/6_final.odb
 	  | $(OPENROAD) -no_splash -threads $(TARGETS_THREADS) -exit > $(FLAT_OUT)/aff_top_spef.log 2>&1
 	test -s $@
 
-flat-timing: $(FLAT_TOP_SPEF) $(FLAT_QUAD_NETLIST) $(FLAT_TOP_NETLIST)
+flat-timing: $(FLAT_TOP_SPEF) $(FLAT_QUAD_NETLIST) $(FLAT_TOP_NETLIST) \
+		$(foreach corner,slow fast,$(subst CORNER,$(corner),$(FLAT_QUAD_SPEF_PATTERN)))
 	mkdir -p $(FLAT_OUT)
 	failed=0; \
 	for run in $(FLAT_RUNS); do \

@@ -107,34 +107,42 @@ top-quad-views: $(TOP_STAMPS)/quad_views.done
 $(TOP_STAMPS)/quad_views.key: STAGE_INPUTS = flow/aff_quad/config.mk
 $(TOP_STAMPS)/quad_views.key: STAGE_SETTINGS = TOP_QUAD_STAGE=$(TOP_QUAD_STAGE)
 
+define recipe_top_quad_views
+mkdir -p $(TOP_QUAD_ABSTRACT_RESULTS) $(TOP_QUAD_VIEWS)
+cp $(TOP_QUAD_SOURCE)/$(TOP_QUAD_STAGE).odb $(TOP_QUAD_ABSTRACT_RESULTS)/
+grep -v '^set_driving_cell' $(TOP_QUAD_SOURCE)/$(TOP_QUAD_STAGE).sdc > $(TOP_QUAD_ABSTRACT_RESULTS)/$(TOP_QUAD_STAGE).sdc
+$(TOP_ORFS_QUAD_ABSTRACT) CORNERS=slow do-generate_abstract
+$(TOP_ORFS_QUAD_ABSTRACT) CORNERS=fast do-generate_abstract
+cp $(TOP_QUAD_ABSTRACT_RESULTS)/aff_quad.lef $(TOP_QUAD_VIEWS)/
+for corner in slow fast; do \
+  sed '1s/^library (aff_quad)/library (aff_quad_'$$corner')/' \
+    $(TOP_QUAD_ABSTRACT_RESULTS)/aff_quad_$$corner.lib > $(TOP_QUAD_VIEWS)/aff_quad_$$corner.lib; \
+done
+endef
+$(TOP_STAMPS)/quad_views.key: STAGE_RECIPE = recipe_top_quad_views
+
 $(TOP_STAMPS)/quad_views.done: $(FLOW_KEY) $(TOP_QUAD_STAMPS)/$(TOP_QUAD_STAGE).done $(TOP_STAMPS)/quad_views.key
 	$(stage_begin)
-	mkdir -p $(TOP_QUAD_ABSTRACT_RESULTS) $(TOP_QUAD_VIEWS)
-	cp $(TOP_QUAD_SOURCE)/$(TOP_QUAD_STAGE).odb $(TOP_QUAD_ABSTRACT_RESULTS)/
-	grep -v '^set_driving_cell' $(TOP_QUAD_SOURCE)/$(TOP_QUAD_STAGE).sdc > $(TOP_QUAD_ABSTRACT_RESULTS)/$(TOP_QUAD_STAGE).sdc
-	$(TOP_ORFS_QUAD_ABSTRACT) CORNERS=slow do-generate_abstract
-	$(TOP_ORFS_QUAD_ABSTRACT) CORNERS=fast do-generate_abstract
-	cp $(TOP_QUAD_ABSTRACT_RESULTS)/aff_quad.lef $(TOP_QUAD_VIEWS)/
-	for corner in slow fast; do \
-	  sed '1s/^library (aff_quad)/library (aff_quad_'$$corner')/' \
-	    $(TOP_QUAD_ABSTRACT_RESULTS)/aff_quad_$$corner.lib > $(TOP_QUAD_VIEWS)/aff_quad_$$corner.lib; \
-	done
+	$(recipe_top_quad_views)
 	$(stage_end)
 
 # A copy is replaced only when its content changes, so that a quadrant stage that runs
-# again and writes the same views leaves the top's stages as they are.
+# again and writes the same views leaves the top's stages as they are. The copies of the
+# base views, which the top's tree, routing and final report read, leave out the early
+# clock-to-output arcs ($(3) = late), so that a change of those arcs alone reruns none of
+# the top's build. The routed views' copies, which the top's ECO reads, keep both ($(3) = both).
 define quad_view_copies
-$(1)/aff_quad_%.lib: $(2)/aff_quad_%.lib
+$(1)/aff_quad_%.lib: $(2)/aff_quad_%.lib flow/scripts/view_late_arcs.py
 	mkdir -p $$(@D)
-	sed '1s/^library (aff_quad)/library (aff_quad_$$*)/' $$< > $$@.new
+	$(if $(filter late,$(3)),$(PYTHON) flow/scripts/view_late_arcs.py $$< $$@.new --library aff_quad_$$*,sed '1s/^library (aff_quad)/library (aff_quad_$$*)/' $$< > $$@.new)
 	if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(1)/aff_quad_%.insertion: $(2)/aff_quad_%.insertion
 	mkdir -p $$(@D)
 	if ! cmp -s $$< $$@; then cp $$< $$@; fi
 endef
-$(eval $(call quad_view_copies,$(TOP_QUAD_BASE_VIEWS),$(TOP_QUAD_BASE_SOURCE)))
-$(eval $(call quad_view_copies,$(TOP_QUAD_ROUTED_VIEWS),$(TOP_QUAD_ROUTED_SOURCE)))
+$(eval $(call quad_view_copies,$(TOP_QUAD_BASE_VIEWS),$(TOP_QUAD_BASE_SOURCE),late))
+$(eval $(call quad_view_copies,$(TOP_QUAD_ROUTED_VIEWS),$(TOP_QUAD_ROUTED_SOURCE),both))
 
 top-synth: $(TOP_STAMPS)/1_synth.done
 top-floorplan: $(TOP_STAMPS)/2_floorplan.done
@@ -143,26 +151,41 @@ top-place: $(TOP_STAMPS)/3_place.done
 $(TOP_STAMPS)/1_synth.key: STAGE_INPUTS = $(TOP_RTL) $(TOP_CONFIG) $(TOP_SDC)
 $(TOP_STAMPS)/1_synth.key: STAGE_SETTINGS = 'DONT_USE_CELLS=$(FLOW_DONT_USE)'
 
+define recipe_top_1_synth
+$(ORFS_TOP) clean_synth
+$(ORFS_TOP) synth
+endef
+$(TOP_STAMPS)/1_synth.key: STAGE_RECIPE = recipe_top_1_synth
+
 $(TOP_STAMPS)/1_synth.done: $(TOP_STAMPS)/quad_views.done $(TOP_STAMPS)/1_synth.key
 	$(stage_begin)
-	$(ORFS_TOP) clean_synth
-	$(ORFS_TOP) synth
+	$(recipe_top_1_synth)
 	$(stage_end)
 
 # Each stage starts from the saved database of the one before, with the SDC copied in afresh
 $(TOP_STAMPS)/2_floorplan.key: STAGE_INPUTS = $(TOP_SDC) $(TOP_FLOORPLAN_HOOKS) $(TOP_CONFIG)
 
+define recipe_top_2_floorplan
+cp $(TOP_SDC) $(TOP_RESULTS)/1_synth.sdc
+$(ORFS_TOP) do-floorplan
+endef
+$(TOP_STAMPS)/2_floorplan.key: STAGE_RECIPE = recipe_top_2_floorplan
+
 $(TOP_STAMPS)/2_floorplan.done: $(TOP_STAMPS)/1_synth.done $(TOP_STAMPS)/2_floorplan.key
 	$(stage_begin)
-	cp $(TOP_SDC) $(TOP_RESULTS)/1_synth.sdc
-	$(ORFS_TOP) do-floorplan
+	$(recipe_top_2_floorplan)
 	$(stage_end)
 
 $(TOP_STAMPS)/3_place.key: STAGE_INPUTS = $(TOP_PLACE_HOOKS) $(TOP_CONFIG)
 
+define recipe_top_3_place
+$(ORFS_TOP) do-place
+endef
+$(TOP_STAMPS)/3_place.key: STAGE_RECIPE = recipe_top_3_place
+
 $(TOP_STAMPS)/3_place.done: $(TOP_STAMPS)/2_floorplan.done $(TOP_STAMPS)/3_place.key
 	$(stage_begin)
-	$(ORFS_TOP) do-place
+	$(recipe_top_3_place)
 	$(stage_end)
 
 # From the tree on, the quadrant views should be those of the routed quadrant
@@ -180,43 +203,68 @@ TOP_LATE_SETTINGS = QUAD_LIB_SLOW=$(LATE_LIB_SLOW) QUAD_LIB_FAST=$(LATE_LIB_FAST
 $(TOP_STAMPS)/4_cts.key: STAGE_INPUTS = $(TOP_CTS_HOOKS) $(TOP_SDC)
 $(TOP_STAMPS)/4_cts.key: STAGE_SETTINGS = $(TOP_BUILD_SETTINGS)
 
+define recipe_top_4_cts
+$(ORFS_TOP_BUILD) do-cts
+endef
+$(TOP_STAMPS)/4_cts.key: STAGE_RECIPE = recipe_top_4_cts
+
 $(TOP_STAMPS)/4_cts.done: $(TOP_STAMPS)/3_place.done $(TOP_STAMPS)/4_cts.key \
 		$(BUILD_LIB_SLOW) $(BUILD_LIB_FAST) $(BUILD_INSERTION)
 	$(stage_begin)
-	$(ORFS_TOP_BUILD) do-cts
+	$(recipe_top_4_cts)
 	$(stage_end)
 
 # Detailed routing starts only from a global route with no overflow, which the
 # global router itself enforces, and with setup close to met, which is read by hand.
 $(TOP_STAMPS)/5_1_grt.key: STAGE_INPUTS = $(TOP_GRT_HOOKS)
 
+define recipe_top_5_1_grt
+$(ORFS_TOP_BUILD) do-grt
+endef
+$(TOP_STAMPS)/5_1_grt.key: STAGE_RECIPE = recipe_top_5_1_grt
+
 $(TOP_STAMPS)/5_1_grt.done: $(TOP_STAMPS)/4_cts.done $(TOP_STAMPS)/5_1_grt.key
 	$(stage_begin)
-	$(ORFS_TOP_BUILD) do-grt
+	$(recipe_top_5_1_grt)
 	$(stage_end)
 
 $(TOP_STAMPS)/5_route.key: STAGE_INPUTS = $(TOP_ROUTE_HOOKS)
 
+define recipe_top_5_route
+$(ROUTER_LOCK) $(ORFS_TOP_BUILD) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+endef
+$(TOP_STAMPS)/5_route.key: STAGE_RECIPE = recipe_top_5_route
+
 $(TOP_STAMPS)/5_route.done: $(TOP_STAMPS)/5_1_grt.done $(TOP_STAMPS)/5_route.key
 	$(stage_begin)
-	$(ROUTER_LOCK) $(ORFS_TOP_BUILD) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(recipe_top_5_route)
 	$(stage_end)
 
 $(TOP_STAMPS)/6_final.key: STAGE_INPUTS = $(TOP_FINAL_HOOKS)
 
+define recipe_top_6_final
+$(ORFS_TOP_BUILD) do-finish
+endef
+$(TOP_STAMPS)/6_final.key: STAGE_RECIPE = recipe_top_6_final
+
 $(TOP_STAMPS)/6_final.done: $(TOP_STAMPS)/5_route.done $(TOP_STAMPS)/6_final.key
 	$(stage_begin)
-	$(ORFS_TOP_BUILD) do-finish
+	$(recipe_top_6_final)
 	$(stage_end)
 
 # The GDS takes in the quadrant's, that of its ECO.
 $(TOP_STAMPS)/6_gds.key: STAGE_INPUTS =
 $(TOP_STAMPS)/6_gds.key: STAGE_COMMANDS = 'klayout -v'
 
+define recipe_top_6_gds
+$(ORFS_TOP_BUILD) do-gds
+endef
+$(TOP_STAMPS)/6_gds.key: STAGE_RECIPE = recipe_top_6_gds
+
 $(TOP_STAMPS)/6_gds.done: $(TOP_STAMPS)/6_final.done $(TOP_STAMPS)/6_gds.key \
 		$(TOP_QUAD_STAMPS)/eco_6_final.done
 	$(stage_begin)
-	$(ORFS_TOP_BUILD) do-gds
+	$(recipe_top_6_gds)
 	$(stage_end)
 
 top-timing: $(TOP_STAMPS)/3_place.done
@@ -248,6 +296,11 @@ TOP_SRAM_LIBS := $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram_256x
 TOP_ECO_TYPICAL_LIBS = $$(TC_NLDM_LIB_FILES) $(TOP_SRAM_LIBS) $(abspath $(TOP_QUAD_ROUTED_VIEWS)/aff_quad_typical.lib)
 
 ORFS_TOP_ECO = $(ORFS_TOP_LATE) FLOW_VARIANT=eco
+# The quadrant's files that every ECO stage reads: the routed views of each corner, through
+# the flow's settings and the ECO's own timing sessions, and their insertion files. Each
+# stage names them, so that a fresh build makes the copies (an empty build/ once stopped
+# here, since the slow and fast copies were read but named by no rule).
+TOP_ECO_QUAD_VIEWS = $(LATE_LIB_SLOW) $(LATE_LIB_FAST) $(TOP_QUAD_ROUTED_VIEWS)/aff_quad_typical.lib $(LATE_INSERTION)
 TOP_ECO_HOOKS := $(addprefix flow/scripts/,top_eco.tcl eco_common.tcl eco_route.tcl eco_route_changed.tcl eco_timing.tcl \
 	top_spare_clocks.tcl top_crossing_guides.tcl top_quadrants.tcl top_clock_balance.tcl \
 	top_clock_sinks.tcl top_test_paths.tcl supply_connect.tcl)
@@ -267,37 +320,41 @@ $(TOP_STAMPS)/eco_5_route.key: STAGE_SETTINGS = $(TOP_LATE_SETTINGS) \
 	TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) TOP_ECO_ROUTE_END_ITER=$(TOP_ECO_ROUTE_END_ITER) \
 	TOP_ECO_FIRST_ROUTE=$(TOP_ECO_FIRST_ROUTE) TOP_ECO_KEEP_GUIDES=$(TOP_ECO_KEEP_GUIDES)
 
+define recipe_top_eco_5_route
+rm -f $(TOP_ECO_RESULTS)/5_eco_2_skipped
+source=$(abspath $(TOP_FINAL_ODB)); \
+for round in 1 2; do \
+  $(call eco_timing,$(ORFS_TOP_ECO) ECO_TIMING_TYPICAL_LIBS='$(TOP_ECO_TYPICAL_LIBS)',$$source,5_eco_$${round}_before,$(TOP_SDC),$(TOP_ECO_REPORTS)) || exit 1; \
+  if [ $$round -eq 2 ] && ! $(call eco_round_two_needed,$(TOP_ECO_REPORTS)); then \
+    $(call eco_skip_round_two,$(TOP_ECO_RESULTS),$(TOP_ECO_REPORTS)); \
+    break; \
+  fi; \
+  $(ORFS_TOP_ECO) run RUN_SCRIPT=flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_eco_$$round \
+    ECO_ROUND=$$round TOP_ECO_SOURCE=$$source TOP_ECO_SRAM_LIBS='$(TOP_SRAM_LIBS)' \
+    ECO_SPEF=$(abspath $(TOP_ECO_RESULTS))/5_eco_$${round}_before_slow.spef \
+    TOP_ECO_QUAD_LIB_TYPICAL=$(abspath $(TOP_QUAD_ROUTED_VIEWS)/aff_quad_typical.lib) \
+    TOP_ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
+    TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) || exit 1; \
+  $(call eco_route,$(ORFS_TOP_ECO),$(TOP_ECO_RESULTS),$${round},$(TOP_ECO_LOGS),$(TOP_ECO_ROUTE_END_ITER),$(TOP_ECO_KEEP_GUIDES),$(TOP_ECO_FIRST_ROUTE)) || exit 1; \
+  source=$(abspath $(TOP_ECO_RESULTS))/5_eco_$${round}_route.odb; \
+done; \
+if [ ! -e $(TOP_ECO_RESULTS)/5_eco_2_skipped ]; then \
+  $(call eco_timing,$(ORFS_TOP_ECO) ECO_TIMING_TYPICAL_LIBS='$(TOP_ECO_TYPICAL_LIBS)',$$source,5_eco_after,$(TOP_SDC),$(TOP_ECO_REPORTS)); \
+fi
+cp $(TOP_ECO_RESULTS)/5_eco_2_route.odb $(TOP_ECO_RESULTS)/5_route.odb
+cp $(TOP_ECO_RESULTS)/5_eco_2.sdc $(TOP_ECO_RESULTS)/5_route.sdc
+endef
+$(TOP_STAMPS)/eco_5_route.key: STAGE_RECIPE = recipe_top_eco_5_route
+
 $(TOP_STAMPS)/eco_5_route.done: $(TOP_STAMPS)/6_final.done $(TOP_STAMPS)/eco_5_route.key \
-		$(TOP_QUAD_ROUTED_VIEWS)/aff_quad_typical.lib $(LATE_INSERTION)
+		$(TOP_ECO_QUAD_VIEWS)
 	$(stage_begin)
-	rm -f $(TOP_ECO_RESULTS)/5_eco_2_skipped
-	source=$(abspath $(TOP_FINAL_ODB)); \
-	for round in 1 2; do \
-	  $(call eco_timing,$(ORFS_TOP_ECO) ECO_TIMING_TYPICAL_LIBS='$(TOP_ECO_TYPICAL_LIBS)',$$source,5_eco_$${round}_before,$(TOP_SDC),$(TOP_ECO_REPORTS)) || exit 1; \
-	  if [ $$round -eq 2 ] && ! $(call eco_round_two_needed,$(TOP_ECO_REPORTS)); then \
-	    $(call eco_skip_round_two,$(TOP_ECO_RESULTS),$(TOP_ECO_REPORTS)); \
-	    break; \
-	  fi; \
-	  $(ORFS_TOP_ECO) run RUN_SCRIPT=flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_eco_$$round \
-	    ECO_ROUND=$$round TOP_ECO_SOURCE=$$source TOP_ECO_SRAM_LIBS='$(TOP_SRAM_LIBS)' \
-	    ECO_SPEF=$(abspath $(TOP_ECO_RESULTS))/5_eco_$${round}_before_slow.spef \
-	    TOP_ECO_QUAD_LIB_TYPICAL=$(abspath $(TOP_QUAD_ROUTED_VIEWS)/aff_quad_typical.lib) \
-	    TOP_ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
-	    TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) || exit 1; \
-	  $(call eco_route,$(ORFS_TOP_ECO),$(TOP_ECO_RESULTS),$${round},$(TOP_ECO_LOGS),$(TOP_ECO_ROUTE_END_ITER),$(TOP_ECO_KEEP_GUIDES),$(TOP_ECO_FIRST_ROUTE)) || exit 1; \
-	  source=$(abspath $(TOP_ECO_RESULTS))/5_eco_$${round}_route.odb; \
-	done; \
-	if [ ! -e $(TOP_ECO_RESULTS)/5_eco_2_skipped ]; then \
-	  $(call eco_timing,$(ORFS_TOP_ECO) ECO_TIMING_TYPICAL_LIBS='$(TOP_ECO_TYPICAL_LIBS)',$$source,5_eco_after,$(TOP_SDC),$(TOP_ECO_REPORTS)); \
-	fi
-	cp $(TOP_ECO_RESULTS)/5_eco_2_route.odb $(TOP_ECO_RESULTS)/5_route.odb
-	cp $(TOP_ECO_RESULTS)/5_eco_2.sdc $(TOP_ECO_RESULTS)/5_route.sdc
+	$(recipe_top_eco_5_route)
 	$(stage_end)
 
 # Last fixes on the routed top: clock and data pins over the slew limits and hold misses
 # that the second round's reroute left, with only the nets that they change routed again
 TOP_ECO_FIX_HOLD_MARGIN ?= 2
-TOP_ECO_FIX_QUAD_EARLY ?= 0.92
 # A late branch's registers, after the mean of all registers at FF (ps)
 TOP_ECO_FIX_LATE_BRANCH ?= 30
 # Setup slack that B0 needs at the quadrants' cfg_enable in A0 (ps)
@@ -307,28 +364,33 @@ $(TOP_STAMPS)/eco_5_fix.key: STAGE_INPUTS = $(addprefix flow/scripts/,top_eco_fi
 	eco_route_changed.tcl eco_timing.tcl top_clock_sinks.tcl top_spare_clocks.tcl top_crossing_guides.tcl \
 	supply_connect.tcl top_spare_reach.tcl top_late_branches.tcl) $(TOP_SDC)
 $(TOP_STAMPS)/eco_5_fix.key: STAGE_SETTINGS = $(TOP_LATE_SETTINGS) TOP_ECO_FIX_HOLD_MARGIN=$(TOP_ECO_FIX_HOLD_MARGIN) \
-	TOP_ECO_FIX_QUAD_EARLY=$(TOP_ECO_FIX_QUAD_EARLY) TOP_ECO_FIX_LATE_BRANCH=$(TOP_ECO_FIX_LATE_BRANCH) \
+	TOP_ECO_FIX_LATE_BRANCH=$(TOP_ECO_FIX_LATE_BRANCH) \
 	TOP_ECO_FIX_B0_MARGIN=$(TOP_ECO_FIX_B0_MARGIN) TOP_ECO_ROUTE_END_ITER=$(TOP_ECO_ROUTE_END_ITER) \
 	TOP_ECO_KEEP_GUIDES=$(TOP_ECO_KEEP_GUIDES)
 
-$(TOP_STAMPS)/eco_5_fix.done: $(TOP_STAMPS)/eco_5_route.done $(TOP_STAMPS)/eco_5_fix.key
+define recipe_top_eco_5_fix
+$(ORFS_TOP_ECO) run RUN_SCRIPT=flow/scripts/top_eco_fix.tcl RUN_LOG_NAME_STEM=5_eco_fix \
+  TOP_ECO_SOURCE=$(abspath $(TOP_ECO_RESULTS))/5_eco_2_route.odb \
+  ECO_SPEF_PREFIX=$(abspath $(TOP_ECO_RESULTS))/5_eco_after TOP_ECO_SRAM_LIBS='$(TOP_SRAM_LIBS)' \
+  TOP_ECO_QUAD_LIB_TYPICAL=$(abspath $(TOP_QUAD_ROUTED_VIEWS)/aff_quad_typical.lib) \
+  TOP_ECO_FIX_HOLD_MARGIN=$(TOP_ECO_FIX_HOLD_MARGIN) \
+  TOP_ECO_FIX_LATE_BRANCH=$(TOP_ECO_FIX_LATE_BRANCH) TOP_ECO_FIX_B0_MARGIN=$(TOP_ECO_FIX_B0_MARGIN)
+if [ "$$(cat $(TOP_ECO_RESULTS)/5_eco_fix_touched)" -eq 0 ]; then \
+  cp $(TOP_ECO_RESULTS)/5_eco_fix_grt.odb $(TOP_ECO_RESULTS)/5_eco_fix_route.odb; \
+else for try in 1 2; do \
+  $(ROUTER_LOCK) $(ORFS_TOP_ECO) run RUN_SCRIPT=flow/scripts/eco_route_changed.tcl RUN_LOG_NAME_STEM=5_eco_fix_route_$$try \
+    ECO_ROUTE_SOURCE=$(abspath $(TOP_ECO_RESULTS))/5_eco_fix_grt.odb ECO_ROUTE_NAME=5_eco_fix_route \
+    ECO_ROUTE_TRY=$$try ECO_ROUTE_END_ITER=$(TOP_ECO_ROUTE_END_ITER) ECO_ROUTE_KEEP_GUIDES=$(TOP_ECO_KEEP_GUIDES) \
+    ECO_ROUTE_LAST_LOG=$(abspath $(TOP_ECO_LOGS))/5_eco_fix_route_$$((try - 1)).log && break; \
+  [ $$try -lt 2 ] || exit 1; \
+done; fi
+$(call eco_timing,$(ORFS_TOP_ECO) ECO_TIMING_TYPICAL_LIBS='$(TOP_ECO_TYPICAL_LIBS)',$(abspath $(TOP_ECO_RESULTS))/5_eco_fix_route.odb,5_eco_fixed,$(TOP_SDC),$(TOP_ECO_REPORTS))
+endef
+$(TOP_STAMPS)/eco_5_fix.key: STAGE_RECIPE = recipe_top_eco_5_fix
+
+$(TOP_STAMPS)/eco_5_fix.done: $(TOP_STAMPS)/eco_5_route.done $(TOP_STAMPS)/eco_5_fix.key $(TOP_ECO_QUAD_VIEWS)
 	$(stage_begin)
-	$(ORFS_TOP_ECO) run RUN_SCRIPT=flow/scripts/top_eco_fix.tcl RUN_LOG_NAME_STEM=5_eco_fix \
-	  TOP_ECO_SOURCE=$(abspath $(TOP_ECO_RESULTS))/5_eco_2_route.odb \
-	  ECO_SPEF_PREFIX=$(abspath $(TOP_ECO_RESULTS))/5_eco_after TOP_ECO_SRAM_LIBS='$(TOP_SRAM_LIBS)' \
-	  TOP_ECO_QUAD_LIB_TYPICAL=$(abspath $(TOP_QUAD_ROUTED_VIEWS)/aff_quad_typical.lib) \
-	  TOP_ECO_FIX_HOLD_MARGIN=$(TOP_ECO_FIX_HOLD_MARGIN) TOP_ECO_FIX_QUAD_EARLY=$(TOP_ECO_FIX_QUAD_EARLY) \
-	  TOP_ECO_FIX_LATE_BRANCH=$(TOP_ECO_FIX_LATE_BRANCH) TOP_ECO_FIX_B0_MARGIN=$(TOP_ECO_FIX_B0_MARGIN)
-	if [ "$$(cat $(TOP_ECO_RESULTS)/5_eco_fix_touched)" -eq 0 ]; then \
-	  cp $(TOP_ECO_RESULTS)/5_eco_fix_grt.odb $(TOP_ECO_RESULTS)/5_eco_fix_route.odb; \
-	else for try in 1 2; do \
-	  $(ROUTER_LOCK) $(ORFS_TOP_ECO) run RUN_SCRIPT=flow/scripts/eco_route_changed.tcl RUN_LOG_NAME_STEM=5_eco_fix_route_$$try \
-	    ECO_ROUTE_SOURCE=$(abspath $(TOP_ECO_RESULTS))/5_eco_fix_grt.odb ECO_ROUTE_NAME=5_eco_fix_route \
-	    ECO_ROUTE_TRY=$$try ECO_ROUTE_END_ITER=$(TOP_ECO_ROUTE_END_ITER) ECO_ROUTE_KEEP_GUIDES=$(TOP_ECO_KEEP_GUIDES) \
-	    ECO_ROUTE_LAST_LOG=$(abspath $(TOP_ECO_LOGS))/5_eco_fix_route_$$((try - 1)).log && break; \
-	  [ $$try -lt 2 ] || exit 1; \
-	done; fi
-	$(call eco_timing,$(ORFS_TOP_ECO) ECO_TIMING_TYPICAL_LIBS='$(TOP_ECO_TYPICAL_LIBS)',$(abspath $(TOP_ECO_RESULTS))/5_eco_fix_route.odb,5_eco_fixed,$(TOP_SDC),$(TOP_ECO_REPORTS))
+	$(recipe_top_eco_5_fix)
 	$(stage_end)
 
 # The quadrant's last step, on the top's hold misses under 1 ps and its early leaves
@@ -342,21 +404,31 @@ $(TOP_STAMPS)/eco_5_vt.key: STAGE_SETTINGS = $(TOP_LATE_SETTINGS) TOP_ECO_VT_HOL
 	TOP_ECO_VT_SETUP_TARGET=$(TOP_ECO_VT_SETUP_TARGET) TOP_ECO_VT_EARLY_LEAF=$(TOP_ECO_VT_EARLY_LEAF) \
 	TOP_ECO_VT_LATE_LEAF=$(TOP_ECO_VT_LATE_LEAF)
 
-$(TOP_STAMPS)/eco_5_vt.done: $(TOP_STAMPS)/eco_5_fix.done $(TOP_STAMPS)/eco_5_vt.key
+define recipe_top_eco_5_vt
+$(call eco_vt_hold,$(ORFS_TOP_ECO),$(abspath $(TOP_ECO_RESULTS))/5_eco_fix_route.odb,$(abspath $(TOP_ECO_RESULTS))/5_eco_fixed,$(abspath $(TOP_ECO_RESULTS))/5_eco_vt,$(TOP_SDC),$(TOP_ECO_VT_HOLD_TARGET),$(TOP_ECO_VT_SETUP_TARGET),$(TOP_ECO_VT_EARLY_LEAF),$(TOP_ECO_VT_LATE_LEAF))
+$(call eco_timing,$(ORFS_TOP_ECO) ECO_TIMING_TYPICAL_LIBS='$(TOP_ECO_TYPICAL_LIBS)',$(abspath $(TOP_ECO_RESULTS))/5_eco_vt.odb,5_eco_final,$(TOP_SDC),$(TOP_ECO_REPORTS))
+cp $(TOP_ECO_RESULTS)/5_eco_vt.odb $(TOP_ECO_RESULTS)/5_route.odb
+endef
+$(TOP_STAMPS)/eco_5_vt.key: STAGE_RECIPE = recipe_top_eco_5_vt
+
+$(TOP_STAMPS)/eco_5_vt.done: $(TOP_STAMPS)/eco_5_fix.done $(TOP_STAMPS)/eco_5_vt.key $(TOP_ECO_QUAD_VIEWS)
 	$(stage_begin)
-	$(call eco_vt_hold,$(ORFS_TOP_ECO),$(abspath $(TOP_ECO_RESULTS))/5_eco_fix_route.odb,$(abspath $(TOP_ECO_RESULTS))/5_eco_fixed,$(abspath $(TOP_ECO_RESULTS))/5_eco_vt,$(TOP_SDC),$(TOP_ECO_VT_HOLD_TARGET),$(TOP_ECO_VT_SETUP_TARGET),$(TOP_ECO_VT_EARLY_LEAF),$(TOP_ECO_VT_LATE_LEAF))
-	$(call eco_timing,$(ORFS_TOP_ECO) ECO_TIMING_TYPICAL_LIBS='$(TOP_ECO_TYPICAL_LIBS)',$(abspath $(TOP_ECO_RESULTS))/5_eco_vt.odb,5_eco_final,$(TOP_SDC),$(TOP_ECO_REPORTS))
-	cp $(TOP_ECO_RESULTS)/5_eco_vt.odb $(TOP_ECO_RESULTS)/5_route.odb
+	$(recipe_top_eco_5_vt)
 	$(stage_end)
 
 $(TOP_STAMPS)/eco_6_final.key: STAGE_INPUTS = $(TOP_FINAL_HOOKS)
 $(TOP_STAMPS)/eco_6_final.key: STAGE_COMMANDS = 'klayout -v'
 
-$(TOP_STAMPS)/eco_6_final.done: $(TOP_STAMPS)/eco_5_vt.done $(TOP_STAMPS)/eco_6_final.key \
+define recipe_top_eco_6_final
+$(ORFS_TOP_ECO) do-finish
+$(ORFS_TOP_ECO) do-gds
+endef
+$(TOP_STAMPS)/eco_6_final.key: STAGE_RECIPE = recipe_top_eco_6_final
+
+$(TOP_STAMPS)/eco_6_final.done: $(TOP_STAMPS)/eco_5_vt.done $(TOP_STAMPS)/eco_6_final.key $(TOP_ECO_QUAD_VIEWS) \
 		$(TOP_QUAD_STAMPS)/eco_6_final.done
 	$(stage_begin)
-	$(ORFS_TOP_ECO) do-finish
-	$(ORFS_TOP_ECO) do-gds
+	$(recipe_top_eco_6_final)
 	$(stage_end)
 
 top-eco: $(TOP_STAMPS)/eco_6_final.done

@@ -4,8 +4,11 @@
 import argparse
 import hashlib
 import os
+import re
 import subprocess
 import sys
+
+SCRIPTS = "flow/scripts"
 
 
 def file_digest(path):
@@ -33,8 +36,41 @@ def relative(text):
     return text.replace(os.getcwd() + "/", "")
 
 
-def key_lines(files, settings, commands):
+# The recipe as make expanded it, with the checkout's folder taken out and the thread count
+# left out: make signoff gives each step its own count, and a stage's result depends on the
+# count only through the run's order of work, which the count of that step fixes.
+def recipe_lines(path):
+    with open(path) as stream:
+        text = relative(stream.read())
+    text = re.sub(r"NUM_CORES=[0-9]+", "NUM_CORES=N", text)
+    return [line.strip() for line in text.splitlines() if line.strip()]
+
+
+# The project's scripts that a recipe runs, and those that they source or import, by name
+def recipe_scripts(lines):
+    names = set(os.listdir(SCRIPTS)) if os.path.isdir(SCRIPTS) else set()
+    found = set()
+    for line in lines:
+        for match in re.finditer(SCRIPTS + r"/([A-Za-z0-9_.-]+)", line):
+            if match.group(1) in names:
+                found.add(match.group(1))
+    pending = list(found)
+    while pending:
+        with open(os.path.join(SCRIPTS, pending.pop()), errors="replace") as stream:
+            for line in stream:
+                if not re.search(r"\b(source|import)\b", line):
+                    continue
+                for token in re.findall(r"[A-Za-z0-9_.-]+", line):
+                    for name in (token, token + ".py"):
+                        if name in names and name not in found and "." in name:
+                            found.add(name)
+                            pending.append(name)
+    return [os.path.join(SCRIPTS, name) for name in sorted(found)]
+
+
+def key_lines(files, settings, commands, recipe=()):
     lines = []
+    files = list(files) + recipe_scripts(recipe)
     missing = []
     for path in sorted(set(files)):
         if os.path.isdir(path):
@@ -55,6 +91,9 @@ def key_lines(files, settings, commands):
         if result.returncode != 0 or not output:
             raise SystemExit(f"stage_key.py: '{command}' gave no version (exit {result.returncode})")
         lines.append(f"command {command}: {output}")
+
+    for index, line in enumerate(recipe, 1):
+        lines.append(f"recipe {index}: {line}")
     return lines
 
 
@@ -63,12 +102,16 @@ def entry_name(line):
         return line.split("=", 1)[0]
     if line.startswith("command "):
         return line.split(":", 1)[0]
+    if line.startswith("recipe "):
+        return "recipe"
     return line.split("  ", 1)[1]
 
 
 def changed_names(old_lines, new_lines):
-    old = {entry_name(line): line for line in old_lines}
-    new = {entry_name(line): line for line in new_lines}
+    old, new = {}, {}
+    for lines, entries in ((old_lines, old), (new_lines, new)):
+        for line in lines:
+            entries.setdefault(entry_name(line), []).append(line)
     return sorted(name for name in old.keys() | new.keys() if old.get(name) != new.get(name))
 
 
@@ -78,9 +121,11 @@ def main():
     parser.add_argument("--files", nargs="*", default=[])
     parser.add_argument("--settings", nargs="*", default=[])
     parser.add_argument("--commands", nargs="*", default=[])
+    parser.add_argument("--recipe", help="file with the stage's expanded recipe")
     args = parser.parse_args()
 
-    lines = key_lines(args.files, args.settings, args.commands)
+    recipe = recipe_lines(args.recipe) if args.recipe else []
+    lines = key_lines(args.files, args.settings, args.commands, recipe)
     text = "".join(line + "\n" for line in lines)
     old_text = None
     if os.path.isfile(args.key):

@@ -169,21 +169,12 @@ utl::info FLW 929 "$b0_swaps cells to the fastest flavour for B0's cfg_enable"
 # Data pins over the limit, then hold
 eco_data_slew_buffers 5
 
-# Hold on the quadrants' outputs gets more margin than the rest. On the path that fails
-# flat timing at FF (u_quad2/stat_misroute into u_registers/count_pulse[10], -1.2 ps flat,
-# +6.9 ps in the top's own timing, run top_27_fix_round), the quadrant's view gives the
-# output 8.1 ps later than flat timing does (431.5 against 423.4 ps). write_timing_model
-# writes one table for each arc, from the late path without derates: 268.2 ps from clk to
-# that output at FF and 1.5 fF in the quadrant alone, where the early path takes 260.8 ps
-# (its clock reaches the flop 5.3 ps sooner). The top then times hold from the late path.
-# For this repair alone, the quadrants' arcs take an early derate of 0.92 in place of the
-# SDC's 0.95: about 8 ps off a clock-to-output of some 260 ps at FF, on each path that
-# starts in a quadrant and no other. In that run two such endpoints had less than 12 ps of
-# hold slack in the top's own timing.
-set quadrants [get_cells u_quad*]
-set_timing_derate -early -cell_delay $::env(TOP_ECO_FIX_QUAD_EARLY) $quadrants
+# Hold from the quadrants' outputs is repaired on their views' early arcs (the earliest path
+# at the view's corner), which the SDC's early derate takes as any cell's. Until release 1.1
+# the views had only the late path's arcs, and this repair gave the quadrants an early
+# derate of 0.92 in place of 0.95 to cover the 8.1 ps between the two on
+# u_quad2/stat_misroute at FF (run top_27_fix_round).
 repair_timing -hold -hold_margin $::env(TOP_ECO_FIX_HOLD_MARGIN) -verbose
-set_timing_derate -early -cell_delay 0.95 $quadrants
 eco_report_stage "after the fixes"
 
 # Cells out of the spares' reach
