@@ -20,6 +20,8 @@ read_spef $views/aff_quad_$view_corner.spef
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name aff_quad_$view_corner -cell_name aff_quad $views/aff_quad_$view_corner.lib
+source [file join [file dirname [info script]] view_arcs.tcl]
+view_early_arcs $views/aff_quad_$view_corner.lib $::env(QUAD_VIEW_SDC)
 
 # Mean clock insertion at the flops
 # The view gives only the earliest and latest insertion, and the middle of the two was

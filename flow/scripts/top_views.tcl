@@ -20,6 +20,8 @@ read_spef $views/aff_top_$view_corner.spef
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name aff_top_$view_corner -cell_name aff_top $views/aff_top_$view_corner.lib
+source [file join [file dirname [info script]] view_arcs.tcl]
+view_early_arcs $views/aff_top_$view_corner.lib $::env(TOP_VIEW_SDC)
 
 if {$view_corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/aff_top.lef
