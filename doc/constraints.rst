@@ -248,7 +248,11 @@ timing take the views that the quadrant's ECO writes (``build/aff_quad/views``).
 ``release_1_0_make_signoff``, ``quad_views.tcl`` read the quadrant flops' mean clock insertion at 351.7 ps at SS and
 224.3 ps at FF before the ECO, and at 348.6 and 219.9 ps after it, so the top's tree clocks its registers about 3 to
 4 ps late against the final quadrant. The top's first ECO round balances its trees again on the ECO's views, and
-every repair of the top's ECO times on them (``top_30_make_signoff``).
+every repair of the top's ECO times on them (``top_30_make_signoff``). The copies that the top's build reads
+leave out the views' early clock-to-output arcs (``view_late_arcs.py``), because the build balances its tree on
+the insertion files and repairs setup and slew, and hold is repaired in the ECO on the routed quadrant's views,
+which carry both arcs. A change of the early arcs alone therefore reruns the top from its ECO on (ECO rounds, fix
+round, last step, final report and GDS, then sign-off and the top's B0), and none of its tree or routing.
 
 1. The database is timed at each corner in an OpenROAD session of its own (``eco_timing.tcl``), on its own
    extraction, in functional mode with both test inputs held low, with on-chip variation, clock gating checks and
@@ -274,14 +278,14 @@ runs 101 um to an SRAM, and hold at -6.8 ps at one tick input. The fix round wor
 round's routed database. On each clock net with a pin over 55 ps at TT, the loads more than 40 um from the driver
 hang on a chain of BUFx12f along the way round the macros, the first 2 um from the driver and then one every
 50 um. Data pins over the slew limit less 5% get a buffer halfway, and hold is repaired with a margin of 2 ps.
-For that repair alone the quadrants' arcs take an early derate of 0.92 in place of the SDC's 0.95, which gives
-paths that start in a quadrant about 8 ps more. The quadrant's view has one delay table for each arc, which
-``write_timing_model`` takes from the late path without derates, so the top times hold from a quadrant output as
-if the late clock path had launched it. On ``u_quad2/stat_misroute`` at FF the late path takes 268.2 ps from
-``clk`` and the early path 260.8 ps (its clock reaches the flop 5.3 ps sooner). Flat timing uses the early path
-and read hold -1.2 ps into ``u_registers/count_pulse[10]``, where the top's own timing read +6.9 ps
-(``top_27_fix_round``). A view with early arcs of its own for the fast corner would mend this at its cause. It is
-not built, because the top's tree is balanced to the routed quadrant's views and would be rebuilt from there.
+Hold from a quadrant output is repaired on the view's early arc (the Integration chapter, Views). Until
+release 1.1 the view had only the late path's arc, which ``write_timing_model`` writes without derates, so the
+top timed hold from a quadrant output as if the late clock path had launched it. On ``u_quad2/stat_misroute`` at
+FF the late path takes 268.2 ps from ``clk`` and the early path 260.8 ps (its clock reaches the flop 5.3 ps
+sooner). Flat timing uses the early path and read hold -1.2 ps into ``u_registers/count_pulse[10]``, where the
+top's own timing read +6.9 ps (``top_27_fix_round``). Release 1.1 covered this in the fix round's hold repair
+with an early derate of 0.92 on the quadrants in place of 0.95, about 8 ps. With early arcs in the view that
+derate is gone.
 
 Before the clock pins' chains, the fix round looks for late branches of the register tree at FF
 (``top_late_branches.tcl``). A clock net whose loads are all buffers, at least two of them, none nearer its driver
