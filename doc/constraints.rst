@@ -295,8 +295,11 @@ the four latest leaf buffers the SLVT flavour. On that database, with global-rou
 takes those flops 20.5 ps earlier at FF and 6 ps earlier at SS. Only that net matches, at 20 ps as at 30 ps.
 The cause lies in the tree step, which leaves the repeater halfway along the wire and the leaf buffers spread
 along 50 um at its far end; the fix round mends it on the routed top because a change of the tree step rebuilds
-the top from its tree. In ``top_31_make_signoff`` the rule put ``net9494_branch`` at (228.5, 3.5) um, the last
-step then found no late leaf, and sign-off read port skew 38.6 ps at FF (28.0 ps at SS).
+the top from its tree. A change to the tree step itself (repeater chains on long tree wires, and spare flops on a
+tap buffer of their own) was tried on the tree step alone and not kept, because the tree's balance of the
+histogram's gated branches then moved by about 115 ps. In ``top_31_make_signoff`` the rule put ``net9494_branch``
+at (228.5, 3.5) um, the last step then found no late leaf, and sign-off read port skew 38.6 ps at FF (28.0 ps at
+SS).
 
 The fix round also keeps the setup that B0 needs at the quadrants' ``cfg_enable``. B0 can change no cell, and the
 B0 quadrant's view asks up to 60.8 ps more setup at ``cfg_enable`` than the A0 view at SS (31.8 ps at FF), because

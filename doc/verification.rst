@@ -154,7 +154,8 @@ Project checks
 
 These cover what sign-off does not measure. Each was seen to fail on a broken copy of its input (two chain
 stages swapped, a stopped chain clock, a flop without reset, a pin moved to the wrong edge, a widened die, SLVT
-swaps, removed spares, a clock-path slew limit in an SDC, a shortened delay budget).
+swaps, removed spares, a clock-path slew limit in an SDC, a shortened delay budget, a quadrant copy at
+``REGIONS`` = 48, a GDS with one cell moved).
 
 .. list-table::
    :header-rows: 1
@@ -184,9 +185,13 @@ swaps, removed spares, a clock-path slew limit in an SDC, a shortened delay budg
      - both netlists with their parasitics (the quadrant's under each instance), setup and hold at both corners in
        both modes, and each quadrant's mean flop arrival within 30 ps of the top's ``clk`` registers
      - ``make flat-timing``
+   * - ``REGIONS``
+     - one ``REGIONS`` in the quadrant, the top and the top bench, since the top does not pass it to its hardened
+       quadrants
+     - CI (``make check-regions``)
    * - B0 layer comparison
      - no change below M1 between the A0 and B0 GDS
-     - not built
+     - ``make layer-compare``, in ``make signoff``
 
 Sign-off
 --------
@@ -238,7 +243,10 @@ built from the checkout's inputs, so it belongs only on a tree built from those 
 Results
 -------
 
-The benches, coverage and mutants were run at both levels on the frozen RTL, with the default draw of mutants.
+The RTL was frozen at commit 167ef45, with ``REGIONS`` = 16, the ``clk`` logic reset two edges after its ready
+reset, and a held AXI read ended with SLVERR behind a held write half. From there an RTL change needs a reason from
+a report, a review or a failing test, and coverage runs in CI. The benches, coverage and mutants were run at both
+levels on the frozen RTL, with the default draw of mutants.
 The project checks of both levels ran in the ``make signoff`` at 7d6d5f4 on the ECO variants (run
 ``top_28_make_signoff``, with the quadrant as built in ``quad_18_make_signoff``). Rows that name an earlier run were
 not run again there.
@@ -480,7 +488,8 @@ bench, because the sign-off mutants check simulates a flattened netlist of the m
 output), in which only the slice's clock gates and memory keep their names. A reference to its signals would stop
 every run, the unmutated one included. The sign-off
 check runs only the benches and replaces a mutant only by its own proof, so it still lists 101, and 91 as well, as
-survivors.
+survivors. Its own proof did settle 91 in ``top_27_fix_round`` (17 of 20 caught, 14 needed, survivors 90, 101 and
+109), but not in ``top_28_make_signoff`` (16 of 20).
 
 A run of ``make mutants-top`` after the RTL changes to ``aff_top`` and ``aff_quad_output`` (one ``input_open`` copy
 for each quadrant, entry gates without ``evt_out_ready``) caught 16 of the 20 control mutants (14 needed), with 91

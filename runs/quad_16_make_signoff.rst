@@ -46,7 +46,8 @@ Sign-off
    record | open: runs/signoff.csv gets its row from the first passing run
 
 Routing, DRC, LVS, IR (0.99% on VSS, 0.91% on VDD), electrical (worst data slew 271.5 ps), clock slew (57.4 ps
-at TT) and the 30,987 um2 outline pass. 35,916 cells are placed, against 41,194 in ``quad_13_make_signoff``.
+at TT) and the 30,987 um2 outline pass. 35,916 cells are placed, against 41,194 in ``quad_13_make_signoff``,
+which came before the scan order after the tree.
 
 =====================  =============================  ==========================================
 Check                  ``quad_13_make_signoff``       this run

@@ -33,6 +33,9 @@ Sign-off (24 passed)::
    fail pending/*: nothing fails under the pending row aff_top:levels: remove the row
    SIGNOFF FAIL aff_top (not signed off): 24 passed; failed: levels; open: slack, clocks, electrical, record
 
+The ECO's own timing agrees with sign-off's: setup +6.3 ps at SS and hold -3.0 ps at FF, against +6.304 and
+-3.044 ps in sign-off.
+
 ==========================  ========================  ========================
 Check                       ``top_25_make_signoff``   this run
 ==========================  ========================  ========================

@@ -45,20 +45,21 @@ In the clone, the pending rows for slack, clocks, electrical and levels were tak
 since the ECO's own timing showed them met. Every check passed, and only the record row stayed open, because
 ``runs/signoff.csv`` had no row for the top.
 
-==========================  ========================  ========================  ========================
+=========================== ========================  ========================  ========================
 Check                       ``top_25_make_signoff``   ``top_26_vt_setup``       this run
-==========================  ========================  ========================  ========================
+=========================== ========================  ========================  ========================
 setup at SS                 -23.2 ps                  +6.3 ps                   +7.0 ps
 hold at FF                  -6.8 ps                   -3.0 ps                   +2.3 ps
 port skew at FF (limit 50)  52.3 ps                   pass                      48.3 ps
 clock slew at TT (limit 60) 75.3 ps (5 pins)          75.3 ps (5 pins)          52.5 ps
 data slew at SS (limit 320) 344.3 ps (2 pins)         344.3 ps (2 pins)         282 ps
 verdict                     FAIL                      FAIL                      OPEN (record only)
-==========================  ========================  ========================  ========================
+=========================== ========================  ========================  ========================
 
 Not closed here: port skew keeps only 1.7 ps of margin at FF, on the tick unit's late leaves, whose cause (long
 wires balanced by delay stages at SS) stays in the tree step. Hold at FF keeps 2.3 ps, on a spare flop's scan
-input. The target scripts' spare reach and the project's flat timing of this database are in the README.
+input. The target scripts found two repair buffers out of the spares' reach (22.5 and 23.2 um), and flat timing
+read hold -1.2 ps at FF from a quadrant output (``top_28_make_signoff`` gives the cause).
 
 Record
 ------

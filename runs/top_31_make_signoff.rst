@@ -89,6 +89,11 @@ Time
 ----
 
 The restart at the top's fix round took 97 minutes to the last check. The build time from an empty ``build/`` is
-not changed by this commit (about 6.8 hours, ``signoff/pending``).
+not changed by this commit. It is estimated at about 6.8 hours from the steps measured in ``quad_16_make_signoff``
+(the quadrant to its views, 105 minutes) and ``top_30_make_signoff`` (the quadrant's ECO, 114 minutes with the
+top's build beside it, the top's ECO, 123 minutes, and the top's B0 and sign-off, about 65 minutes), against the
+aim of well inside six hours. A full build from an empty ``build/`` has not been run end to end, and the restart
+at the quadrant's ECO in ``top_30_make_signoff`` took about five hours. The next attempt would route the changed
+nets alone in a session where the kept nets are special wiring, and splice the result back.
 
 The layout picture of the top ECO's final database is ``runs/top_31_final.png`` (``layout_picture.py``).
