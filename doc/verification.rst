@@ -232,9 +232,13 @@ kept its tree and routing. Every byte counts, so a whitespace edit in the RTL re
 after it. The netlist carries the source line of each cell, and telling a harmless edit from a real one would take
 a SystemVerilog lexer.
 
-Some things do not enter a key. Core counts do not, by design. A change to a stage's make recipe alone, or a
-setting of the design configuration given on make's command line instead of in ``config.mk``, is not seen. In those
-cases we delete the stage's done file, which runs it again. Undoing an edit, so that a stage's inputs are those of
+A stage's recipe is a make variable of its own (``recipe_quad_4_cts`` and so on), which the done file's rule runs
+and which its key holds as make expands it, with every script of ``flow/scripts`` that the recipe names or that
+those source or import. So an edit of the recipe alone, or of a setting that the recipe passes on, reruns the
+stage and every one after it (run ``build_stamps``, Recipes). Some things still do not enter a key. Core counts do
+not, by design (``NUM_CORES`` is left out of the recipe's text). A setting of the design configuration given on
+make's command line instead of in ``config.mk`` reaches the ORFS calls through make's environment, not through the
+recipe, and is not seen. In that case we delete the stage's done file, which runs it again. Undoing an edit, so that a stage's inputs are those of
 its last good run again, reruns nothing, but a stage that failed has no done file and runs again in any case. A
 clean clone has an empty ``build/``, so its ``make signoff`` builds everything. ``make stamps-adopt`` writes the
 done files once for a tree that was built before the keys existed. It takes every stage whose result is there as

@@ -99,6 +99,39 @@ synthesis, and ``make -n quad-eco`` lists all 11 ORFS calls from ``clean_synth``
 in ``rtl/common/aff_sync.sv`` also restarts the top at its synthesis. We keep it that way, because the keys hash
 bytes and the netlist carries source lines (``(* src = "rtl/quad/aff_bank_slice.sv:309.3" *)``).
 
+Recipes
+-------
+
+Until b8839b5 a key held a stage's inputs and settings but not its make recipe, so an edit of the recipe alone
+reran nothing until the stage's done file was deleted. Each stage's recipe is now a variable of its own
+(``recipe_quad_2_floorplan`` and so on), which the done file's rule runs and which ``stage_key.py`` takes into the
+key as make expands it, one ``recipe N:`` line for each command, with the checkout's folder and ``NUM_CORES``
+taken out. The scripts of ``flow/scripts`` that the recipe names, and those that they source or import, enter the
+key as inputs too. The key of the quadrant's floorplan then ends::
+
+   recipe 1: cp constraints/aff_quad.func.sdc build/aff_quad/results/asap7/aff_quad/base/1_synth.sdc
+   recipe 2: make --no-print-directory -f /opt/orfs/flow/Makefile DESIGN_CONFIG=flow/aff_quad/config.mk WORK_HOME=build/aff_quad NUM_CORES=N ...
+
+We checked this with dry runs at 86f5eb3 over a copy of the stamps of the quadrant's first three stages of
+``release_1_2_make_signoff``, which had built them from an empty ``build/`` at f02e2c9. Unchanged, ``make -n
+quad-place`` lists only the flow checks, which always run, and with ``QUAD_CORES=3`` on the command line it lists
+the same. A line added to the floorplan's recipe reruns the floorplan and the placement after it, and not
+synthesis (ORFS call shortened)::
+
+   $ make -n quad-place
+   build/aff_quad/stamps/2_floorplan.key: changed recipe
+   rm -f build/aff_quad/stamps/2_floorplan.done && cp build/aff_quad/stamps/2_floorplan.key build/aff_quad/stamps/2_floorplan.done.part
+   test -s build/aff_quad/results/asap7/aff_quad/base/1_synth.odb
+   cp constraints/aff_quad.func.sdc build/aff_quad/results/asap7/aff_quad/base/1_synth.sdc
+   $(ORFS_QUAD) do-floorplan
+   mv build/aff_quad/stamps/2_floorplan.done.part build/aff_quad/stamps/2_floorplan.done
+   rm -f build/aff_quad/stamps/3_place.done && cp build/aff_quad/stamps/3_place.key build/aff_quad/stamps/3_place.done.part
+   $(ORFS_QUAD) do-place
+   mv build/aff_quad/stamps/3_place.done.part build/aff_quad/stamps/3_place.done
+
+Undoing the edit put the key back to its done file's content, and ``make -n quad-place`` had nothing to do again
+apart from the flow checks.
+
 Real runs
 ---------
 
