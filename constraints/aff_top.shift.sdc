@@ -41,6 +41,10 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency 2000 -from [get_ports axi_aresetn]
 set_false_path -hold -from [get_ports axi_aresetn]
 
+# The AXI response valids are also gated by the axi_aresetn pin. The bound counts the
+# outputs' 1100 ps budget, which leaves the gate 900 ps from the pin to the port.
+set_max_delay -ignore_clock_latency 2000 -from [get_ports axi_aresetn] -to [get_ports {s_axi_bvalid s_axi_rvalid}]
+
 # Event inputs, south edge
 set_input_delay {*}$outside -max 400 [get_ports {evt_in_q*_data* evt_in_q*_valid}]
 set_input_delay {*}$outside -min 0 [get_ports {evt_in_q*_data* evt_in_q*_valid}]

@@ -30,6 +30,7 @@ module estimator_proof (
   input  logic [7:0]  axi_word,
   input  logic        axi_lane,
   input  logic [31:0] axi_write_data,
+  input  logic [3:0]  axi_write_strobe,
   input  logic [1:0]  region_clear_busy,
   input  logic [63:0] read_data
 );
@@ -97,6 +98,7 @@ module estimator_proof (
     .axi_word              (axi_word),
     .axi_lane              (axi_lane),
     .axi_write_data        (axi_write_data),
+    .axi_write_strobe      (axi_write_strobe),
     .axi_done              (gold_axi_done),
     .axi_read_data         (gold_axi_read_data),
     .region_clear_busy     (region_clear_busy),
@@ -146,6 +148,7 @@ module estimator_proof (
     .axi_word              (axi_word),
     .axi_lane              (axi_lane),
     .axi_write_data        (axi_write_data),
+    .axi_write_strobe      (axi_write_strobe),
     .axi_done              (mutant_axi_done),
     .axi_read_data         (mutant_axi_read_data),
     .region_clear_busy     (region_clear_busy),

@@ -42,6 +42,7 @@ module registers_protocol (
   logic [7:0]       memory_word;
   logic [1:0]       memory_lane;
   logic [31:0]      memory_write_data;
+  logic [3:0]       memory_write_strobe;
 
   aff_registers dut (
     .clk                 (clk),
@@ -80,6 +81,7 @@ module registers_protocol (
     .memory_word         (memory_word),
     .memory_lane         (memory_lane),
     .memory_write_data   (memory_write_data),
+    .memory_write_strobe (memory_write_strobe),
     .histogram_done      (histogram_done),
     .histogram_read_data (histogram_read_data),
     .estimator_done      (estimator_done),

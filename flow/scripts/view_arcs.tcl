@@ -63,7 +63,7 @@ proc view_early_arcs { liberty sdc } {
       foreach transition { rise fall } {
         foreach side { max min } {
           if { $several } {
-            set ends [find_timing_paths -${edge}_from [dict get $clocks $related] \
+            set ends [find_timing_paths -[string map {rising rise falling fall} $edge]_from [dict get $clocks $related] \
               -${transition}_to [dict get $outputs $pin] -path_delay $side]
           } else {
             set ends [find_timing_paths -${transition}_to [dict get $outputs $pin] -path_delay $side]

@@ -2,11 +2,15 @@
 // the clk domain as a level request and waits for the level acknowledgement.
 // A transfer that is outstanding or already held when the clk domain drops
 // clk_ready ends with SLVERR, because the reset of that domain undoes whatever
-// the request did.
+// the request did. The two response valids are also held low straight from
+// the axi_aresetn pin while it is low, because the synchronized reset reaches
+// their flops only at the fourth edge of the assertion; the constraints bound
+// the path from the pin to the two outputs.
 module aff_axi_slave (
   input  logic        axi_aclk,
   input  logic        reset,
   input  logic        ready_reset,
+  input  logic        reset_n_pin,
 
   input  logic [15:2] s_axi_awaddr,
   input  logic        s_axi_awvalid,
@@ -48,6 +52,8 @@ module aff_axi_slave (
   logic [31:0] write_data;
   logic [3:0]  write_strobe;
   logic [15:2] read_address;
+  logic        bvalid_held;
+  logic        rvalid_held;
 
   logic        write_address_held_next;
   logic        write_data_held_next;
@@ -74,13 +80,13 @@ module aff_axi_slave (
   // Held transfers start when the clk side is free. One that was taken in
   // the last edges before clk_ready fell never starts and gets SLVERR instead,
   // so that no transfer accepted before a reset of clk is served after it.
-  assign write_waiting = ~req_valid & write_address_held & write_data_held & ~s_axi_bvalid;
-  assign read_waiting = ~req_valid & read_address_held & ~write_address_held & ~write_data_held & ~s_axi_rvalid;
+  assign write_waiting = ~req_valid & write_address_held & write_data_held & ~bvalid_held;
+  assign read_waiting = ~req_valid & read_address_held & ~write_address_held & ~write_data_held & ~rvalid_held;
   assign start_write = write_waiting & clk_ready & clk_idle;
   assign start_read = read_waiting & clk_ready & clk_idle;
   assign abort_write = write_waiting & ~clk_ready;
   // A held read ends even behind a held write half, one edge after the write's own abort
-  assign abort_read = ~req_valid & read_address_held & ~s_axi_rvalid & ~clk_ready & ~abort_write;
+  assign abort_read = ~req_valid & read_address_held & ~rvalid_held & ~clk_ready & ~abort_write;
   assign respond_write = (finish & req_write) | abort_write;
   assign respond_read = (finish & ~req_write) | abort_read;
 
@@ -89,8 +95,8 @@ module aff_axi_slave (
     write_data_held_next = write_data_held | (s_axi_wvalid & s_axi_wready);
     read_address_held_next = read_address_held | (s_axi_arvalid & s_axi_arready);
     req_valid_next = req_valid;
-    bvalid_next = s_axi_bvalid & ~s_axi_bready;
-    rvalid_next = s_axi_rvalid & ~s_axi_rready;
+    bvalid_next = bvalid_held & ~s_axi_bready;
+    rvalid_next = rvalid_held & ~s_axi_rready;
     if (finish) begin
       req_valid_next = 1'b0;
     end else if (start_write || start_read) begin
@@ -157,17 +163,20 @@ module aff_axi_slave (
     end
   end
 
-  // Responses
+  // Responses. The valids leave through a gate with the pin.
+  assign s_axi_bvalid = bvalid_held & reset_n_pin;
+  assign s_axi_rvalid = rvalid_held & reset_n_pin;
+
   always_ff @(posedge axi_aclk) begin
     if (reset) begin
-      s_axi_bvalid <= 1'b0;
+      bvalid_held <= 1'b0;
       s_axi_bresp <= OKAY;
-      s_axi_rvalid <= 1'b0;
+      rvalid_held <= 1'b0;
       s_axi_rresp <= OKAY;
       s_axi_rdata <= '0;
     end else begin
-      s_axi_bvalid <= bvalid_next;
-      s_axi_rvalid <= rvalid_next;
+      bvalid_held <= bvalid_next;
+      rvalid_held <= rvalid_next;
       if (respond_write) begin
         s_axi_bresp <= (error | abort_write) ? SLVERR : OKAY;
       end

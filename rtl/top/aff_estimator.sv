@@ -50,6 +50,7 @@ module aff_estimator #(
   input  logic [7:0]  axi_word,
   input  logic        axi_lane,
   input  logic [31:0] axi_write_data,
+  input  logic [3:0]  axi_write_strobe,
   output logic        axi_done,
   output logic [31:0] axi_read_data,
 
@@ -88,6 +89,7 @@ module aff_estimator #(
   logic [7:0]  axi_pending_word;
   logic        axi_pending_lane;
   logic [31:0] axi_pending_data;
+  logic [3:0]  axi_pending_strobe;
 
   // Sweep position
   logic        sweep_busy;
@@ -188,6 +190,15 @@ module aff_estimator #(
     end else begin
       local_now_valid <= now_valid;
       local_now <= now;
+    end
+  end
+
+  // Byte strobes of the waiting AXI write
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      axi_pending_strobe <= '0;
+    end else if (axi_request) begin
+      axi_pending_strobe <= axi_write_strobe;
     end
   end
 
@@ -364,10 +375,10 @@ module aff_estimator #(
       b_word[8:0] = b_peak;
     end
     if (b_kind == OP_AXI_WRITE) begin
-      if (axi_pending_lane) begin
-        b_word[63:32] = axi_pending_data;
-      end else begin
-        b_word[31:0] = axi_pending_data;
+      for (int byte_index = 0; byte_index < 4; byte_index++) begin
+        if (axi_pending_strobe[byte_index]) begin
+          b_word[32 * axi_pending_lane + 8 * byte_index +: 8] = axi_pending_data[8 * byte_index +: 8];
+        end
       end
     end
     if (w_touches_global) begin

@@ -36,6 +36,7 @@ module aff_histogram #(
   input  logic [7:0]   axi_word,
   input  logic [1:0]   axi_lane,
   input  logic [31:0]  axi_write_data,
+  input  logic [3:0]   axi_write_strobe,
   output logic         axi_done,
   output logic [31:0]  axi_read_data,
 
@@ -83,6 +84,7 @@ module aff_histogram #(
   logic [7:0]   axi_pending_word;
   logic [1:0]   axi_pending_lane;
   logic [31:0]  axi_pending_data;
+  logic [3:0]   axi_pending_strobe;
   logic         update_cooldown;
 
   // Issue choice
@@ -249,6 +251,15 @@ module aff_histogram #(
     end
   end
 
+  // Byte strobes of the waiting AXI write
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      axi_pending_strobe <= '0;
+    end else if (axi_request) begin
+      axi_pending_strobe <= axi_write_strobe;
+    end
+  end
+
   // AXI request
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -351,8 +362,10 @@ module aff_histogram #(
       end
       OP_AXI_WRITE: begin
         for (int lane = 0; lane < 4; lane++) begin
-          if (c_lane[1:0] == lane[1:0]) begin
-            c_result[32 * lane +: 32] = axi_pending_data;
+          for (int byte_index = 0; byte_index < 4; byte_index++) begin
+            if (c_lane[1:0] == lane[1:0] && axi_pending_strobe[byte_index]) begin
+              c_result[32 * lane + 8 * byte_index +: 8] = axi_pending_data[8 * byte_index +: 8];
+            end
           end
         end
       end

@@ -49,6 +49,7 @@ module aff_registers (
   output logic [7:0]       memory_word,
   output logic [1:0]       memory_lane,
   output logic [31:0]      memory_write_data,
+  output logic [3:0]       memory_write_strobe,
   input  logic [1:0]       histogram_done,
   input  logic [1:0][31:0] histogram_read_data,
   input  logic             estimator_done,
@@ -182,6 +183,7 @@ module aff_registers (
   assign memory_word = estimator_space ? request_address[10:3] : request_address[11:4];
   assign memory_lane = estimator_space ? {1'b0, request_address[2]} : request_address[3:2];
   assign memory_write_data = request_data;
+  assign memory_write_strobe = request_strobe;
 
   always_comb begin
     complete = 1'b0;

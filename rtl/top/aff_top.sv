@@ -187,6 +187,7 @@ module aff_top #(
   logic [7:0]       memory_word;
   logic [1:0]       memory_lane;
   logic [31:0]      memory_write_data;
+  logic [3:0]       memory_write_strobe;
   logic [1:0]       histogram_done;
   logic [1:0][31:0] histogram_read_data;
   logic             estimator_done;
@@ -500,6 +501,7 @@ module aff_top #(
     .axi_word              (memory_word),
     .axi_lane              (memory_lane),
     .axi_write_data        (memory_write_data),
+    .axi_write_strobe      (memory_write_strobe),
     .axi_done              (histogram_done[0]),
     .axi_read_data         (histogram_read_data[0]),
     .peak_request          (peak_read_request[0]),
@@ -533,6 +535,7 @@ module aff_top #(
     .axi_word              (memory_word),
     .axi_lane              (memory_lane),
     .axi_write_data        (memory_write_data),
+    .axi_write_strobe      (memory_write_strobe),
     .axi_done              (histogram_done[1]),
     .axi_read_data         (histogram_read_data[1]),
     .peak_request          (peak_read_request[1]),
@@ -598,6 +601,7 @@ module aff_top #(
     .axi_word              (memory_word),
     .axi_lane              (memory_lane[0]),
     .axi_write_data        (memory_write_data),
+    .axi_write_strobe      (memory_write_strobe),
     .axi_done              (estimator_done),
     .axi_read_data         (estimator_read_data),
     .region_clear_busy     (region_clear_busy),
@@ -631,6 +635,7 @@ module aff_top #(
     .axi_aclk       (axi_aclk),
     .reset          (axi_reset),
     .ready_reset    (axi_ready_reset),
+    .reset_n_pin    (axi_aresetn),
     .s_axi_awaddr   (s_axi_awaddr[15:2]),
     .s_axi_awvalid  (s_axi_awvalid),
     .s_axi_awready  (s_axi_awready),
@@ -696,6 +701,7 @@ module aff_top #(
     .memory_word         (memory_word),
     .memory_lane         (memory_lane),
     .memory_write_data   (memory_write_data),
+    .memory_write_strobe (memory_write_strobe),
     .histogram_done      (histogram_done),
     .histogram_read_data (histogram_read_data),
     .estimator_done      (estimator_done),
