@@ -152,7 +152,8 @@ Top ports
      - in, out
      - 1
      - south
-     - valid/ready handshake; a word moves on an edge where both are high
+     - valid/ready handshake; a word moves on an edge where both are high, and the source holds the word
+       and valid until it is taken
    * - ``evt_out_q{0..3}_data``
      - out
      - 64
@@ -308,8 +309,14 @@ count is then the number of matches in a row. The Specification chapter (B0) wor
 4. A later event of the stored polarity passes and clears the count. Valid, polarity and time stay as they are.
 
 The ageing scrub clears the valid bit of entries whose age against the current tick is 3,072 or more, and
-visits every word at least once in 1,000 ticks as long as every tick lasts at least 32 cycles. Because of rule
-1 its timing never changes a decision.
+visits every word at least once in 1,000 ticks as long as every tick lasts at least 32 cycles. The 32 cycles
+count the ticks as the readout sends them, so the guarantee also holds when ticks bunch up behind an ``evt_out``
+stall. Because of rule 1 its timing never changes a decision.
+
+Apart from traffic to one bank (see Throughput and latency), visits are forced in two cases. The first word after
+``rst_n`` starts the count of four-tick periods, so it can find the visits of every bank forced at once, and these
+hold the first events. Words that queue behind an ``evt_out`` stall reach the quadrant several ticks within a few
+cycles, which also forces visits.
 
 A quadrant holds one sample. A candidate is loaded when the slot is empty and at least eight cycles have passed
 since the previous load; otherwise it is dropped and ``stat_sample_drop`` pulses. The slot is offered on
@@ -320,7 +327,8 @@ Throughput and latency
 
 With outputs ready, a quadrant takes one event a cycle when no bank gets more than one event in two cycles,
 and one every two cycles when all go to one bank. A pixel event or any other word accepted at edge k is offered
-on ``evt_out`` after edge k+6 if the output queue is empty and ``evt_out_ready`` is high. ``evt_in_ready`` falls
+on ``evt_out`` after edge k+6 if no earlier word is in the output queue at edge k, ``evt_out_ready`` is high
+from edge k on, and the word waits neither for its bank nor for a forced scrub visit. ``evt_in_ready`` falls
 only in reset, during the memory clear, when the output queue and pipeline hold as many words as the queue can
 take, when an event waits for its bank, or while a forced scrub visit holds a bank.
 
@@ -336,6 +344,7 @@ Registers
 Addresses are byte addresses on the 16-bit AXI address. Only aligned 32-bit accesses are defined: ``wstrb``
 other than ``4'b1111`` writes only the enabled bytes of a register and is ignored for memory windows (the write
 takes effect for the whole lane). An address that hits nothing reads 0 and ignores writes, with response OKAY.
+Bits that the table does not name read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -381,7 +390,7 @@ takes effect for the whole lane). An address that hits nothing reads 0 and ignor
      - ``EVENTS_Qq``
      - RO
      - 0
-     - pixel events filtered by quadrant q
+     - pixel events in range decided by quadrant q, also while ``CTRL`` bit 0 is 0
    * - 0x0024 + 16q
      - ``SUPPRESSED_Qq``
      - RO
@@ -406,7 +415,8 @@ takes effect for the whole lane). An address that hits nothing reads 0 and ignor
      - ``ESTIMATOR_DROPS``
      - RO
      - 0
-     - samples that updated only the histogram
+     - in-range samples that found their quadrant's pending estimator sample full while the estimator was
+       enabled
    * - 0x0068
      - ``LOCK_LOSSES``
      - RO

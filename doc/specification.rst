@@ -40,7 +40,7 @@ Example
 ~~~~~~~
 
 Take a street lamp on 50 Hz mains. It flickers at 100 Hz, which is a period of 1,000 ticks, and with a 50% duty each
-ON edge comes 500 ticks after an OFF edge. Once its region has locked, the ON window is about 490 to 510 ticks and
+ON edge comes 500 ticks after an OFF edge. Once its region has locked, the ON window is 469 to 531 ticks and
 the region table predicts an ON edge at tick 1,250.
 
 A group under the lamp last went OFF at tick 752. An ON event of that group at tick 1,252 changes the polarity, lies
@@ -608,7 +608,7 @@ of 1 the other 15 pixels of the first matched edge would be suppressed while the
 (design review C4). A repeat after the burst window clears the count. The Interface chapter (Filtering) gives the
 exact rules.
 
-Take the lamp of the example above, with windows of 490 to 510 ticks for both polarities, ON edges predicted at
+Take the lamp of the example above, with windows of 469 to 531 ticks for both polarities, ON edges predicted at
 1,250, 2,250 and 3,250, OFF edges at 1,750, 2,750 and 3,750, a phase tolerance of 20 ticks and a burst window of 8.
 One group under the lamp sees these events:
 

@@ -207,7 +207,15 @@ largest bin and the lowest bin number that holds it. The result is valid when bo
 ``max(N, 1)``, where ``N`` is the lock count of the ``LOCK`` register. The result goes to the estimator, which
 stores it in the region's state word if the region is not locked, and otherwise discards it. The estimator's take
 is registered before the search moves on. That costs one cycle a region and is safe because the estimator
-decides only every other cycle.
+decides only every other cycle. While the estimator is disabled, the search waits at its next result.
+
+Idle, a region takes 12 cycles a word of its bank and 2 for the result, which is 50 cycles at ``REGIONS`` = 16
+(four words) and 26 at 48 (two words). A round of the ``4 * REGIONS`` regions then takes 3,200 and 4,992 cycles.
+With samples at the full rate, each word read and the result can wait one slot (2 cycles), which gives at most 60
+and 32 cycles a region, or 3,840 and 6,144 cycles a round. A halving or region clear takes the bank first and adds
+2 cycles a word, and a result that finds a sample or sweep visit of its own region one slot ahead waits 2 cycles
+more. These figures follow from the bank's order of priority above and the estimator's pipeline rules (Pipeline),
+and were not measured.
 
 Estimator
 ---------
@@ -313,11 +321,23 @@ time and over and over. A visit changes only a locked word, and only while ``now
 The estimator uses its own registered copy of ``now``, which trails the tick unit by one cycle. Together with the
 tick unit's port stage, ``now`` lags the event inputs by a few cycles, which is nothing against a tick.
 
-A visit advances an edge by at most one period. Only one visit is in the pipeline at a time, so a round of the
-65 entries (at ``REGIONS`` = 16) takes about 520 cycles, and up to about 650 when samples arrive at the
-full rate. That is far less than a tick (10,000 cycles), so the region table holds the edge nearest to ``now``.
+A visit advances an edge by at most one period. Only one visit is in the pipeline at a time, and the next can
+start 8 cycles after it, so an idle round of the ``4 * REGIONS + 1`` entries takes 520 cycles at ``REGIONS`` = 16
+and 1,544 at 48. A peak result goes first and can hold a visit for one slot (2 cycles), which makes at most 544
+and 1,676 cycles. That is far less than a tick (10,000 cycles), so the region table holds the edge nearest to
+``now``. A region that loses lock holds the next visit until its histogram bank has cleared it, which adds 2 cycles
+a word (8 at 16, 4 at 48).
+
 For example, with ``P`` = 1,000 and ``E_on`` = 3,000, the ON edge moves to 4,000 once ``now`` reaches 3,500. When
 ``now`` reaches 404 (4,500 modulo 4,096) it moves on to 904.
+
+With samples at the full rate, which means that every quadrant keeps a sample pending for the estimator, samples
+take every other slot. A region visit then takes 8 to 14 cycles, because a peak result or a sample can take its
+slot, and 2 more for each slot in which a sample of the same region is one slot ahead. The global visit must
+start in a slot that follows no sample and in which no sample is offered, since samples go first and touch the
+global estimate. While every quadrant keeps a sample pending, no such slot comes, so at the full rate a round has
+no upper bound. These figures follow from the pipeline rules (Pipeline) and were not measured. The longest round that
+the benches showed was 804 cycles at ``REGIONS`` = 16, in ``round_robin`` (run record Benches at ``REGIONS`` = 48).
 
 The estimator is enabled by ``CTRL`` bit 1. While it is off it takes no samples and no peak results, but the
 sweep goes on, so locked words time out.
