@@ -126,7 +126,10 @@ Top
 The event, pass-through and AXI figures are the specification's. The resets are asynchronous at the pins and go
 straight into two-flop synchronizers, which synchronize both assertion and release. Each therefore has no input
 delay, a ``set_max_delay -ignore_clock_latency`` of one functional period of its own clock into the first stage,
-and no hold check. The scan ports get 100 ps so that the top keeps about 200 ps for the wire to a quadrant's
+and no hold check. The AXI response valids are also gated by the ``axi_aresetn`` pin, and that path from the pin
+to ``s_axi_bvalid`` and ``s_axi_rvalid`` has its own ``set_max_delay`` of 2,000 ps. The ports' 1,100 ps output
+budget counts in it, which leaves 900 ps inside the AFF, so the valids are seen low at every ``axi_aclk`` edge
+that comes one period or more after the pin falls. The scan ports get 100 ps so that the top keeps about 200 ps for the wire to a quadrant's
 scan pins (the quadrant's own budget is 300 ps, see below). The functional scan path is exercised only in shift,
 where the period is ten times longer.
 
@@ -218,6 +221,9 @@ Exceptions
    * - ``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold`` from ``rst_n`` and ``axi_aresetn``
      - top
      - asynchronous pins into synchronizers
+   * - ``set_max_delay -ignore_clock_latency`` from ``axi_aresetn`` to ``s_axi_bvalid`` and ``s_axi_rvalid``
+     - top
+     - the pin's gate on the response valids
 
 The sign-off constraints have no multicycle path and no false path between or inside clocks. The flow's own
 timing of the top (``top_test_paths.tcl``) leaves ``scan_en`` and ``scan_mode`` free, so that the shift paths get

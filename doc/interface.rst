@@ -29,7 +29,9 @@ Clocks and resets
      - Reset of the ``axi_aclk`` domain, active low, as in the AXI specification.
 
 Both resets are synchronized inside the top by two flip-flops on assertion and on release, so the design sees
-a reset two edges of its own clock after the port changes. Every flip-flop has a synchronous reset. The
+a reset two edges of its own clock after the port changes. Every flip-flop has a synchronous reset. The two AXI
+response valids are also gated by the ``axi_aresetn`` pin itself, so that they are low for as long as the pin is
+low, as the AXI specification requires of a slave in reset. The
 following table gives the edges, counted as rising edges of the reset's own clock. Edge 1 is the first
 edge at which the port is sampled low (for assertion) or high (for release).
 
@@ -46,6 +48,9 @@ edge at which the port is sampled low (for assertion) or high (for release).
    * - AXI ready signals low because the ``clk`` domain is in reset
      - from the first ``axi_aclk`` edge after edge 3 of assertion
      - not applicable
+   * - ``s_axi_bvalid`` and ``s_axi_rvalid`` low
+     - not applicable
+     - while the port is low
    * - Logic behind the ports in reset (outputs' valid signals low)
      - from edge 6 of assertion
      - from edge 4 of assertion
@@ -342,8 +347,7 @@ Registers
 ---------
 
 Addresses are byte addresses on the 16-bit AXI address. Only aligned 32-bit accesses are defined: ``wstrb``
-other than ``4'b1111`` writes only the enabled bytes of a register and is ignored for memory windows (the write
-takes effect for the whole lane). An address that hits nothing reads 0 and ignores writes, with response OKAY.
+other than ``4'b1111`` writes only the enabled bytes of a register or of a memory-window lane. An address that hits nothing reads 0 and ignores writes, with response OKAY.
 Bits that the table does not name read 0 and ignore writes.
 
 .. list-table::

@@ -436,13 +436,16 @@ Reset cases:
 * If ``axi_aresetn`` cuts a transfer, the slave gives no response. A request that the ``clk`` side has already
   taken is completed there (a write takes effect) and ``ack`` is not raised. A request not yet taken is lost with
   ``req_valid``. Because the slave waits for ``clk_idle``, a new transfer can never be mistaken for the old one.
+* The synchronized ``axi_aresetn`` reaches the slave at edge 4 of the assertion, so a response held until then
+  would stay valid for three edges of the reset. The slave's ``bvalid`` and ``rvalid`` therefore leave through an
+  AND gate with the pin itself, which holds them low as soon as the pin is low.
 
 Register file
 ~~~~~~~~~~~~~
 
 The ``clk`` side decodes the address (bits 1:0 ignored). Registers answer in the cycle after the request is taken.
-A memory window access becomes an operation of its memory. A write is a read-modify-write of the 32-bit lane,
-and its response follows the write. The configuration registers drive ``cfg_*`` of all four quadrants from flops.
+A memory window access becomes an operation of its memory. A write is a read-modify-write of the 32-bit lane
+that replaces only the bytes whose ``wstrb`` bit is set, and its response follows the write. The configuration registers drive ``cfg_*`` of all four quadrants from flops.
 
 The counters are 32-bit flops that wrap. The ``stat_*`` pulses of each quadrant are registered once before they
 are counted, so a counter lags its pulse by two cycles. ``LOCK_LOSSES`` counts every lock loss of a region or
