@@ -22,6 +22,7 @@
       "+test=round_robin",
       "+test=histogram",
       "+test=axi",
+      "+test=axi_reset_valid",
       "+test=resets",
       "+test=reset_transfer",
       "+test=random_start +verilator+rand+reset+2 +verilator+seed+7",

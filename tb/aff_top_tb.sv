@@ -997,9 +997,10 @@ module aff_top_tb;
                  && edge_number <= first_axi_after(rst_last_low + AXI_FREE_EDGE)))
             && (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0))
           fail($sformatf("AXI ready high in reset (axi_aresetn history %b, %0d edges after rst_n)", axi_history, since));
-        if (axi_edge_number >= axi_first_low + 4 && axi_edge_number <= axi_last_low + 4
+        if (axi_edge_number >= axi_first_low && axi_edge_number <= axi_last_low + 4
             && (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0))
-          fail("AXI response valid in reset");
+          fail($sformatf("AXI response valid at axi_aclk edge %0d of %s", axi_history[0] ? axi_edge_number - axi_first_low + 1
+                         : axi_edge_number - axi_last_low, axi_history[0] ? "axi_aresetn assertion" : "axi_aresetn release"));
         if (s_axi_bvalid && s_axi_bready && writes_outstanding == 0) fail("write response without a write");
         if (s_axi_rvalid && s_axi_rready && reads_outstanding == 0) fail("read response without a read");
       end
@@ -1071,6 +1072,14 @@ module aff_top_tb;
     end
 
     -> cycle_done;
+  end
+
+  // The response valids follow the axi_aresetn pin between edges as well. Each change is judged 1 ps later,
+  // after the zero-delay logic behind it has settled.
+  always @(axi_aresetn or s_axi_bvalid or s_axi_rvalid) begin
+    #0.001;
+    if (checks_on && axi_aresetn === 1'b0 && (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0))
+      fail($sformatf("s_axi_bvalid %b, s_axi_rvalid %b while axi_aresetn is low", s_axi_bvalid, s_axi_rvalid));
   end
 
   // Waiting
@@ -2249,6 +2258,61 @@ module aff_top_tb;
     check_counters("axi");
   endtask
 
+  // A write or read response held by a low ready when axi_aresetn falls between two edges. The bench's checks
+  // want both valid signals low from that moment until edge 4 of the release, and the port then serves a write
+  // and a read as usual.
+  task automatic hold_response_through_reset(bit write_held, bit read_held, int length, logic [31:0] burst);
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    logic [31:0] data;
+
+    // response waiting on its ready
+    if (!write_held) write_register(ADDR_BURST, burst);
+    s_axi_bready <= !write_held;
+    s_axi_rready <= !read_held;
+    fork
+      if (write_held) begin
+        axi_write(ADDR_BURST, burst, 4'hF, write_response);
+        if (write_response !== OKAY) fail($sformatf("held write answered %b", write_response));
+      end
+      if (read_held) begin
+        axi_read(ADDR_ID, data, read_response);
+        if (read_response !== OKAY || data !== ID_VALUE) fail($sformatf("held read answered %b with %h", read_response, data));
+      end
+    join
+    repeat (20) begin
+      next_axi_edge();
+      if (write_held && (s_axi_bvalid !== 1'b1 || s_axi_bresp !== OKAY)) fail("held write response dropped");
+      if (read_held && (s_axi_rvalid !== 1'b1 || s_axi_rdata !== ID_VALUE)) fail("held read response dropped");
+    end
+
+    // axi_aresetn between edges, a quarter clk cycle before the next clk edge
+    #(0.75 * period_ns);
+    axi_aresetn = 1'b0;
+    repeat (length) next_axi_edge();
+    #(0.75 * period_ns);
+    axi_aresetn = 1'b1;
+    repeat (5) next_axi_edge();
+    s_axi_bready <= 1'b1;
+    s_axi_rready <= 1'b1;
+    wait_available();
+
+    // the write before the reset stays, and the port works again
+    expect_register(ADDR_BURST, burst, 32'hFF, "BURST written before axi_aresetn");
+    write_register(ADDR_BURST, ~burst & 32'hFF);
+    expect_register(ADDR_BURST, ~burst & 32'hFF, 32'hFF, "BURST written after axi_aresetn");
+    expect_register(ADDR_ID, ID_VALUE, '1, "ID after axi_aresetn");
+  endtask
+
+  task automatic test_axi_reset_valid();
+    power_on();
+    cycles(100);
+    hold_response_through_reset(1'b1, 1'b0, 8, 32'h5);
+    hold_response_through_reset(1'b0, 1'b1, 8, 32'h5);
+    hold_response_through_reset(1'b1, 1'b1, 4, 32'h5A);
+    write_register(ADDR_BURST, BURST_RESET);
+  endtask
+
   // Resets of each domain alone and together, in traffic, and the first access after each
   task automatic start_reset_traffic();
     exact_mode = 1'b1;
@@ -2751,6 +2815,7 @@ module aff_top_tb;
       "round_robin": test_round_robin();
       "histogram": test_histogram();
       "axi": test_axi();
+      "axi_reset_valid": test_axi_reset_valid();
       "resets": test_resets();
       "reset_transfer": test_reset_transfer();
       "random_start": test_random_start();
