@@ -23,6 +23,7 @@
       "+test=histogram",
       "+test=axi",
       "+test=axi_reset_valid",
+      "+test=axi_strobes",
       "+test=resets",
       "+test=reset_transfer",
       "+test=random_start +verilator+rand+reset+2 +verilator+seed+7"

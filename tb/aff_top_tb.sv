@@ -2213,10 +2213,12 @@ module aff_top_tb;
       write_register(state_address(word, lane % 2), ~data);
       expect_register(state_address(word, lane % 2), ~data, '1, "state word");
     end
+    write_register(histogram_address(1, 200, 2), 32'h1234_5678);
     axi_write(histogram_address(1, 200, 2), 32'hCAFE_F00D, 4'b0001, response);
-    expect_register(histogram_address(1, 200, 2), 32'hCAFE_F00D, '1, "histogram lane after a one-byte strobe");
+    expect_register(histogram_address(1, 200, 2), 32'h1234_560D, '1, "histogram lane after a one-byte strobe");
+    write_register(state_address(200, 1), 32'h1765_4321);
     axi_write(state_address(200, 1), 32'h0BAD_CAFE, 4'b1000, response);
-    expect_register(state_address(200, 1), 32'h0BAD_CAFE, '1, "state lane after a one-byte strobe");
+    expect_register(state_address(200, 1), 32'h0B65_4321, '1, "state lane after a one-byte strobe");
     shared_word = histogram_word(0, 2, 1'b1, bin_of(100));
     for (int w = region_word(0, 2); w < region_word(0, 2) + REGION_WORDS; w++)
       for (int l = 0; l < 4; l++)
@@ -2311,6 +2313,62 @@ module aff_top_tb;
     hold_response_through_reset(1'b0, 1'b1, 8, 32'h5);
     hold_response_through_reset(1'b1, 1'b1, 4, 32'h5A);
     write_register(ADDR_BURST, BURST_RESET);
+  endtask
+
+  // Byte strobes on the memory windows: each unit merges the enabled bytes into the lane it rewrites
+  function automatic logic [31:0] merge_bytes(logic [31:0] old_value, logic [31:0] data, logic [3:0] strobe);
+    logic [31:0] merged;
+    merged = old_value;
+    for (int b = 0; b < 4; b++)
+      if (strobe[b]) merged[8 * b +: 8] = data[8 * b +: 8];
+    return merged;
+  endfunction
+
+  task automatic strobe_write(logic [15:0] address, logic [31:0] data, logic [3:0] strobe);
+    logic [1:0] response;
+    axi_write(address, data, strobe, response);
+    if (response !== OKAY) fail($sformatf("write to %h with strobes %b answered %b", address, strobe, response));
+  endtask
+
+  // Every strobe pattern on every lane of one word, with all lanes of the word read back after each write
+  task automatic strobe_word(string what, logic [15:0] base, int lane_count);
+    logic [3:0] strobes [7];
+    logic [31:0] lanes [4];
+    logic [31:0] data;
+    strobes = '{4'b0001, 4'b0010, 4'b0100, 4'b1000, 4'b1001, 4'b0000, 4'b1111};
+    for (int lane = 0; lane < lane_count; lane++) begin
+      lanes[lane] = $urandom;
+      write_register(16'(base + 4 * lane), lanes[lane]);
+    end
+    for (int lane = 0; lane < lane_count; lane++) begin
+      foreach (strobes[s]) begin
+        data = $urandom;
+        strobe_write(16'(base + 4 * lane), data, strobes[s]);
+        lanes[lane] = merge_bytes(lanes[lane], data, strobes[s]);
+        for (int other = 0; other < lane_count; other++)
+          expect_register(16'(base + 4 * other), lanes[other], '1,
+                          $sformatf("%s lane %0d after strobes %b on lane %0d", what, other, strobes[s], lane));
+      end
+    end
+  endtask
+
+  task automatic test_axi_strobes();
+    power_on();
+    write_register(ADDR_CTRL, 32'h1);
+
+    // two bytes into a cleared histogram lane, and two bytes over a full state lane
+    strobe_write(histogram_address(1, 123, 2), 32'hEB34_A260, 4'b0110);
+    expect_register(histogram_address(1, 123, 2), 32'h0034_A200, '1, "histogram lane after strobes 0110");
+    strobe_write(state_address(70, 0), 32'h1122_3344, 4'b1111);
+    strobe_write(state_address(70, 0), 32'hAABB_CCDD, 4'b0011);
+    expect_register(state_address(70, 0), 32'h1122_CCDD, '1, "state lane after strobes 0011");
+
+    // Histogram words 100 and 230 and state words 56 to 63 of a quadrant belong to no region at 16 or at 48
+    // regions.
+    strobe_word("histogram bank 0 word 100", histogram_address(0, 100, 0), 4);
+    strobe_word("histogram bank 1 word 230", histogram_address(1, 230, 0), 4);
+    strobe_word("state word 186", state_address(64 * 2 + 58, 0), 2);
+    strobe_word("state word 253", state_address(64 * 3 + 61, 0), 2);
   endtask
 
   // Resets of each domain alone and together, in traffic, and the first access after each
@@ -2816,6 +2874,7 @@ module aff_top_tb;
       "histogram": test_histogram();
       "axi": test_axi();
       "axi_reset_valid": test_axi_reset_valid();
+      "axi_strobes": test_axi_strobes();
       "resets": test_resets();
       "reset_transfer": test_reset_transfer();
       "random_start": test_random_start();
