@@ -22,8 +22,7 @@
       "+test=round_robin",
       "+test=histogram",
       "+test=axi",
-      "+test=axi_reset_valid",
-      "+test=axi_strobes",
+      "+test=axi_reset_valid,axi_strobes",
       "+test=resets",
       "+test=reset_transfer",
       "+test=random_start +verilator+rand+reset+2 +verilator+seed+7",

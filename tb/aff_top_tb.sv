@@ -2861,10 +2861,8 @@ module aff_top_tb;
   endtask
 
   // Run selection
-  initial begin
-    longint limit;
-    init_bench();
-    void'($value$plusargs("test=%s", test_name));
+  task automatic run_test(string name);
+    test_name = name;
     case (test_name)
       "workload": test_workload();
       "single_bank": test_single_bank();
@@ -2881,6 +2879,47 @@ module aff_top_tb;
       default: fail({"unknown test ", test_name});
     endcase
     note($sformatf("%s done after %0d cycles", test_name, edge_number));
+  endtask
+
+  // Another test in the same run starts quiet, with both resets low as at time zero
+  task automatic restart_run();
+    tick_period = 0;
+    tick_mask = 4'b1111;
+    noise = NOISE_NONE;
+    misroute_permille = 0;
+    valid_percent = 100;
+    ready_percent = 100;
+    candidate_spacing = 0;
+    pt_percent = 0;
+    exact_mode = 1'b1;
+    strict_observed = 1'b1;
+    lamp_used = 0;
+    schedule.delete();
+    drain();
+    tick = 0;
+    next_axi_edge();
+    checks_on = 1'b0;
+    rst_n <= 1'b0;
+    axi_aresetn <= 1'b0;
+    cycles(8);
+    init_bench();
+  endtask
+
+  // The test plusarg can name several tests, separated by commas, to keep the bench within its count of runs
+  initial begin
+    string tests;
+    int first;
+    init_bench();
+    tests = test_name;
+    void'($value$plusargs("test=%s", tests));
+    first = 0;
+    for (int i = 0; i <= tests.len(); i++) begin
+      if (i == tests.len() || tests[i] == ",") begin
+        if (first > 0) restart_run();
+        run_test(tests.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);
     $finish;
