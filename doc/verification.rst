@@ -99,15 +99,17 @@ that was written from the specification and the Interface chapter. ``axi_aclk`` 
 resets low from time zero for their minimum length.
 
 Some checks hold in every cycle of every run. Each ready output must follow the reset table of the Interface
-chapter, and no valid or response may be high in reset. A pass-through word must leave exactly two cycles after it
-was taken, unchanged, and ``pt_out_valid`` must be low otherwise. The output words of each quadrant must come in
-the order they went in and unchanged, and a word that never comes out counts as suppressed, which the model must
-allow. In the directed runs the model decides each event from the entries it keeps and from region entries written
-through the state window. With the estimator running, a suppression is allowed only near the edges of the lamp that
-the event's locked region follows, and never below an interval of 100 ticks. The statistics counters are read and
-compared whenever the traffic has drained. The bench itself must hold ``scan_en`` and ``scan_mode`` for ten cycles
-after each change, the rule that the flow's multicycle on them rests on. The check failed on the earlier scan
-test mode stimulus, which changed ``scan_mode`` six cycles apart.
+chapter, and no valid or response may be high in reset. ``s_axi_bvalid`` and ``s_axi_rvalid`` must be low while
+``axi_aresetn`` is low, at every edge and between edges (AMBA AXI specification, Clock and reset). A pass-through
+word must leave exactly two cycles after it was taken, unchanged, and ``pt_out_valid`` must be low otherwise. The
+output words of each quadrant must come in the order they went in and unchanged, and a word that never comes out
+counts as suppressed, which the model must allow. In the directed runs the model decides each event from the
+entries it keeps and from region entries written through the state window. With the estimator running, a
+suppression is allowed only near the edges of the lamp that the event's locked region follows, and never below an
+interval of 100 ticks. The statistics counters are read and compared whenever the traffic has drained. The bench
+itself must hold ``scan_en`` and ``scan_mode`` for ten cycles after each change, the rule that the flow's
+multicycle on them rests on. The check failed on the earlier scan test mode stimulus, which changed ``scan_mode``
+six cycles apart.
 
 .. list-table::
    :header-rows: 1
@@ -137,6 +139,15 @@ test mode stimulus, which changed ``scan_mode`` six cycles apart.
      - bins preloaded near saturation, halving, acquisition and the clear on lock loss
    * - ``test=axi``
      - register file, memory windows and the requests that meet
+   * - ``test=axi_reset_valid``
+     - a write response, a read response and both together held by a low ready for 20 ``axi_aclk`` cycles, then
+       ``axi_aresetn`` pulled low between two edges for 8 (4 for both together) cycles. The valid signals must drop
+       with the pin, and a write and a read after the release must complete as usual
+   * - ``test=axi_strobes``
+     - byte strobes on the histogram and estimator state windows, with the estimator off and no events. Each
+       single byte, bytes 0 and 3 together, no byte and all bytes go to each lane of a word, and every lane of that
+       word is read back after each write. For example, ``0xEB34A260`` with strobes ``0110`` into a cleared lane must
+       read ``0x0034A200``
    * - ``test=resets``
      - each reset alone and both together, in mid-traffic, at the minimum length, and the first access after each.
        A read taken together with a write address, then ``rst_n`` before the write data, must end with SLVERR while
@@ -519,6 +530,9 @@ Testbench changes
 The quadrant testbench reads its cases from the folder that ``+cases`` names, so the B0 runs play the B0 cases.
 In the top testbench the model of the quadrant's decisions keeps, for each entry, the set of counts it may hold.
 Runs without exact predictions then narrow it from the decisions they see, and still check both thresholds.
+The B0 top bench has the lock-lost run beside the A0 runs, which would take it past the twelve runs that sign-off
+allows, so its ``+test=axi_reset_valid,axi_strobes`` runs both AXI tests in one run. A test after the first in
+such a run starts with both resets low, as at time zero.
 
 .. list-table::
    :header-rows: 1
