@@ -998,9 +998,10 @@ module aff_top_tb;
             && (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0))
           fail($sformatf("AXI ready high in reset (axi_aresetn history %b, %0d edges after rst_n)", axi_history, since));
         if (axi_edge_number >= axi_first_low && axi_edge_number <= axi_last_low + 4
-            && (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0))
-          fail($sformatf("AXI response valid at axi_aclk edge %0d of %s", axi_history[0] ? axi_edge_number - axi_first_low + 1
-                         : axi_edge_number - axi_last_low, axi_history[0] ? "axi_aresetn assertion" : "axi_aresetn release"));
+            && (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0)) begin
+          if (axi_history[0]) fail($sformatf("AXI response valid at edge %0d of an axi_aresetn assertion", axi_edge_number - axi_first_low + 1));
+          else fail($sformatf("AXI response valid at edge %0d of an axi_aresetn release", axi_edge_number - axi_last_low));
+        end
         if (s_axi_bvalid && s_axi_bready && writes_outstanding == 0) fail("write response without a write");
         if (s_axi_rvalid && s_axi_rready && reads_outstanding == 0) fail("read response without a read");
       end
