@@ -22,6 +22,8 @@
       "+test=round_robin",
       "+test=histogram",
       "+test=axi",
+      "+test=axi_reset_valid",
+      "+test=axi_strobes",
       "+test=resets",
       "+test=reset_transfer",
       "+test=random_start +verilator+rand+reset+2 +verilator+seed+7"

@@ -997,9 +997,11 @@ module aff_top_tb;
                  && edge_number <= first_axi_after(rst_last_low + AXI_FREE_EDGE)))
             && (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0))
           fail($sformatf("AXI ready high in reset (axi_aresetn history %b, %0d edges after rst_n)", axi_history, since));
-        if (axi_edge_number >= axi_first_low + 4 && axi_edge_number <= axi_last_low + 4
-            && (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0))
-          fail("AXI response valid in reset");
+        if (axi_edge_number >= axi_first_low && axi_edge_number <= axi_last_low + 4
+            && (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0)) begin
+          if (axi_history[0]) fail($sformatf("AXI response valid at edge %0d of an axi_aresetn assertion", axi_edge_number - axi_first_low + 1));
+          else fail($sformatf("AXI response valid at edge %0d of an axi_aresetn release", axi_edge_number - axi_last_low));
+        end
         if (s_axi_bvalid && s_axi_bready && writes_outstanding == 0) fail("write response without a write");
         if (s_axi_rvalid && s_axi_rready && reads_outstanding == 0) fail("read response without a read");
       end
@@ -1071,6 +1073,14 @@ module aff_top_tb;
     end
 
     -> cycle_done;
+  end
+
+  // The response valids follow the axi_aresetn pin between edges as well. Each change is judged 1 ps later,
+  // after the zero-delay logic behind it has settled.
+  always @(axi_aresetn or s_axi_bvalid or s_axi_rvalid) begin
+    #0.001;
+    if (checks_on && axi_aresetn === 1'b0 && (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0))
+      fail($sformatf("s_axi_bvalid %b, s_axi_rvalid %b while axi_aresetn is low", s_axi_bvalid, s_axi_rvalid));
   end
 
   // Waiting
@@ -2204,10 +2214,12 @@ module aff_top_tb;
       write_register(state_address(word, lane % 2), ~data);
       expect_register(state_address(word, lane % 2), ~data, '1, "state word");
     end
+    write_register(histogram_address(1, 200, 2), 32'h1234_5678);
     axi_write(histogram_address(1, 200, 2), 32'hCAFE_F00D, 4'b0001, response);
-    expect_register(histogram_address(1, 200, 2), 32'hCAFE_F00D, '1, "histogram lane after a one-byte strobe");
+    expect_register(histogram_address(1, 200, 2), 32'h1234_560D, '1, "histogram lane after a one-byte strobe");
+    write_register(state_address(200, 1), 32'h1765_4321);
     axi_write(state_address(200, 1), 32'h0BAD_CAFE, 4'b1000, response);
-    expect_register(state_address(200, 1), 32'h0BAD_CAFE, '1, "state lane after a one-byte strobe");
+    expect_register(state_address(200, 1), 32'h0B65_4321, '1, "state lane after a one-byte strobe");
     shared_word = histogram_word(0, 2, 1'b1, bin_of(100));
     for (int w = region_word(0, 2); w < region_word(0, 2) + REGION_WORDS; w++)
       for (int l = 0; l < 4; l++)
@@ -2247,6 +2259,117 @@ module aff_top_tb;
     if (!sample_exact[0]) fail("samples of the shared word were not all predictable");
     check_histogram_region(0, 2, "histogram word shared by AXI and samples");
     check_counters("axi");
+  endtask
+
+  // A write or read response held by a low ready when axi_aresetn falls between two edges. The bench's checks
+  // want both valid signals low from that moment until edge 4 of the release, and the port then serves a write
+  // and a read as usual.
+  task automatic hold_response_through_reset(bit write_held, bit read_held, int length, logic [31:0] burst);
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    logic [31:0] data;
+
+    // response waiting on its ready
+    if (!write_held) write_register(ADDR_BURST, burst);
+    s_axi_bready <= !write_held;
+    s_axi_rready <= !read_held;
+    fork
+      if (write_held) begin
+        axi_write(ADDR_BURST, burst, 4'hF, write_response);
+        if (write_response !== OKAY) fail($sformatf("held write answered %b", write_response));
+      end
+      if (read_held) begin
+        axi_read(ADDR_ID, data, read_response);
+        if (read_response !== OKAY || data !== ID_VALUE) fail($sformatf("held read answered %b with %h", read_response, data));
+      end
+    join
+    repeat (20) begin
+      next_axi_edge();
+      if (write_held && (s_axi_bvalid !== 1'b1 || s_axi_bresp !== OKAY)) fail("held write response dropped");
+      if (read_held && (s_axi_rvalid !== 1'b1 || s_axi_rdata !== ID_VALUE)) fail("held read response dropped");
+    end
+
+    // axi_aresetn between edges, a quarter clk cycle before the next clk edge
+    #(0.75 * period_ns);
+    axi_aresetn = 1'b0;
+    repeat (length) next_axi_edge();
+    #(0.75 * period_ns);
+    axi_aresetn = 1'b1;
+    repeat (5) next_axi_edge();
+    s_axi_bready <= 1'b1;
+    s_axi_rready <= 1'b1;
+    wait_available();
+
+    // the write before the reset stays, and the port works again
+    expect_register(ADDR_BURST, burst, 32'hFF, "BURST written before axi_aresetn");
+    write_register(ADDR_BURST, ~burst & 32'hFF);
+    expect_register(ADDR_BURST, ~burst & 32'hFF, 32'hFF, "BURST written after axi_aresetn");
+    expect_register(ADDR_ID, ID_VALUE, '1, "ID after axi_aresetn");
+  endtask
+
+  task automatic test_axi_reset_valid();
+    power_on();
+    cycles(100);
+    hold_response_through_reset(1'b1, 1'b0, 8, 32'h5);
+    hold_response_through_reset(1'b0, 1'b1, 8, 32'h5);
+    hold_response_through_reset(1'b1, 1'b1, 4, 32'h5A);
+    write_register(ADDR_BURST, BURST_RESET);
+  endtask
+
+  // Byte strobes on the memory windows: each unit merges the enabled bytes into the lane it rewrites
+  function automatic logic [31:0] merge_bytes(logic [31:0] old_value, logic [31:0] data, logic [3:0] strobe);
+    logic [31:0] merged;
+    merged = old_value;
+    for (int b = 0; b < 4; b++)
+      if (strobe[b]) merged[8 * b +: 8] = data[8 * b +: 8];
+    return merged;
+  endfunction
+
+  task automatic strobe_write(logic [15:0] address, logic [31:0] data, logic [3:0] strobe);
+    logic [1:0] response;
+    axi_write(address, data, strobe, response);
+    if (response !== OKAY) fail($sformatf("write to %h with strobes %b answered %b", address, strobe, response));
+  endtask
+
+  // Every strobe pattern on every lane of one word, with all lanes of the word read back after each write
+  task automatic strobe_word(string what, logic [15:0] base, int lane_count);
+    logic [3:0] strobes [7];
+    logic [31:0] lanes [4];
+    logic [31:0] data;
+    strobes = '{4'b0001, 4'b0010, 4'b0100, 4'b1000, 4'b1001, 4'b0000, 4'b1111};
+    for (int lane = 0; lane < lane_count; lane++) begin
+      lanes[lane] = $urandom;
+      write_register(16'(base + 4 * lane), lanes[lane]);
+    end
+    for (int lane = 0; lane < lane_count; lane++) begin
+      foreach (strobes[s]) begin
+        data = $urandom;
+        strobe_write(16'(base + 4 * lane), data, strobes[s]);
+        lanes[lane] = merge_bytes(lanes[lane], data, strobes[s]);
+        for (int other = 0; other < lane_count; other++)
+          expect_register(16'(base + 4 * other), lanes[other], '1,
+                          $sformatf("%s lane %0d after strobes %b on lane %0d", what, other, strobes[s], lane));
+      end
+    end
+  endtask
+
+  task automatic test_axi_strobes();
+    power_on();
+    write_register(ADDR_CTRL, 32'h1);
+
+    // two bytes into a cleared histogram lane, and two bytes over a full state lane
+    strobe_write(histogram_address(1, 123, 2), 32'hEB34_A260, 4'b0110);
+    expect_register(histogram_address(1, 123, 2), 32'h0034_A200, '1, "histogram lane after strobes 0110");
+    strobe_write(state_address(70, 0), 32'h1122_3344, 4'b1111);
+    strobe_write(state_address(70, 0), 32'hAABB_CCDD, 4'b0011);
+    expect_register(state_address(70, 0), 32'h1122_CCDD, '1, "state lane after strobes 0011");
+
+    // Histogram words 100 and 230 and state words 56 to 63 of a quadrant belong to no region at 16 or at 48
+    // regions.
+    strobe_word("histogram bank 0 word 100", histogram_address(0, 100, 0), 4);
+    strobe_word("histogram bank 1 word 230", histogram_address(1, 230, 0), 4);
+    strobe_word("state word 186", state_address(64 * 2 + 58, 0), 2);
+    strobe_word("state word 253", state_address(64 * 3 + 61, 0), 2);
   endtask
 
   // Resets of each domain alone and together, in traffic, and the first access after each
@@ -2739,10 +2862,8 @@ module aff_top_tb;
   endtask
 
   // Run selection
-  initial begin
-    longint limit;
-    init_bench();
-    void'($value$plusargs("test=%s", test_name));
+  task automatic run_test(string name);
+    test_name = name;
     case (test_name)
       "workload": test_workload();
       "single_bank": test_single_bank();
@@ -2751,12 +2872,55 @@ module aff_top_tb;
       "round_robin": test_round_robin();
       "histogram": test_histogram();
       "axi": test_axi();
+      "axi_reset_valid": test_axi_reset_valid();
+      "axi_strobes": test_axi_strobes();
       "resets": test_resets();
       "reset_transfer": test_reset_transfer();
       "random_start": test_random_start();
       default: fail({"unknown test ", test_name});
     endcase
     note($sformatf("%s done after %0d cycles", test_name, edge_number));
+  endtask
+
+  // Another test in the same run starts quiet, with both resets low as at time zero
+  task automatic restart_run();
+    tick_period = 0;
+    tick_mask = 4'b1111;
+    noise = NOISE_NONE;
+    misroute_permille = 0;
+    valid_percent = 100;
+    ready_percent = 100;
+    candidate_spacing = 0;
+    pt_percent = 0;
+    exact_mode = 1'b1;
+    strict_observed = 1'b1;
+    lamp_used = 0;
+    schedule.delete();
+    drain();
+    tick = 0;
+    next_axi_edge();
+    checks_on = 1'b0;
+    rst_n <= 1'b0;
+    axi_aresetn <= 1'b0;
+    cycles(8);
+    init_bench();
+  endtask
+
+  // The test plusarg can name several tests, separated by commas, to keep the bench within its count of runs
+  initial begin
+    string tests;
+    int first;
+    init_bench();
+    tests = test_name;
+    void'($value$plusargs("test=%s", tests));
+    first = 0;
+    for (int i = 0; i <= tests.len(); i++) begin
+      if (i == tests.len() || tests[i] == ",") begin
+        if (first > 0) restart_run();
+        run_test(tests.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);
     $finish;
