@@ -70,7 +70,7 @@ output_ns = [0.0, 0.100]
 scheme = "reset"
 from = ["rst_n", "axi_aresetn"]
 modes = ["func"]
-reason = "outside pins; each enters a two-flop synchronizer of its own clock"
+reason = "outside pins; each enters a two-flop synchronizer of its own clock, and axi_aresetn also gates the two AXI response valids on their way to the ports"
 
 # Scan flops and chains are put in after synthesis
 [[inserted]]
