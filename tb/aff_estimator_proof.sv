@@ -244,6 +244,7 @@ module estimator_proof (
       assert (gold.axi_pending_write == mutant.axi_pending_write);
       assert (gold.axi_pending_lane == mutant.axi_pending_lane);
       assert (gold.axi_pending_data == mutant.axi_pending_data);
+      assert (gold.axi_pending_strobe == mutant.axi_pending_strobe);
       assert (gold.sweep_busy == mutant.sweep_busy);
       assert (gold.sweep_global == mutant.sweep_global);
       assert (gold.sweep_quad == mutant.sweep_quad);

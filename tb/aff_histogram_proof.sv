@@ -203,6 +203,7 @@ module histogram_proof (
       assert (gold.axi_pending_word == mutant.axi_pending_word);
       assert (gold.axi_pending_lane == mutant.axi_pending_lane);
       assert (gold.axi_pending_data == mutant.axi_pending_data);
+      assert (gold.axi_pending_strobe == mutant.axi_pending_strobe);
       assert (gold.update_cooldown == mutant.update_cooldown);
       assert (gold.a_valid == mutant.a_valid);
       assert (gold.a_kind == mutant.a_kind);

@@ -375,9 +375,11 @@ module aff_estimator #(
       b_word[8:0] = b_peak;
     end
     if (b_kind == OP_AXI_WRITE) begin
-      for (int byte_index = 0; byte_index < 4; byte_index++) begin
-        if (axi_pending_strobe[byte_index]) begin
-          b_word[32 * axi_pending_lane + 8 * byte_index +: 8] = axi_pending_data[8 * byte_index +: 8];
+      for (int lane = 0; lane < 2; lane++) begin
+        for (int byte_index = 0; byte_index < 4; byte_index++) begin
+          if (axi_pending_lane == lane[0] && axi_pending_strobe[byte_index]) begin
+            b_word[32 * lane + 8 * byte_index +: 8] = axi_pending_data[8 * byte_index +: 8];
+          end
         end
       end
     end
