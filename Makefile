@@ -11,7 +11,7 @@ help:
 	@echo "make bench         sign-off bench checks (lock, design, bench) at both levels"
 	@echo "make model         Murphi models of the bank pipeline and the AXI handshake"
 	@echo "make check-regions one REGIONS in the quadrant, the top and the top bench"
-	@echo "make prove-mutants proofs and checks that answer the top's surviving mutants 90, 91, 101 and 109"
+	@echo "make prove-mutants proofs and checks for the top's mutants 90, 91, 101 and 109 (90, 91, 102 and 110 of the current draw)"
 	@echo "make quad-place    quadrant: synthesis, floorplan and placement"
 	@echo "make top-place     top: synthesis, floorplan and placement"
 	@echo "make ci            what CI runs"

@@ -289,7 +289,8 @@ not run again there.
    * - top coverage and mutants
      - ``signoff run signoff/aff_top.toml`` (full run of ``top_28_make_signoff``)
      - lines 99.7%, branches 98.5% (earlier run); mutants 30 of 30 (26 needed) and 16 of 20 in control (14
-       needed; survivors 90, 91, 101 and 109, see below)
+       needed; survivors 90, 91, 101 and 109, see below). Since the AXI port change the draw gives 17 of 20, with
+       survivors 90, 102 and 110 (``make mutants-top`` at 912f480, recorded in ``top_32_axi_port``)
    * - top mutant proofs
      - ``make prove-mutants``
      - mutants 90, 91 and 109 equal the RTL at their modules' ports in functional mode (8 s, 151 s and 66 s), 91
@@ -505,6 +506,11 @@ every run, the unmutated one included. The sign-off
 check runs only the benches and replaces a mutant only by its own proof, so it still lists 101, and 91 as well, as
 survivors. Its own proof did settle 91 in ``top_27_fix_round`` (17 of 20 caught, 14 needed, survivors 90, 101 and
 109), but not in ``top_28_make_signoff`` (16 of 20).
+
+The patches keep the numbers of the draw of the RTL before the AXI port change (4da160e). The draw of the current
+RTL holds the same mutations of the bank slice as 102 (``mutant_101.patch``) and 110 (``mutant_109.patch``), 90 is
+unchanged, and sign-off's own proof settles 91. The draw's 101 is now a pass-through mutant that ``test=axi_reset_valid``
+catches.
 
 A run of ``make mutants-top`` after the RTL changes to ``aff_top`` and ``aff_quad_output`` (one ``input_open`` copy
 for each quadrant, entry gates without ``evt_out_ready``) caught 16 of the 20 control mutants (14 needed), with 91
