@@ -16,6 +16,12 @@ aff_quad**, **SIGNOFF PASS aff_top**, **SIGNOFF PASS aff_quad_b0** and **SIGNOFF
 differs from 0481c89 only in this README, the Constraints chapter and the run records. A row below that names an
 earlier run gives that run's figure.
 
+Since release 1.1 the AXI4-Lite port has changed (commits 4da160e and 912f480): `s_axi_bvalid` and `s_axi_rvalid`
+are low while `axi_aresetn` is low, and memory-window writes take `wstrb`. At this commit the quadrant, whose RTL
+did not change, is signed off again at A0 and B0 (**SIGNOFF PASS aff_quad**, **SIGNOFF PASS aff_quad_b0**, setup
++1.711 and +1.734 ps, hold +6.16 and +6.407 ps, run `top_32_axi_port`). The top is not signed off at this commit:
+its ECO on the new RTL was still routing when that run stopped, so the top's figures below are those of release 1.1.
+
 ## Targets and results
 
 Timing is at SS (0.63 V, 100 C) with 5% OCV and the specification's uncertainty, and hold is at FF. The SRAMs have
@@ -37,7 +43,7 @@ a typical-only timing view, derated by 10%, so every slack through a bank is an 
 | DRC, LVS | clean | quadrant clean in sign-off (`quad_17_vt_stage`), top clean (DRC on 327 of 1,632 windows, LVS, routing check) | `top_28_make_signoff` |
 | Cells of a level | quadrant 24,000, top's own logic 16,000 (estimates) | quadrant 30,012 after synthesis and 35,916 placed and routed after the ECO (`quad_16_make_signoff`), top 29,341 and 37,656 | `top_21_make_signoff` |
 | Placed cells, whole design | about 112,000 (estimate, 4 x 24,000 + 16,000), planned 202,432 in the Specification (Size) | 202,432 (4 x 41,194 + 37,656) after the ECOs, fill, tap and row end cells not counted, 149,441 after synthesis | `quad_13_make_signoff`, `top_21_make_signoff` (`flow/scripts/cell_census.py`) |
-| Mutants caught | 26 of 30, 14 of 20 in control | quadrant 29 of 30 (the other proved equivalent) and 20 of 20, top 30 of 30 and 16 of 20 (survivors 90, 91, 101 and 109, see below) | sign-off in `quad_13_make_signoff` and `top_28_make_signoff` |
+| Mutants caught | 26 of 30, 14 of 20 in control | quadrant 29 of 30 (the other proved equivalent) and 20 of 20, top 30 of 30 and 17 of 20 at commit 912f480 (survivors 90, 102 and 110, the mutations of the proofs' patches 90, 101 and 109) | sign-off in `quad_13_make_signoff`, `make mutants-top` in `top_32_axi_port` |
 | Coverage, lines and branches | 90% | quadrant 99.5% and 98.1%, top 99.7% and 98.6% | sign-off in `quad_13_make_signoff` and `top_27_fix_round` |
 | Scan shift through every chain, control outputs after reset (four-state) | no mismatch, none unknown | quadrant 4 chains (6,605 flops), top 20 chains (31,369 flops), no wrong bit. No unknown among 7 control outputs at the quadrant and 39 at the top | `make scan-shift-quad`, `scan-shift-top`, `xcheck-quad`, `xcheck-top` in `quad_18_make_signoff`, `top_28_make_signoff` |
 | Flat timing across the hierarchy | slack at least 0, quadrant flops within 30 ps of the top's registers | func setup +13.8 ps at SS, hold +10.0 ps at SS and +2.3 ps at FF, shift hold +10.3 ps at SS and +2.3 ps at FF, quadrant flops -28.4 to +9.9 ps from the top's registers | `make flat-timing` in `top_31_make_signoff` |
@@ -47,7 +53,7 @@ a typical-only timing view, derated by 10%, so every slack through a bank is an 
 Closed:
 * The specification with the planned size by level, unit and kind and the derivation of the built outlines, the Interface chapter (every port, register, reset edge and collision outcome) and the design review table (R1 to R13, C1 to C8).
 * The Murphi models of the bank pipeline and of the AXI-to-`clk` handshake pass, and each broken variant gives a counterexample (`make model`, outside CI).
-* The RTL is frozen at commit 167ef45, at full size with `REGIONS` = 16, and both testbenches pass every run.
+* The RTL last changed at commit 912f480 (the AXI4-Lite port), at full size with `REGIONS` = 16, and both testbenches pass every run, `test=axi_reset_valid` and `test=axi_strobes` of the top included (`top_32_axi_port`).
 * The quadrant passes sign-off with setup +1.7 ps and hold +6.2 ps, and its scan shift, four-state check and target scripts pass (`top_31_make_signoff`).
 * The top passes sign-off (29 checks, its record row included), the M5 strap passes DRC, LVS and IR (1.07%), no scan-enable pin is over the slew limit, and the four `input_open` copies no longer set the top's setup (`top_31_make_signoff`).
 * B0 passes sign-off at both levels, the quadrant with its equivalence to the patched RTL proved and the top with the write bit on a spare inverter of its own (`top_31_make_signoff`, first in `b0_03_quad` and `b0_04_top`).
@@ -65,11 +71,14 @@ Open:
 * The margins are thin: top setup +4.8 ps at SS and hold +2.3 ps at FF, quadrant setup +1.7 ps, and the top's B0 data slew 317.7 ps at SS at `spare_91_nand2x2/B` against 320 (`top_31_make_signoff`).
 * The tick unit's tree branch (`net9494`) comes late at FF. The ECO's fix round mends it with a buffer at its leaves (port skew 54.9 to 38.6 ps at FF, `top_31_make_signoff`), but the tree step does not, and a change to the tree step was tried and not kept (Constraints chapter).
 * Global routing detours the quadrant's leaf clock nets between the bank macros (87 register clock pins over 55 ps, `quad_16_make_signoff`). The ECO's first round buffers them, and the cause is not fixed.
-* A `make signoff` from an empty `build/` is estimated at about 6.8 hours against the aim of well inside six, and it has not been run end to end (`top_31_make_signoff`, row `make_signoff_time` in `signoff/pending`).
-* The sign-off check catches 16 of the top's 20 control mutants (14 needed, `top_28_make_signoff`). Mutants 90, 91 and 109 are proved equal (`make prove-mutants`), but 101 is not equivalent and fails `make prove-scrub-visits` (Verification chapter).
-* At `REGIONS` = 48 both benches keep the throughput and latency of 16, but 3 of 21 runs fail (`filter`, `flicker` and `axi` of the top, for reasons of the bench, with part of the `filter` miss not explained, `r6_regions48_bench`).
-* In release 1.1 the quadrant's view has one late-path table per clock-to-output arc, so the top times hold from a quadrant output 8.1 ps late on `u_quad2/stat_misroute` at FF, which the fix round's hold margin covers (`top_27_fix_round`). The views are being rebuilt with an early copy of each such arc, and no `make signoff` has run on them yet.
-* In release 1.1 a stage's key holds its inputs and settings but not its own make recipe, so an edit of a recipe alone reruns nothing until the stage's done file is deleted. The keys are being extended to the recipes, and no `make signoff` has run on them yet.
+* The top is not signed off at commit 912f480: its ECO on the mended AXI port had reached the fix round (setup +0.7 ps, hold +2.1 ps in the ECO's own timing before its route) when `top_32_axi_port` stopped. Its sign-off, flat timing, the top's B0 and the layer comparison are still to run.
+* A `make signoff` from an empty `build/` took 2 h 54 min to the end of the quadrant's ECO in `top_32_axi_port` (it was stopped and resumed there), against about 6.8 hours estimated for the whole, and it has not been run end to end (row `make_signoff_time` in `signoff/pending`).
+* The sign-off check catches 16 of the top's 20 control mutants (14 needed, `top_28_make_signoff`). Mutants 90, 91 and 109 are proved equal (`make prove-mutants`), but 101 is not equivalent and fails `make prove-scrub-visits` (Verification chapter). At commit 912f480 the draw numbers them 90, 102 and 110, and sign-off proves 91 itself.
+* At `REGIONS` = 48 both benches keep the throughput and latency of 16, but 2 of 23 runs fail (`filter` and `flicker` of the top, for reasons of the bench, with part of the `filter` miss not explained, `r6_regions48_bench`). `axi` passes at seed 1 only because its random sequence changed with the new tests, and still fails at seed 5 (`top_32_axi_port`).
+* At a saturated sample rate the global estimate's sweep visit can wait without bound, because every sample goes ahead of it (Top chapter, Edge sweep). Found by reading the RTL, not by a test.
+* An `axi_aresetn` pulse of 1 to 3 edges, shorter than the 4-edge minimum, drops a held response valid while the pin is low, and the valid returns after the release without a handshake. No test covers strobes that meet an estimator update or a sample on the same word.
+* In release 1.1 the quadrant's view has one late-path table per clock-to-output arc, so the top times hold from a quadrant output 8.1 ps late on `u_quad2/stat_misroute` at FF, which the fix round's hold margin covers (`top_27_fix_round`). The views now carry an early copy of each such arc and the margin is gone. The quadrant's views of `top_32_axi_port` were built that way, and the top's ECO read its hold from them, but the top has not been signed off on them yet.
+* In release 1.1 a stage's key holds its inputs and settings but not its own make recipe, so an edit of a recipe alone reruns nothing until the stage's done file is deleted. The keys now hold the recipes (`build_stamps`), and `top_32_axi_port` ran on them.
 
 ## Tools
 
