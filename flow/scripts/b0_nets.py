@@ -436,7 +436,7 @@ def top(simulation, block):
 
     address = {index: simulation.register(f"u_registers/request_address[{index}]") for index in range(2, 16)}
     write = simulation.register("u_registers/memory_write")
-    strobe = simulation.register("u_registers/request_strobe[0]")
+    strobe = simulation.register("u_registers/memory_write_strobe[0]")
     data = simulation.register("u_registers/memory_write_data[1]")
     pulse = simulation.register("u_registers/count_pulse[18]")
     state = [simulation.register(f"u_registers/state[{index}]") for index in range(4)]
@@ -473,7 +473,7 @@ def top(simulation, block):
     # does for config_write, so that EXECUTE in the register space is no net of its own. The
     # ECO builds it from the state bit and the register space decode, and reads the write bit
     # behind its first inverter.
-    for register in ("u_registers/request_strobe[0]", "u_registers/memory_write_data[1]",
+    for register in ("u_registers/memory_write_strobe[0]", "u_registers/memory_write_data[1]",
                      "u_registers/count_pulse[18]", "u_registers/state[1]", "u_registers/memory_write"):
         finder.add_fanout(register)
     finder.first("reset", reset)
@@ -498,9 +498,9 @@ def top(simulation, block):
     # the checks below draw again with the state register one-hot, EXECUTE in half the draws,
     # and with most strobes and data bits set, so that clearing writes are not rare.
     simulation.forget()
-    simulation.preset("u_registers/request_strobe[0]", simulation.draw(high=True))
+    simulation.preset("u_registers/memory_write_strobe[0]", simulation.draw(high=True))
     simulation.preset("u_registers/memory_write_data[1]", simulation.draw(high=True))
-    strobe = simulation.register("u_registers/request_strobe[0]")
+    strobe = simulation.register("u_registers/memory_write_strobe[0]")
     data = simulation.register("u_registers/memory_write_data[1]")
     execute = simulation.random.getrandbits(WIDTH)
     second, third = simulation.random.getrandbits(WIDTH), simulation.random.getrandbits(WIDTH)
