@@ -2,8 +2,8 @@ top_32_axi_port
 ===============
 
 Both levels built again from an empty ``build/`` for the AXI4-Lite port mend (commits 4da160e and 912f480), in a
-clean clone on 15 cores. The quadrant's A0 and B0 are signed off. The top's ECO was still routing its fix round when
-the run had to stop, so the top is not signed off at this commit. The mend holds ``s_axi_bvalid`` and
+clean clone on 15 cores. The quadrant's A0 and B0 are signed off. The top fails sign-off on 6.8 ps of hold at FF
+and on its record, and its B0 did not finish, so the top is not signed off at this commit. The mend holds ``s_axi_bvalid`` and
 ``s_axi_rvalid`` low from the ``axi_aresetn`` pin while it is low, and merges ``wstrb`` into the read-modify-write
 of the histogram and estimator lanes. The quadrant's RTL did not change.
 
@@ -51,9 +51,22 @@ Verdicts::
    SIGNOFF PASS aff_quad: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS aff_quad_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-``top_eco`` started at 04:20 and was in the first pass of the fix round's detailed route (206 violations after
-iteration 0) when the run was stopped at 06:45. The top's sign-off, its checks, flat timing, the top's B0, its
-sign-off and the layer comparison did not run.
+``top_eco`` passed (04:20 to about 06:17). ``b0_top`` failed after 95 s, because ``b0_nets.py`` looked for the
+register unit's strobe flop as ``request_strobe[0]``, which synthesis now names after its ``memory_write_strobe``
+output, and ``b0_top_signoff`` failed with no B0 database. Commit 7f1c7b5 renames it in the script, and ``make
+b0-top`` was started again at 06:20 and stopped at landing while routing. The top's sign-off ended with::
+
+   FAIL  slack   hold/func/FF: -0.006828 ns, spare_19_sdfhx1/QN to spare_20_sdfhx1/SI; 4 of 10840 endpoints miss
+   FAIL  slack   hold/shift/FF: the same path
+   FAIL  record  exceptions: 14, recorded as 12; excepted_endpoints: 9676, recorded as 9640
+   SIGNOFF FAIL aff_top (not signed off): 28 passed; failed: slack, record
+
+Setup is +1.24 ps at SS, IR drop 0.95%, and DRC, LVS, equivalence, rtl, gatesim, mutants and crossings pass. The
+record misses only because of the new ``set_max_delay`` to the AXI valids (two more exceptions, 36 more excepted
+endpoints), which a run with ``--record`` takes into ``runs/signoff.csv``. The hold miss is on the spare flops' scan
+chain, which the fix round had repaired to +2.1 ps before its route and which its route made -6.8 ps again. Top scan
+shift, four-state and targets passed. Flat timing, the layer comparison and the top's B0 were still running or
+waiting when the run was stopped at 07:05 to land.
 
 Quadrant
 --------
@@ -91,8 +104,9 @@ The top's ECO on the mended RTL, from its own timing (``5_eco_*.log``):
 The base now reads hold from the quadrant views' early arcs and has no quadrant hold margin. The fix round found no
 late branch and put one cell of the path into ``u_quad3/cfg_enable`` on SLVT (216.0 ps kept against the B0 margin
 of 70 ps), repaired six spare-flop scan inputs (-67.1 ps at ``spare_19_sdfhx1/SI``, 32 buffers), and changed 37
-cells and 51 nets. Every cell stayed within 20 um of a full spare set. Whether the fix round's route keeps the
-+0.7 ps of setup is not known.
+cells and 51 nets. Every cell stayed within 20 um of a full spare set. After its route the ECO's last check read
+setup +17.8 ps at SS and hold -6.8 ps at FF on ``spare_19_sdfhx1`` to ``spare_20_sdfhx1``, and it ends without a
+hold repair round after the fix round's route.
 
 The picture ``runs/top_32_base.png`` shows the routed top before its ECO (``layout_picture.py``).
 
