@@ -53,7 +53,7 @@ Verdicts::
 
 ``top_eco`` passed (04:20 to about 06:17). ``b0_top`` failed after 95 s, because ``b0_nets.py`` looked for the
 register unit's strobe flop as ``request_strobe[0]``, which synthesis now names after its ``memory_write_strobe``
-output, and ``b0_top_signoff`` failed with no B0 database. Commit 7f1c7b5 renames it in the script, and ``make
+output, and ``b0_top_signoff`` failed with no B0 database. Commit 59e81f6 renames it in the script, and ``make
 b0-top`` was started again at 06:20 and stopped at landing while routing. The top's sign-off ended with::
 
    FAIL  slack   hold/func/FF: -0.006828 ns, spare_19_sdfhx1/QN to spare_20_sdfhx1/SI; 4 of 10840 endpoints miss

@@ -72,7 +72,7 @@ Open:
 * The margins are thin: top setup +4.8 ps at SS and hold +2.3 ps at FF, quadrant setup +1.7 ps, and the top's B0 data slew 317.7 ps at SS at `spare_91_nand2x2/B` against 320 (`top_31_make_signoff`).
 * The tick unit's tree branch (`net9494`) comes late at FF. The ECO's fix round mends it with a buffer at its leaves (port skew 54.9 to 38.6 ps at FF, `top_31_make_signoff`), but the tree step does not, and a change to the tree step was tried and not kept (Constraints chapter).
 * Global routing detours the quadrant's leaf clock nets between the bank macros (87 register clock pins over 55 ps, `quad_16_make_signoff`). The ECO's first round buffers them, and the cause is not fixed.
-* The top is not signed off at commit 912f480: **SIGNOFF FAIL aff_top** on hold -6.8 ps at FF (`spare_19_sdfhx1` to `spare_20_sdfhx1/SI`, 4 endpoints, made by the fix round's route after the fix round had repaired it) and on its record (the new AXI-valid bound adds two exceptions), setup +1.24 ps (`top_32_axi_port`). The top's B0 (its net check renamed at 7f1c7b5), flat timing and the layer comparison did not finish.
+* The top is not signed off at commit 912f480: **SIGNOFF FAIL aff_top** on hold -6.8 ps at FF (`spare_19_sdfhx1` to `spare_20_sdfhx1/SI`, 4 endpoints, made by the fix round's route after the fix round had repaired it) and on its record (the new AXI-valid bound adds two exceptions), setup +1.24 ps (`top_32_axi_port`). The top's B0 (its net check renamed at 59e81f6), flat timing and the layer comparison did not finish.
 * A `make signoff` from an empty `build/` took 2 h 54 min to the end of the quadrant's ECO in `top_32_axi_port` (it was stopped and resumed there), against about 6.8 hours estimated for the whole, and it has not been run end to end (row `make_signoff_time` in `signoff/pending`).
 * The sign-off check catches 16 of the top's 20 control mutants (14 needed, `top_28_make_signoff`). Mutants 90, 91 and 109 are proved equal (`make prove-mutants`), but 101 is not equivalent and fails `make prove-scrub-visits` (Verification chapter). At commit 912f480 the draw numbers them 90, 102 and 110, and sign-off proves 91 itself.
 * At `REGIONS` = 48 both benches keep the throughput and latency of 16, but 2 of 23 runs fail (`filter` and `flicker` of the top, for reasons of the bench, with part of the `filter` miss not explained, `r6_regions48_bench`). `axi` passes at seed 1 only because its random sequence changed with the new tests, and still fails at seed 5 (`top_32_axi_port`).
