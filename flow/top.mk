@@ -393,7 +393,66 @@ $(TOP_STAMPS)/eco_5_fix.done: $(TOP_STAMPS)/eco_5_route.done $(TOP_STAMPS)/eco_5
 	$(recipe_top_eco_5_fix)
 	$(stage_end)
 
-# The quadrant's last step, on the top's hold misses under 1 ps and its early leaves
+# Hold rounds on the fix round's routed database. The fix round repairs hold before its
+# route, on nets that it adds without wire, and in run top_32_axi_port its route took the
+# spare flops' scan chain from +2.1 to -6.8 ps at FF. While the routed result has an
+# endpoint below 0 ps of hold at some corner, a round repairs hold alone with a margin of
+# 2 ps on that result's extraction, routes the nets that it changed and is timed again, up
+# to TOP_ECO_HOLD_ROUNDS rounds. A routed result without such an endpoint skips them.
+TOP_ECO_HOLD_ROUNDS ?= 3
+TOP_ECO_HOLD_ROUND_MARGIN ?= 2
+eco_hold_needed = grep -q 'hold -*[0-9.]* ps ([1-9][0-9]* endpoints below 0)' $(1)_slow.txt $(1)_fast.txt $(1)_typical.txt
+
+$(TOP_STAMPS)/eco_5_hold.key: STAGE_INPUTS = $(addprefix flow/scripts/,top_eco_hold.tcl eco_common.tcl \
+	eco_route_changed.tcl eco_timing.tcl top_spare_reach.tcl top_crossing_guides.tcl supply_connect.tcl) $(TOP_SDC)
+$(TOP_STAMPS)/eco_5_hold.key: STAGE_SETTINGS = $(TOP_LATE_SETTINGS) TOP_ECO_HOLD_ROUNDS=$(TOP_ECO_HOLD_ROUNDS) \
+	TOP_ECO_HOLD_ROUND_MARGIN=$(TOP_ECO_HOLD_ROUND_MARGIN) TOP_ECO_ROUTE_END_ITER=$(TOP_ECO_ROUTE_END_ITER) \
+	TOP_ECO_KEEP_GUIDES=$(TOP_ECO_KEEP_GUIDES)
+
+define recipe_top_eco_5_hold
+rm -f $(TOP_ECO_RESULTS)/5_eco_hold_skipped $(TOP_ECO_RESULTS)/5_eco_hold_*_grt.odb $(TOP_ECO_RESULTS)/5_eco_hold_*_route.odb
+source=$(abspath $(TOP_ECO_RESULTS))/5_eco_fix_route.odb; timing=5_eco_fixed; round=0; \
+while $(call eco_hold_needed,$(TOP_ECO_REPORTS)/$${timing}); do \
+  if [ $$round -ge $(TOP_ECO_HOLD_ROUNDS) ]; then \
+    echo "hold rounds: $$round rounds leave an endpoint below 0 ps of hold, which sign-off will show"; \
+    break; \
+  fi; \
+  round=$$((round + 1)); \
+  $(ORFS_TOP_ECO) run RUN_SCRIPT=flow/scripts/top_eco_hold.tcl RUN_LOG_NAME_STEM=5_eco_hold_$$round \
+    TOP_ECO_HOLD_ROUND=$$round TOP_ECO_SOURCE=$$source \
+    ECO_SPEF_PREFIX=$(abspath $(TOP_ECO_RESULTS))/$${timing} TOP_ECO_SRAM_LIBS='$(TOP_SRAM_LIBS)' \
+    TOP_ECO_QUAD_LIB_TYPICAL=$(abspath $(TOP_QUAD_ROUTED_VIEWS)/aff_quad_typical.lib) \
+    TOP_ECO_HOLD_ROUND_MARGIN=$(TOP_ECO_HOLD_ROUND_MARGIN) || exit 1; \
+  if [ "$$(cat $(TOP_ECO_RESULTS)/5_eco_hold_$${round}_touched)" -eq 0 ]; then \
+    echo "hold round $$round changed no net"; \
+    break; \
+  fi; \
+  for try in 1 2; do \
+    $(ROUTER_LOCK) $(ORFS_TOP_ECO) run RUN_SCRIPT=flow/scripts/eco_route_changed.tcl RUN_LOG_NAME_STEM=5_eco_hold_$${round}_route_$$try \
+      ECO_ROUTE_SOURCE=$(abspath $(TOP_ECO_RESULTS))/5_eco_hold_$${round}_grt.odb ECO_ROUTE_NAME=5_eco_hold_$${round}_route \
+      ECO_ROUTE_TRY=$$try ECO_ROUTE_END_ITER=$(TOP_ECO_ROUTE_END_ITER) ECO_ROUTE_KEEP_GUIDES=$(TOP_ECO_KEEP_GUIDES) \
+      ECO_ROUTE_LAST_LOG=$(abspath $(TOP_ECO_LOGS))/5_eco_hold_$${round}_route_$$((try - 1)).log && break; \
+    [ $$try -lt 2 ] || exit 1; \
+  done; \
+  source=$(abspath $(TOP_ECO_RESULTS))/5_eco_hold_$${round}_route.odb; timing=5_eco_held_$$round; \
+  $(call eco_timing,$(ORFS_TOP_ECO) ECO_TIMING_TYPICAL_LIBS='$(TOP_ECO_TYPICAL_LIBS)',$$source,$${timing},$(TOP_SDC),$(TOP_ECO_REPORTS)) || exit 1; \
+done; \
+[ $$round -gt 0 ] || echo "the fix round's routed result has no endpoint below 0 ps of hold, so no hold round ran" > $(TOP_ECO_RESULTS)/5_eco_hold_skipped; \
+cp $$source $(TOP_ECO_RESULTS)/5_eco_hold_route.odb; \
+for corner in slow fast typical; do \
+  cp $(TOP_ECO_RESULTS)/$${timing}_$$corner.spef $(TOP_ECO_RESULTS)/5_eco_held_$$corner.spef; \
+  cp $(TOP_ECO_REPORTS)/$${timing}_$$corner.txt $(TOP_ECO_REPORTS)/5_eco_held_$$corner.txt; \
+done
+endef
+$(TOP_STAMPS)/eco_5_hold.key: STAGE_RECIPE = recipe_top_eco_5_hold
+
+$(TOP_STAMPS)/eco_5_hold.done: $(TOP_STAMPS)/eco_5_fix.done $(TOP_STAMPS)/eco_5_hold.key $(TOP_ECO_QUAD_VIEWS)
+	$(stage_begin)
+	$(recipe_top_eco_5_hold)
+	$(stage_end)
+
+# The quadrant's last step, on the top's hold misses under 1 ps and its early leaves, after
+# the hold rounds
 TOP_ECO_VT_HOLD_TARGET ?= 1.0
 TOP_ECO_VT_SETUP_TARGET ?= 1.0
 TOP_ECO_VT_EARLY_LEAF ?= 40
@@ -404,14 +463,19 @@ $(TOP_STAMPS)/eco_5_vt.key: STAGE_SETTINGS = $(TOP_LATE_SETTINGS) TOP_ECO_VT_HOL
 	TOP_ECO_VT_SETUP_TARGET=$(TOP_ECO_VT_SETUP_TARGET) TOP_ECO_VT_EARLY_LEAF=$(TOP_ECO_VT_EARLY_LEAF) \
 	TOP_ECO_VT_LATE_LEAF=$(TOP_ECO_VT_LATE_LEAF)
 
+# The step runs twice on the hold rounds' extraction, since its swaps keep every wire: in
+# run top_33_hold_rounds the first pass's leaf and setup swaps left 2.3 ps of hold missing
+# at FF into u_passthrough, and the second pass's three slower cells mended it.
 define recipe_top_eco_5_vt
-$(call eco_vt_hold,$(ORFS_TOP_ECO),$(abspath $(TOP_ECO_RESULTS))/5_eco_fix_route.odb,$(abspath $(TOP_ECO_RESULTS))/5_eco_fixed,$(abspath $(TOP_ECO_RESULTS))/5_eco_vt,$(TOP_SDC),$(TOP_ECO_VT_HOLD_TARGET),$(TOP_ECO_VT_SETUP_TARGET),$(TOP_ECO_VT_EARLY_LEAF),$(TOP_ECO_VT_LATE_LEAF))
+$(call eco_vt_hold,$(ORFS_TOP_ECO),$(abspath $(TOP_ECO_RESULTS))/5_eco_hold_route.odb,$(abspath $(TOP_ECO_RESULTS))/5_eco_held,$(abspath $(TOP_ECO_RESULTS))/5_eco_vt1,$(TOP_SDC),$(TOP_ECO_VT_HOLD_TARGET),$(TOP_ECO_VT_SETUP_TARGET),$(TOP_ECO_VT_EARLY_LEAF),$(TOP_ECO_VT_LATE_LEAF))
+for corner in fast slow check; do mv $(TOP_ECO_LOGS)/5_eco_vt_$$corner.log $(TOP_ECO_LOGS)/5_eco_vt1_$$corner.log; done
+$(call eco_vt_hold,$(ORFS_TOP_ECO),$(abspath $(TOP_ECO_RESULTS))/5_eco_vt1.odb,$(abspath $(TOP_ECO_RESULTS))/5_eco_held,$(abspath $(TOP_ECO_RESULTS))/5_eco_vt,$(TOP_SDC),$(TOP_ECO_VT_HOLD_TARGET),$(TOP_ECO_VT_SETUP_TARGET),$(TOP_ECO_VT_EARLY_LEAF),$(TOP_ECO_VT_LATE_LEAF))
 $(call eco_timing,$(ORFS_TOP_ECO) ECO_TIMING_TYPICAL_LIBS='$(TOP_ECO_TYPICAL_LIBS)',$(abspath $(TOP_ECO_RESULTS))/5_eco_vt.odb,5_eco_final,$(TOP_SDC),$(TOP_ECO_REPORTS))
 cp $(TOP_ECO_RESULTS)/5_eco_vt.odb $(TOP_ECO_RESULTS)/5_route.odb
 endef
 $(TOP_STAMPS)/eco_5_vt.key: STAGE_RECIPE = recipe_top_eco_5_vt
 
-$(TOP_STAMPS)/eco_5_vt.done: $(TOP_STAMPS)/eco_5_fix.done $(TOP_STAMPS)/eco_5_vt.key $(TOP_ECO_QUAD_VIEWS)
+$(TOP_STAMPS)/eco_5_vt.done: $(TOP_STAMPS)/eco_5_hold.done $(TOP_STAMPS)/eco_5_vt.key $(TOP_ECO_QUAD_VIEWS)
 	$(stage_begin)
 	$(recipe_top_eco_5_vt)
 	$(stage_end)
