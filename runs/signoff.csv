@@ -33,19 +33,19 @@ aff_top,bench_event_latency_cycles,7
 aff_top,bench_events_per_kcycle,1000
 aff_top,bench_passthrough_latency_cycles,2
 aff_top,bench_single_bank_events_per_kcycle,500
-aff_top,cell_area_um2,5260.76
+aff_top,cell_area_um2,5278.83
 aff_top,core_area_um2,159970
 aff_top,die_area_um2,160690
-aff_top,excepted_endpoints,9640
-aff_top,exceptions,12
-aff_top,hold_slack_ns,0.002327
+aff_top,excepted_endpoints,9676
+aff_top,exceptions,14
+aff_top,hold_slack_ns,0.002372
 aff_top,max_delays_ns,3
 aff_top,period_ns,1
-aff_top,power_mw,275.135
-aff_top,setup_slack_ns,0.006964
-aff_top,synth_cells,29298
-aff_top,timed_endpoints,22813
-aff_top,wire_length_um,463725
+aff_top,power_mw,274.94
+aff_top,setup_slack_ns,0.005112
+aff_top,synth_cells,29716
+aff_top,timed_endpoints,22861
+aff_top,wire_length_um,463545
 aff_top_b0,bench_event_latency_cycles,7
 aff_top_b0,bench_events_per_kcycle,1000
 aff_top_b0,bench_passthrough_latency_cycles,2

@@ -7,7 +7,7 @@ One top (`aff_top`) learns each region's flicker period and phase from interval 
 back, carries a 256-bit pass-through bus and holds the AXI4-Lite port. It is built in ASAP7 at 1.0 GHz with
 OpenROAD-flow-scripts and our own Tcl and Python hooks.
 
-![Routed top with its four quadrants, run top_31_make_signoff](runs/top_31_final.png)
+![Routed top with its four quadrants, run top_34_make_signoff](runs/top_34_final.png)
 
 Release 1.1 is commit 0003605, and the design is signed off at A0 and B0 at both levels. Its figures come from
 `make signoff` in a clean clone at commit 0481c89 (run `top_31_make_signoff`, 21 steps passed, 0 failed), with
@@ -18,10 +18,13 @@ earlier run gives that run's figure.
 
 Since release 1.1 the AXI4-Lite port has changed (commits 4da160e and 912f480): `s_axi_bvalid` and `s_axi_rvalid`
 are low while `axi_aresetn` is low, and memory-window writes take `wstrb`. At this commit the quadrant, whose RTL
-did not change, is signed off again at A0 and B0 (**SIGNOFF PASS aff_quad**, **SIGNOFF PASS aff_quad_b0**, setup
-+1.711 and +1.734 ps, hold +6.16 and +6.407 ps, run `top_32_axi_port`). The top is not signed off at this commit:
-its sign-off failed on 6.8 ps of hold at FF (a spare flop's scan input) and on its record, and its B0 did not
-finish, so the top's figures below are those of release 1.1.
+did not change, is signed off again at A0 and B0 (**SIGNOFF PASS aff_quad**, 29 passed, **SIGNOFF PASS
+aff_quad_b0**, 30 passed, setup +1.711 and +1.734 ps, hold +6.16 and +6.407 ps). The top's ECO now has hold rounds
+after its fix round, and the top is signed off at A0 (**SIGNOFF PASS aff_top**, 29 passed, record written, setup
++5.112 ps at SS, hold +2.372 ps at FF). All of these come from run `top_34_make_signoff`, both levels built from an
+empty `build/` at commit 6ec2122. The top's B0 sign-off had not ended when this README was written, and flat timing
+fails by 0.2 ps of hold in shift mode at FF (open items below). Top rows below that name an earlier run give that
+run's figure.
 
 ## Targets and results
 
@@ -33,21 +36,21 @@ a typical-only timing view, derated by 10%, so every slack through a bank is an 
 | Events per 1,000 cycles, banks spread and one bank | at least 1,000 and 500 | 1,000 and 500 (quadrant and top) | benches `test=workload`, `test=single_bank` |
 | Event latency without contention | at most 7 cycles | 7, handshake to handshake (the quadrant bench counts 6 to the edge that loads `evt_out`) | top bench `test=workload` |
 | Pass-through latency | exactly 2 | 2 | top bench `test=workload` |
-| Setup at SS and hold at FF, routed | slack at least 0, quadrant hold at least 5 ps (its own goal) | quadrant +1.7 ps and +6.2 ps, top +4.8 ps and +2.3 ps, after the ECOs | `top_31_make_signoff` |
-| Clock slew and port skew | 60 ps at TT, 50 ps | quadrant 57.4 ps, 45.1 ps at SS (`quad_17_vt_stage`), top 52.6 ps, 38.6 ps at FF | `top_31_make_signoff` |
+| Setup at SS and hold at FF, routed | slack at least 0, quadrant hold at least 5 ps (its own goal) | quadrant +1.7 ps and +6.2 ps, top +5.1 ps and +2.4 ps, after the ECOs | `top_34_make_signoff` |
+| Clock slew and port skew | 60 ps at TT, 50 ps | quadrant 57.4 ps, 45.1 ps at SS (`quad_17_vt_stage`), top 49.0 ps, 28.8 ps at SS | `top_34_make_signoff` |
 | X loop slack (B0 reserve) | at least 100 ps | 310.1 ps at SS, routed and extracted | `quad_17_vt_stage` |
 | B0 (metal-only respin) | SIGNOFF PASS at both levels, no change below M1 | Quadrant **SIGNOFF PASS aff_quad_b0** (29 passed), 7 spare gates, 0 cells added, removed, resized or moved, 16 nets routed again at the first try, setup +1.7 ps, hold +6.4 ps. Top **SIGNOFF PASS aff_top_b0** (30 passed), lock-lost flop on a spare, 16 spare gates, 0 cells added, removed, resized or moved, equivalence 4,873 of 4,873 registers, setup +5.6 ps, hold +2.3 ps, worst data slew 317.7 ps (limit 320). No layer below M1 differs at either level (`make layer-compare`). | `top_31_make_signoff` |
 | Quadrant utilization at floorplan | 53% | 53.0% of 30,216 um² | `quad_13_make_signoff` |
 | Top outline | near 1.6:1, channels at most 12 um | 509.544 x 315.36 um (1.616:1, the 66 um west strip sets the width), channels 11.98 um | `top_21_make_signoff` |
 | SLVT share, spares | SLVT at most 28% of cells, spares at least 2% of cell area with a spare flop and six gates within 20 um of every cell | SLVT quadrant 14.6%, top 14.1%, spares quadrant 2.77%, top 3.20%, every cell within reach at both levels | `targets.py` in `quad_18_make_signoff`, `top_28_make_signoff` |
-| Static IR drop | 2.5% per rail: 1.0% quadrant, 1.5% top | quadrant 0.99% (`quad_17_vt_stage`), top 1.07% VDD and 0.82% VSS with the M5 strap | `top_28_make_signoff` |
+| Static IR drop | 2.5% per rail: 1.0% quadrant, 1.5% top | quadrant 0.99% (`quad_17_vt_stage`), top 1.07% VDD and 0.97% VSS with the M5 strap | `top_34_make_signoff` |
 | DRC, LVS | clean | quadrant clean in sign-off (`quad_17_vt_stage`), top clean (DRC on 327 of 1,632 windows, LVS, routing check) | `top_28_make_signoff` |
 | Cells of a level | quadrant 24,000, top's own logic 16,000 (estimates) | quadrant 30,012 after synthesis and 35,916 placed and routed after the ECO (`quad_16_make_signoff`), top 29,341 and 37,656 | `top_21_make_signoff` |
 | Placed cells, whole design | about 112,000 (estimate, 4 x 24,000 + 16,000), planned 202,432 in the Specification (Size) | 202,432 (4 x 41,194 + 37,656) after the ECOs, fill, tap and row end cells not counted, 149,441 after synthesis | `quad_13_make_signoff`, `top_21_make_signoff` (`flow/scripts/cell_census.py`) |
 | Mutants caught | 26 of 30, 14 of 20 in control | quadrant 29 of 30 (the other proved equivalent) and 20 of 20, top 30 of 30 and 17 of 20 at commit 912f480 (survivors 90, 102 and 110, the mutations of the proofs' patches 90, 101 and 109) | sign-off in `quad_13_make_signoff`, `make mutants-top` in `top_32_axi_port` |
 | Coverage, lines and branches | 90% | quadrant 99.5% and 98.1%, top 99.7% and 98.6% | sign-off in `quad_13_make_signoff` and `top_27_fix_round` |
 | Scan shift through every chain, control outputs after reset (four-state) | no mismatch, none unknown | quadrant 4 chains (6,605 flops), top 20 chains (31,369 flops), no wrong bit. No unknown among 7 control outputs at the quadrant and 39 at the top | `make scan-shift-quad`, `scan-shift-top`, `xcheck-quad`, `xcheck-top` in `quad_18_make_signoff`, `top_28_make_signoff` |
-| Flat timing across the hierarchy | slack at least 0, quadrant flops within 30 ps of the top's registers | func setup +13.8 ps at SS, hold +10.0 ps at SS and +2.3 ps at FF, shift hold +10.3 ps at SS and +2.3 ps at FF, quadrant flops -28.4 to +9.9 ps from the top's registers | `make flat-timing` in `top_31_make_signoff` |
+| Flat timing across the hierarchy | slack at least 0, quadrant flops within 30 ps of the top's registers | **fails**: func setup +5.3 ps at SS, hold +12.7 ps at SS and +2.4 ps at FF, shift hold +20.1 ps at SS and **-0.2 ps at FF** (`pt_in_valid` to `u_passthrough/stage1_valid`), quadrant flops -24.2 to +17.0 ps from the top's registers | `make flat-timing` in `top_34_make_signoff` |
 
 ## What is closed and what is open
 
@@ -55,11 +58,11 @@ Closed:
 * The specification with the planned size by level, unit and kind and the derivation of the built outlines, the Interface chapter (every port, register, reset edge and collision outcome) and the design review table (R1 to R13, C1 to C8).
 * The Murphi models of the bank pipeline and of the AXI-to-`clk` handshake pass, and each broken variant gives a counterexample (`make model`, outside CI).
 * The RTL last changed at commit 912f480 (the AXI4-Lite port), at full size with `REGIONS` = 16, and both testbenches pass every run, `test=axi_reset_valid` and `test=axi_strobes` of the top included (`top_32_axi_port`).
-* The quadrant passes sign-off with setup +1.7 ps and hold +6.2 ps, and its scan shift, four-state check and target scripts pass (`top_31_make_signoff`).
-* The top passes sign-off (29 checks, its record row included), the M5 strap passes DRC, LVS and IR (1.07%), no scan-enable pin is over the slew limit, and the four `input_open` copies no longer set the top's setup (`top_31_make_signoff`).
+* The quadrant passes sign-off with setup +1.7 ps and hold +6.2 ps, and its scan shift, four-state check and target scripts pass (`top_34_make_signoff`).
+* The top passes sign-off at A0 on the mended AXI port (29 checks, record written by the run, `top_34_make_signoff`), with its scan shift, four-state check and targets. In release 1.1 it passed with its record row compared, the M5 strap passes DRC, LVS and IR (1.07%), no scan-enable pin is over the slew limit, and the four `input_open` copies no longer set the top's setup (`top_31_make_signoff`).
 * B0 passes sign-off at both levels, the quadrant with its equivalence to the patched RTL proved and the top with the write bit on a spare inverter of its own (`top_31_make_signoff`, first in `b0_03_quad` and `b0_04_top`).
 * One `make signoff` passes all four configurations, the layer comparison and every project check, at 0481c89 (`top_31_make_signoff`) as at 3b0bc69 for release 1.0 (`release_1_0_make_signoff`).
-* Flat timing passes in both modes at both corners (`top_31_make_signoff`), and it sees what the top sees, setup -23.0 ps flat against -23.2 ps in the top's own sign-off on the same path (`top_25_make_signoff`).
+* Flat timing passed in both modes at both corners in release 1.1 (`top_31_make_signoff`), and it sees what the top sees, setup -23.0 ps flat against -23.2 ps in the top's own sign-off on the same path (`top_25_make_signoff`).
 * Every cell at both levels has a spare flop and six spare gates within 20 um (0 of 37,038 top cells out of reach, `top_28_make_signoff`).
 * The ECO's timing equals sign-off's, +6.3 and -3.0 ps against +6.304 and -3.044 ps at the top (`top_26_vt_setup`) and within 0.1 ps at the quadrant (`quad_16_make_signoff`).
 * A flow stage, B0's included, reruns only when the content of its inputs changes (`build_stamps`, `quad_18_make_signoff`).
@@ -69,17 +72,19 @@ Closed:
 * The hand-off views (`make handoff`), the integration notes (Integration chapter) and the layer comparison (`make layer-compare`, seen to fail on a GDS with one cell moved).
 
 Open:
-* The margins are thin: top setup +4.8 ps at SS and hold +2.3 ps at FF, quadrant setup +1.7 ps, and the top's B0 data slew 317.7 ps at SS at `spare_91_nand2x2/B` against 320 (`top_31_make_signoff`).
+* The margins are thin: top setup +5.1 ps at SS and hold +2.4 ps at FF (`top_34_make_signoff`), quadrant setup +1.7 ps, and the top's B0 data slew 317.7 ps at SS at `spare_91_nand2x2/B` against 320 (`top_31_make_signoff`).
 * The tick unit's tree branch (`net9494`) comes late at FF. The ECO's fix round mends it with a buffer at its leaves (port skew 54.9 to 38.6 ps at FF, `top_31_make_signoff`), but the tree step does not, and a change to the tree step was tried and not kept (Constraints chapter).
 * Global routing detours the quadrant's leaf clock nets between the bank macros (87 register clock pins over 55 ps, `quad_16_make_signoff`). The ECO's first round buffers them, and the cause is not fixed.
-* The top is not signed off at commit 912f480: **SIGNOFF FAIL aff_top** on hold -6.8 ps at FF (`spare_19_sdfhx1` to `spare_20_sdfhx1/SI`, 4 endpoints, made by the fix round's route after the fix round had repaired it) and on its record (the new AXI-valid bound adds two exceptions), setup +1.24 ps (`top_32_axi_port`). The top's B0 (its net check renamed at 59e81f6), flat timing and the layer comparison did not finish.
-* A `make signoff` from an empty `build/` took 2 h 54 min to the end of the quadrant's ECO in `top_32_axi_port` (it was stopped and resumed there), against about 6.8 hours estimated for the whole, and it has not been run end to end (row `make_signoff_time` in `signoff/pending`).
+* The top's B0 is not yet signed off on the mended AXI port: `make b0-top` and its sign-off were running when this README was written (`top_34_make_signoff`), and so was the layer comparison. A wait loop of the run's own driver script matched itself, so the top's B0 started about 70 minutes late.
+* Flat timing fails by 0.2 ps of hold in shift mode at FF, from `pt_in_valid` to `u_passthrough/stage1_valid` (`top_34_make_signoff`), where the top's own sign-off reads at least +2.372 ps of hold in every mode and the ECO's last step read +2.5 ps on the same endpoint in functional mode. The difference between the flat and the top's own timing on this path has not been explained, and the top's ECO does not time shift mode.
+* The top's ECO reaches hold at FF only through two hold rounds and two passes of its last step (`top_34_make_signoff`, as in `top_33_hold_rounds`): the fix round's route still moves hold by up to 9 ps, and its cause, a clock net split by the fix round and timed on a wire-load estimate before its route, is not removed.
+* Build time (row `make_signoff_time` in `signoff/pending`): in `top_34_make_signoff` an empty `build/` reached the end of the quadrant's ECO in 2 h 53 min and the end of the top's A0 ECO in 5 h 02 min, and the top's A0 sign-off ended after 5 h 45 min. The run's driver was replaced after the top's ECO by a script that gives the top's sign-off runs `--record`, so it is no uninterrupted `make signoff`.
 * The sign-off check catches 16 of the top's 20 control mutants (14 needed, `top_28_make_signoff`). Mutants 90, 91 and 109 are proved equal (`make prove-mutants`), but 101 is not equivalent and fails `make prove-scrub-visits` (Verification chapter). At commit 912f480 the draw numbers them 90, 102 and 110, and sign-off proves 91 itself.
 * At `REGIONS` = 48 both benches keep the throughput and latency of 16, but 2 of 23 runs fail (`filter` and `flicker` of the top, for reasons of the bench, with part of the `filter` miss not explained, `r6_regions48_bench`). `axi` passes at seed 1 only because its random sequence changed with the new tests, and still fails at seed 5 (`top_32_axi_port`).
 * At a saturated sample rate the global estimate's sweep visit can wait without bound, because every sample goes ahead of it (Top chapter, Edge sweep). Found by reading the RTL, not by a test.
 * An `axi_aresetn` pulse of 1 to 3 edges, shorter than the 4-edge minimum, drops a held response valid while the pin is low, and the valid returns after the release without a handshake. No test covers strobes that meet an estimator update or a sample on the same word.
-* In release 1.1 the quadrant's view has one late-path table per clock-to-output arc, so the top times hold from a quadrant output 8.1 ps late on `u_quad2/stat_misroute` at FF, which the fix round's hold margin covers (`top_27_fix_round`). The views now carry an early copy of each such arc and the margin is gone. The quadrant's views of `top_32_axi_port` were built that way, and the top's ECO read its hold from them, but the top has not been signed off on them yet.
-* In release 1.1 a stage's key holds its inputs and settings but not its own make recipe, so an edit of a recipe alone reruns nothing until the stage's done file is deleted. The keys now hold the recipes (`build_stamps`), and `top_32_axi_port` ran on them.
+* In release 1.1 the quadrant's view has one late-path table per clock-to-output arc, so the top times hold from a quadrant output 8.1 ps late on `u_quad2/stat_misroute` at FF, which the fix round's hold margin covers (`top_27_fix_round`). The views now carry an early copy of each such arc and the margin is gone. The top is signed off on views built that way (`top_34_make_signoff`).
+* In release 1.1 a stage's key holds its inputs and settings but not its own make recipe, so an edit of a recipe alone reruns nothing until the stage's done file is deleted. The keys now hold the recipes (`build_stamps`), and `top_32_axi_port` and `top_34_make_signoff` ran on them.
 
 ## Tools
 
