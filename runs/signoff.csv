@@ -50,16 +50,16 @@ aff_top_b0,bench_event_latency_cycles,7
 aff_top_b0,bench_events_per_kcycle,1000
 aff_top_b0,bench_passthrough_latency_cycles,2
 aff_top_b0,bench_single_bank_events_per_kcycle,500
-aff_top_b0,cell_area_um2,5260.83
+aff_top_b0,cell_area_um2,5278.83
 aff_top_b0,core_area_um2,159970
 aff_top_b0,die_area_um2,160690
-aff_top_b0,excepted_endpoints,9642
-aff_top_b0,exceptions,12
-aff_top_b0,hold_slack_ns,0.002327
+aff_top_b0,excepted_endpoints,9678
+aff_top_b0,exceptions,14
+aff_top_b0,hold_slack_ns,0.002384
 aff_top_b0,max_delays_ns,3
 aff_top_b0,period_ns,1
-aff_top_b0,power_mw,275.167
-aff_top_b0,setup_slack_ns,0.006243
-aff_top_b0,synth_cells,29484
-aff_top_b0,timed_endpoints,22815
-aff_top_b0,wire_length_um,464499
+aff_top_b0,power_mw,274.971
+aff_top_b0,setup_slack_ns,0.005195
+aff_top_b0,synth_cells,29758
+aff_top_b0,timed_endpoints,22863
+aff_top_b0,wire_length_um,464148

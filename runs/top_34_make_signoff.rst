@@ -31,12 +31,19 @@ Steps, with their seconds (driver, then the script)::
    top_xcheck          passed 55
    top_targets         passed 4
    flat_timing         FAILED 439
+   b0_top              passed 1557   (started by hand at 02:24)
+   layer_compare       passed 548    (no layer below M1 differs)
+   b0_top_signoff      passed 1719   (--record)
 
 Verdicts::
 
    SIGNOFF PASS aff_quad: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS aff_quad_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
    SIGNOFF PASS aff_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS aff_top_b0: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The top's B0 read setup +5.195 ps and hold +2.384 ps, with 62 nets routed again, exceptions 14 and excepted
+endpoints 9,678 (written to the record).
 
 The top's record is not applicable because the run wrote it (17 figures into ``runs/signoff.csv``): exceptions 14
 and excepted endpoints 9,676 against 12 and 9,640 of release 1.1, from the ``set_max_delay`` to the AXI valids.
@@ -107,5 +114,4 @@ The picture ``runs/top_34_final.png`` shows the routed top after its ECO (``layo
 Not checked
 -----------
 
-* The top's B0, its sign-off and the layer comparison had not ended when this record was written.
 * Flat timing's hold miss in shift mode is not mended.

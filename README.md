@@ -21,9 +21,10 @@ are low while `axi_aresetn` is low, and memory-window writes take `wstrb`. At th
 did not change, is signed off again at A0 and B0 (**SIGNOFF PASS aff_quad**, 29 passed, **SIGNOFF PASS
 aff_quad_b0**, 30 passed, setup +1.711 and +1.734 ps, hold +6.16 and +6.407 ps). The top's ECO now has hold rounds
 after its fix round, and the top is signed off at A0 (**SIGNOFF PASS aff_top**, 29 passed, record written, setup
-+5.112 ps at SS, hold +2.372 ps at FF). All of these come from run `top_34_make_signoff`, both levels built from an
-empty `build/` at commit 6ec2122. The top's B0 sign-off had not ended when this README was written, and flat timing
-fails by 0.2 ps of hold in shift mode at FF (open items below). Top rows below that name an earlier run give that
++5.112 ps at SS, hold +2.372 ps at FF) and at B0 (**SIGNOFF PASS aff_top_b0**, 30 passed, record written, setup
++5.195 ps, hold +2.384 ps), and no layer below M1 differs between A0 and B0 (`make layer-compare`). All of these come
+from run `top_34_make_signoff`, both levels built from an empty `build/` at commit 6ec2122. Flat timing fails by
+0.2 ps of hold in shift mode at FF (open items below). Top rows below that name an earlier run give that
 run's figure.
 
 ## Targets and results
@@ -75,7 +76,7 @@ Open:
 * The margins are thin: top setup +5.1 ps at SS and hold +2.4 ps at FF (`top_34_make_signoff`), quadrant setup +1.7 ps, and the top's B0 data slew 317.7 ps at SS at `spare_91_nand2x2/B` against 320 (`top_31_make_signoff`).
 * The tick unit's tree branch (`net9494`) comes late at FF. The ECO's fix round mends it with a buffer at its leaves (port skew 54.9 to 38.6 ps at FF, `top_31_make_signoff`), but the tree step does not, and a change to the tree step was tried and not kept (Constraints chapter).
 * Global routing detours the quadrant's leaf clock nets between the bank macros (87 register clock pins over 55 ps, `quad_16_make_signoff`). The ECO's first round buffers them, and the cause is not fixed.
-* The top's B0 is not yet signed off on the mended AXI port: `make b0-top` and its sign-off were running when this README was written (`top_34_make_signoff`), and so was the layer comparison. A wait loop of the run's own driver script matched itself, so the top's B0 started about 70 minutes late.
+* The top's B0 on the mended AXI port passes sign-off (30 checks, setup +5.195 ps, hold +2.384 ps, 62 nets routed again) and the layer comparison passes (`top_34_make_signoff`). The run's takeover script waited on its own command line, so the top's B0 started about 70 minutes late.
 * Flat timing fails by 0.2 ps of hold in shift mode at FF, from `pt_in_valid` to `u_passthrough/stage1_valid` (`top_34_make_signoff`), where the top's own sign-off reads at least +2.372 ps of hold in every mode and the ECO's last step read +2.5 ps on the same endpoint in functional mode. The difference between the flat and the top's own timing on this path has not been explained, and the top's ECO does not time shift mode.
 * The top's ECO reaches hold at FF only through two hold rounds and two passes of its last step (`top_34_make_signoff`, as in `top_33_hold_rounds`): the fix round's route still moves hold by up to 9 ps, and its cause, a clock net split by the fix round and timed on a wire-load estimate before its route, is not removed.
 * Build time (row `make_signoff_time` in `signoff/pending`): in `top_34_make_signoff` an empty `build/` reached the end of the quadrant's ECO in 2 h 53 min and the end of the top's A0 ECO in 5 h 02 min, and the top's A0 sign-off ended after 5 h 45 min. The run's driver was replaced after the top's ECO by a script that gives the top's sign-off runs `--record`, so it is no uninterrupted `make signoff`.
