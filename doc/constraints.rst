@@ -330,16 +330,14 @@ The router makes three passes, and the route counts as clean when no place that 
 that it routed and every place names a clock net (see below). The result is timed at each corner as before.
 
 Hold rounds follow the fix round at the top (``top_eco_hold.tcl``). The fix round repairs hold before its route,
-on nets that it adds without wire, and where it splits a clock net the new half is timed on a wire-load estimate.
-In ``top_32_axi_port`` it split ``clkbuf_leaf_190_clk_regs``, which put ``spare_19_sdfhx1`` and
-``spare_20_sdfhx1``, neighbours on the spare flops' scan chain, on two leaves; routed, the capture clock came
-87 ps after the launch clock at FF, and sign-off read -6.8 ps of hold into ``spare_20_sdfhx1/SI``, which the fix
-round had repaired to +2.1 ps before its route. While the routed result has an endpoint below 0 ps of hold at some
+on nets that it adds without wire, and where it splits a clock net the new half is timed on a wire-load estimate,
+so two neighbours on a scan chain can end on two leaves whose routed arrivals differ by much more than the round
+saw. While the routed result has an endpoint below 0 ps of hold at some
 corner, a hold round repairs hold alone, with a margin of 2 ps, on that result's extraction, changes no clock net,
 pulls new cells into the spares' reach, routes the nets that it changed as the fix round does and is timed again,
 up to three rounds (``TOP_ECO_HOLD_ROUNDS``). A fix round whose routed result has no such endpoint is followed by
-none. In ``top_33_hold_rounds`` the first hold round added three buffers and its routed result still read -1.6 ps
-at FF into ``spare_20_sdfhx1/SI``, and the second added one and read +4.0 ps.
+none. The runs that led to this rule, and their figures, are in the records ``top_32_axi_port`` and
+``top_33_hold_rounds``.
 
 After the second round (at the top, after the fix and hold rounds) the result is timed once more in the same way. A last
 step then changes no wire
@@ -361,9 +359,8 @@ delay stages at SS, and the stages shrink more than the wires at FF. In ``top_26
 the top's two setup misses from -23.2 and -7.5 ps to +20.7 and +10.6 ps with five swaps, and the late-leaf rule
 took the worst hold from -6.8 to -2.3 ps. The result is timed once more at each corner, and those figures stand in
 the run record beside sign-off's. At the top the step runs twice on the hold rounds' extraction, which its
-swaps leave valid: in ``top_33_hold_rounds`` the first pass's leaf and setup swaps left -2.3 ps of hold at FF
-from ``pt_in_valid`` into ``u_passthrough/stage1_valid``, and the second pass gave three cells the RVT flavour and
-ended at +2.4 ps. In ``quad_16_make_signoff`` the second
+swaps leave valid, because the first pass's leaf and setup swaps can take a path at FF under the hold target
+again, and the second pass's hold rule then gives that path's cells the RVT flavour. In ``quad_16_make_signoff`` the second
 round's reroute still moved hold at FF by 3.5 ps, to +3.6 ps, and sign-off read +3.578 ps. On that database the
 step swapped five data cells and four leaf buffers (FF hold +6.5 ps, SS setup +1.8 ps, run
 ``quad_16_vt_trial``). The clock steps run in the first round only, so the second round leaves the tree as it was

@@ -188,6 +188,12 @@ The AFF uses full scan with muxed-D scan flops and the kit's clock gates, whose 
 are 20 chains, each on one clock. Shift runs both clocks at 100 MHz in phase. ``scan_mode`` high holds the chip
 enable of every SRAM and bank low and bypasses the reset synchronizers.
 
+A timer that reads the kit's stock Liberty for the clock gates with ``scan_en`` held at 1, as ``LEVEL_shift.sdc``
+holds it, passes no rising clock edge through them, because of the condition on their clock arc, and leaves every
+register behind a gate untimed in shift (24,046 of the design's 31,416 register clock pins in a flat OpenSTA run,
+``top_35_flat_reading``). Read the gates without that condition, as the project's flat timing does
+(``flow/scripts/flat_liberty.py``), and check that every register has a rising clock arrival.
+
 .. list-table::
    :header-rows: 1
 

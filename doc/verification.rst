@@ -166,7 +166,9 @@ Project checks
 These cover what sign-off does not measure. Each was seen to fail on a broken copy of its input (two chain
 stages swapped, a stopped chain clock, a flop without reset, a pin moved to the wrong edge, a widened die, SLVT
 swaps, removed spares, a clock-path slew limit in an SDC, a shortened delay budget, a quadrant copy at
-``REGIONS`` = 48, a GDS with one cell moved).
+``REGIONS`` = 48, a GDS with one cell moved; for flat timing, a pass-through hold budget of -5 ps, an SDC that
+does not source the sign-off package, and a Liberty file whose clock gates lack the condition to remove, in
+``top_35_flat_reading``).
 
 .. list-table::
    :header-rows: 1
@@ -194,7 +196,12 @@ swaps, removed spares, a clock-path slew limit in an SDC, a shortened delay budg
      - ``make targets-quad``, ``targets-top``
    * - flat timing
      - both netlists with their parasitics (the quadrant's under each instance), setup and hold at both corners in
-       both modes, and each quadrant's mean flop arrival within 30 ps of the top's ``clk`` registers
+       both modes, and each quadrant's mean flop arrival within 30 ps of the top's ``clk`` registers. The port
+       budgets count from the top's own registers, as in the top's sign-off, where quadrants and memories are
+       macros: the check narrows the sign-off package's register list to them, and fails when the reference
+       register is a quadrant's flop or the SDC does not source the package. The kit's clock gates are read from
+       copies without the condition on their clock arc (``flat_liberty.py``), since with ``scan_en`` held at 1
+       OpenSTA passes no rising clock edge through them under that condition
      - ``make flat-timing``
    * - ``REGIONS``
      - one ``REGIONS`` in the quadrant, the top and the top bench, since the top does not pass it to its hardened

@@ -46,7 +46,9 @@ FLAT_TOP_NETLIST ?= $(TARGETS_TOP_RESULTS)/6_final.v
 FLAT_TOP_SPEF ?= $(FLAT_OUT)/aff_top.spef
 FLAT_RUNS ?= func:slow func:fast shift:slow shift:fast
 
-# Liberty of each corner as the top's flow reads it, without the quadrant's own view
+# Liberty of each corner as the top's flow reads it, without the quadrant's own view. The kit's
+# clock gates are read from copies in FLAT_OUT without the condition on their clock arc
+# (flat_liberty.py says why), as the top's sign-off reads them.
 flat_setting = $(shell make --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/aff_top/config.mk \
 	print-$(1) 2>/dev/null | sed -n 's/^$(1): //p')
 FLAT_LIBERTY_slow = $(call flat_setting,WC_NLDM_LIB_FILES) $(call flat_setting,SRAM_LIBS)
@@ -66,6 +68,7 @@ flat-timing: $(FLAT_TOP_SPEF) $(FLAT_QUAD_NETLIST) $(FLAT_TOP_NETLIST) \
 	for run in $(FLAT_RUNS); do \
 	  mode=$${run%:*}; corner=$${run#*:}; log=$(FLAT_OUT)/$${mode}_$${corner}.log; \
 	  if [ $$corner = slow ]; then liberty='$(FLAT_LIBERTY_slow)'; else liberty='$(FLAT_LIBERTY_fast)'; fi; \
+	  liberty=$$(python3 flow/scripts/flat_liberty.py $(FLAT_OUT)/liberty_$$corner $$liberty) || { failed=1; continue; }; \
 	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBERTY="$$liberty" FLAT_SDC=constraints/aff_top.$$mode.sdc \
 	  FLAT_QUAD_NETLIST=$(FLAT_QUAD_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
 	  FLAT_QUAD_SPEF=$$(echo $(FLAT_QUAD_SPEF_PATTERN) | sed "s/CORNER/$$corner/") \

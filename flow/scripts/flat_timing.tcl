@@ -40,10 +40,58 @@ foreach quad $quads {
 
 report_parasitic_annotation
 
+# Port budgets as the top's sign-off reads them
+# The SDC counts each port budget from the register nearest the mean clock arrival at the
+# registers (at_mean_arrival of the sign-off package, /opt/signoff/sdc.tcl). The top's sign-off
+# times each quadrant and each memory as a macro, whose clock pins and flops are not registers of
+# the top, so there the mean and the reference register are taken over the top's own registers.
+# Read as netlists here, the quadrants' flops and the memories' clock pins would join the mean and
+# move the reference register, and with it every port budget. So each time the SDC sources the
+# package, its register list is narrowed to the top's own registers. That the quadrants' flops are
+# balanced to the same mean is the separate arrival check below. If the package no longer has the
+# procedure that is narrowed, reading the SDC stops with an error and the check fails.
+proc narrow_to_top_registers { command code result op } {
+  if { [file normalize [lindex $command end]] ne "/opt/signoff/sdc.tcl" } {
+    return
+  }
+  if { [info procs ::clock_arrival::latencies] eq "" } {
+    error "flat timing: /opt/signoff/sdc.tcl has no ::clock_arrival::latencies to narrow to the top's registers"
+  }
+  if { [info procs ::clock_arrival::latencies_all_levels] ne "" } {
+    rename ::clock_arrival::latencies_all_levels {}
+  }
+  rename ::clock_arrival::latencies ::clock_arrival::latencies_all_levels
+  proc ::clock_arrival::latencies { { skip {} } } {
+    set found {}
+    dict for { clock pins } [latencies_all_levels $skip] {
+      dict for { pin corners } $pins {
+        if { [lindex [split [sta::get_full_name $pin] /] 0] ni $::quads
+             && ![string match fakeram_* [get_property [$pin instance] ref_name]] } {
+          dict set found $clock $pin $corners
+        }
+      }
+    }
+    return $found
+  }
+}
+trace add execution source leave narrow_to_top_registers
+
 # Constraints as sign-off reads them, with clocks through the built trees
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
+trace remove execution source leave narrow_to_top_registers
+if { [info procs ::clock_arrival::latencies_all_levels] eq "" } {
+  error "flat timing: the SDC did not source /opt/signoff/sdc.tcl, so its port budgets were not narrowed to the top's registers"
+}
+foreach name [lsort [array names ::clock_arrival::chosen]] {
+  lassign [split $name ,] clock pin
+  if { [lindex [split $pin /] 0] in $quads } {
+    verdict 0 "port budgets of $clock count from a quadrant's flop, $pin"
+  } else {
+    puts "note: port budgets of $clock count from $pin"
+  }
+}
 
 report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 1
 report_checks -path_delay min -group_path_count 5 -fields {slew capacitance fanout} -digits 1
