@@ -308,24 +308,26 @@ not run again there.
      - no error in either model, every variant gives a counterexample
    * - scan shift
      - ``make scan-shift-quad``, ``make scan-shift-top``
-     - no wrong bit in the 4 chains of the quadrant (6,605 flops) or the 20 of the top (31,369 flops), runs
-       ``quad_18_make_signoff`` and ``top_28_make_signoff``
+     - no wrong bit in the 4 chains of the quadrant (6,605 flops) or the 20 of the top (31,381 flops), run
+       ``top_36_make_signoff``
    * - four-state reset
      - ``make xcheck-quad``, ``make xcheck-top``
-     - 7 control outputs of the quadrant and 39 of the top known from the end of reset to cycle 400
+     - 7 control outputs of the quadrant and 39 of the top known from the end of reset to cycle 400, run
+       ``top_36_make_signoff``
    * - targets, top
-     - ``make targets-top`` in ``top_28_make_signoff``
-     - all pass: outline 1.6158:1, channels 11.98 um, pins, SLVT 14.1%, spare share 3.20% and spare reach (0 of
-       37,038 cells out of reach, after the fix round's pull of two repair buffers)
+     - ``make targets-top`` in ``top_36_make_signoff``
+     - all pass: outline 1.6158:1, channels 11.976 to 11.982 um, pins, SLVT 14.1%, spare share 3.19% and spare
+       reach (0 of 37,223 cells out of reach)
    * - targets, quadrant
-     - ``make targets-quad`` in ``quad_13_make_signoff``
-     - all pass: utilization 53.0%, pins, SLVT 14.4%, spare share 2.60% and spare reach (no cell out of reach)
+     - ``make targets-quad`` in ``top_36_make_signoff``
+     - all pass: utilization 53.1%, pins, SLVT 14.6%, spare share 2.77% and spare reach (0 of 34,953 cells out of
+       reach)
    * - flat timing
-     - ``make flat-timing`` in ``top_28_make_signoff``
-     - passes: func setup +13.1 ps at SS, hold +7.4 ps at SS and +2.3 ps at FF; shift hold +9.4 ps at SS and
-       +1.4 ps at FF; quadrant flops -26.0 to +9.7 ps from the top's registers. It failed hold by 1.2 ps at FF in
-       ``top_27_fix_round``, where the top timed a quadrant output from the view's late path (the Constraints
-       chapter)
+     - ``make flat-timing`` in ``top_36_make_signoff``
+     - passes: func setup +5.3 ps at SS, hold +17.5 ps at SS and +2.4 ps at FF; shift setup +160.4 ps at SS, hold
+       +17.5 ps at SS and +2.4 ps at FF; quadrant flops -24.2 to +17.0 ps from the top's registers. Its reference
+       registers and register sets equal the top's sign-off's at every mode and corner (``top_35_flat_reading``).
+       In shift mode, runs before that record left the registers behind clock gates untimed
 
 Mutants of the top
 ~~~~~~~~~~~~~~~~~~

@@ -57,3 +57,5 @@ top_30_make_signoff,aff_quad aff_top,6_final (ECO) and B0 6_final,+6.2,0.0,+0.2,
 top_31_make_signoff,aff_quad aff_top,6_final (ECO) and B0 6_final,+4.8,0.0,+2.3,0,0,,38121,"make signoff in a clean clone at 0481c89 with build/ from top_30: the top's fix round puts a buffer at the loads of the tick unit's late branch (net9494) and SLVT on the path into u_quad1/cfg_enable (A0 33.9 to 76.5 ps for B0); 21 passed, 0 failed, 97 min; SIGNOFF PASS aff_quad (28), aff_quad_b0 (29), aff_top (29, record included; setup +4.834 hold +2.28 ps, port skew 38.6 ps FF against 54.9), aff_top_b0 (30; setup +5.562 hold +2.28 ps, data slew 317.7 ps); flat timing passes (setup +13.8, hold +2.3 ps FF); layer comparison passes"
 top_32_axi_port,aff_quad aff_top,quadrant 6_final (ECO) and B0 6_final; top 6_final (ECO),+1.2,0.0,-6.8,0,0,,,"both levels from an empty build/ for the AXI4-Lite port mend (4da160e, then 912f480 after the Yosys-read estimator merge fault): quadrant build 2 h 54 min to the end of its ECO; SIGNOFF PASS aff_quad (29, setup +1.711 hold +6.16 ps) and aff_quad_b0 (30, +1.734 and +6.407 ps), scan shift, four-state and targets pass; SIGNOFF FAIL aff_top (28 passed): hold -6.8 ps FF on spare_19_sdfhx1 to spare_20_sdfhx1/SI after the fix round route, record (exceptions 14 against 12), setup +1.24 ps; top B0 stopped on a renamed register (mended at 59e81f6), flat timing and layer comparison not finished"
 top_34_make_signoff,aff_quad aff_top,6_final (ECO) and B0 6_final,+5.1,0.0,+2.4,0,0,,,"both levels from an empty build/ (make signoff at 48f864a, the top's ECO at 6ec2122 with two hold rounds after the fix round and its last step twice); quadrant ECO ended at 2 h 53 min, top ECO at 5 h 02 min; SIGNOFF PASS aff_quad (29, setup +1.711 hold +6.16 ps), aff_quad_b0 (30, +1.734 and +6.407 ps), aff_top (29, record written; setup +5.112 hold +2.372 ps, port skew 28.8 ps SS); top scan shift, four-state and targets pass; flat timing FAIL on hold -0.2 ps shift FF (pt_in_valid to u_passthrough/stage1_valid); SIGNOFF PASS aff_top_b0 (30, record written; setup +5.195 hold +2.384 ps); layer comparison passes"
+top_35_flat_reading,aff_top,"6_final (ECO) of top_34, flat timing only",,,+2.4,,,,,"OpenSTA sessions on the top_34 layout: flat timing's shift runs passed no rising clock edge through a clock gate (stock ICG Liberty condition with scan_en at 1; 24,046 of 31,416 register clock pins) and counted port budgets from a register chosen among the quadrants' flops and the memories' pins too; with both mended the reference registers and register sets equal the top sign-off's, shift hold at FF -0.2 to +2.4 ps; seen to fail on a -5 ps budget, an SDC without the package and a Liberty without the condition"
+top_36_make_signoff,aff_quad aff_top,6_final (ECO) and B0 6_final,+5.1,0.0,+2.4,0,0,,38326,"make signoff at 94a7922 (flat timing reads constraints and clock gates as the top's sign-off) with build/ carried over from top_34 by its stage keys, no stage rebuilt; 21 passed, 0 failed, 76 min; SIGNOFF PASS aff_quad (29, setup +1.711 hold +6.16 ps), aff_quad_b0 (30), aff_top (30, record compared; setup +5.112 hold +2.372 ps), aff_top_b0 (31, record compared; +5.195 and +2.384 ps); flat timing passes (shift hold +2.4 ps FF); layer comparison passes"

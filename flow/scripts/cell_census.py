@@ -30,7 +30,7 @@ INSERTED = [
     ("clock tree buffers", r"clkbuf_.*|clk_trunk_.*|clk_root\d+|.*_split"),
     ("clock tree dummy loads", r"clkload\d+"),
     ("clock delay, tap and pad buffers",
-     r"delaybuf_.*|clock_pad\d+|clock_slew\d+|clock_sink\d+|bank_clock_tap_\d+|.*_delay_(late_)?\d+"),
+     r"delaybuf_.*|clock_pad\d+|clock_slew\d+|clock_sink\d+|bank_clock_tap_\d+|.*_delay_(late_|eco_)?\d+"),
     ("spare flop clock buffers", r"clock_chain\d+"),
     ("spare cells", r"spare_\d+_.*"),
 ]
